@@ -1,0 +1,476 @@
+#!/usr/bin/env python3
+# Writes the table images and the bench vector sets under tests/cases
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import compile_tables  # noqa: E402
+from model import engine  # noqa: E402
+from model import http_grammar as grammar  # noqa: E402
+
+HEADER_LINE = compile_tables.HEADER_LINE
+BEAT_BYTES = 32
+FLOWS = 512
+
+Beat = engine.Beat
+
+
+# messages
+
+def request(method, target, headers=(), body=b"", version=b"1.1"):
+    lines = [b"%s %s HTTP/%s\r\n" % (method, target, version)]
+    lines += [b"%s: %s\r\n" % (name, value) for name, value in headers]
+    return b"".join(lines) + b"\r\n" + body
+
+
+def response(code, reason, headers=(), body=b"", version=b"1.1"):
+    lines = [b"HTTP/%s %d %s\r\n" % (version, code, reason)]
+    lines += [b"%s: %s\r\n" % (name, value) for name, value in headers]
+    return b"".join(lines) + b"\r\n" + body
+
+
+def chunked(chunks, trailers=()):
+    parts = []
+    for chunk in chunks:
+        parts.append(b"%x\r\n%s\r\n" % (len(chunk), chunk))
+    parts.append(b"0\r\n")
+    parts += [b"%s: %s\r\n" % (name, value) for name, value in trailers]
+    return b"".join(parts) + b"\r\n"
+
+
+def random_text(rng, low, high, alphabet=b"abcdefghijklmnopqrstuvwxyz0123456789-._~/="):
+    return bytes(rng.choice(alphabet) for _ in range(rng.randint(low, high)))
+
+
+def random_case(rng, name):
+    return bytes(character ^ 0x20 if chr(character).isalpha() and rng.random() < 0.3 else character
+                 for character in name)
+
+
+COMMON_FIELDS = (b"Host", b"User-Agent", b"Accept", b"Cookie", b"Connection", b"Content-Type",
+                 b"Upgrade", b"Expect", b"Accept-Language", b"Cache-Control", b"X-Request-Id",
+                 b"Referer", b"If-None-Match", b"Contents", b"Hostname", b"Cookies")
+
+
+def random_headers(rng, count):
+    headers = [(b"Host", b"h" + random_text(rng, 3, 12) + b".example")]
+    for _ in range(count):
+        name = random_case(rng, rng.choice(COMMON_FIELDS))
+        space = rng.choice((b"", b" ", b" ", b"\t"))
+        headers.append((name, space + random_text(rng, 1, 40)))
+    return headers
+
+
+def random_request(rng, bodies=True, headers_max=6):
+    method = rng.choice((b"GET", b"GET", b"HEAD", b"POST", b"PUT", b"DELETE", b"OPTIONS",
+                         b"PATCH", b"TRACE", b"CONNECT"))
+    target = b"/" + random_text(rng, 0, 30)
+    headers = random_headers(rng, rng.randint(0, headers_max))
+    version = rng.choice((b"1.1", b"1.1", b"1.0"))
+    body = b""
+    if bodies and method in (b"POST", b"PUT", b"PATCH"):
+        if rng.random() < 0.5:
+            body = random_text(rng, 1, 90)
+            headers.append((random_case(rng, b"Content-Length"), b" %d" % len(body)))
+        else:
+            chunks = [random_text(rng, 1, 40) for _ in range(rng.randint(1, 3))]
+            headers.append((random_case(rng, b"Transfer-Encoding"), b" chunked"))
+            trailers = [(b"X-Checksum", random_text(rng, 4, 8))] if rng.random() < 0.3 else []
+            body = chunked(chunks, trailers)
+    return request(method, target, headers, body, version)
+
+
+def random_response(rng):
+    code = rng.choice((100, 200, 200, 201, 204, 301, 304, 404, 500, 503))
+    reason = rng.choice((b"OK", b"Not Found", b"Moved Permanently", b"", b"Service\tUnavailable"))
+    headers = [(b"Server", b"handloom-test")]
+    body = b""
+    choice = rng.random()
+    if choice < 0.4:
+        body = random_text(rng, 1, 120)
+        headers.append((b"Content-Length", b"%d" % len(body)))
+    elif choice < 0.7:
+        headers.append((b"Transfer-Encoding", b"chunked"))
+        body = chunked([random_text(rng, 1, 50) for _ in range(rng.randint(1, 3))])
+    return response(code, reason, headers, body)
+
+
+# beats
+
+def split(rng, stream, low, high):
+    pieces = []
+    position = 0
+    while position < len(stream):
+        size = rng.randint(low, high)
+        pieces.append(stream[position:position + size])
+        position += size
+    return pieces
+
+
+def flow_beats(rng, flow, pieces, restart=True, segment=(1, 3)):
+    beats = []
+    left = 0
+    for index, piece in enumerate(pieces):
+        if left == 0:
+            left = rng.randint(*segment)
+        left -= 1
+        last = left == 0 or index == len(pieces) - 1
+        beats.append(Beat(flow, piece, int(restart and index == 0), int(last)))
+    return beats
+
+
+def interleave(rng, queues):
+    queues = [list(queue) for queue in queues if queue]
+    merged = []
+    while queues:
+        queue = rng.choice(queues)
+        merged.append(queue.pop(0))
+        if not queue:
+            queues.remove(queue)
+    return merged
+
+
+def beat_line(beat):
+    keep = (1 << len(beat.data)) - 1
+    flags = (beat.tuser << 1) | beat.tlast
+    data = int.from_bytes(beat.data, "little")
+    return "%03x%01x%08x%064x" % (beat.flow, flags, keep, data)
+
+
+# sets
+
+def random_request_get(rng):
+    headers = random_headers(rng, rng.randint(2, 7))
+    return request(b"GET", b"/" + random_text(rng, 1, 40), headers)
+
+
+def padded_get(rng, size):
+    start = request(b"GET", b"/last", [(b"Host", b"pad.example")])
+    filler = size - len(start) - len(b"X-Pad: \r\n")
+    assert filler >= 1
+    return request(b"GET", b"/last", [(b"Host", b"pad.example"), (b"X-Pad", b"p" * filler)])
+
+
+def workload_set(rng):
+    rounds = 32
+    flows = sorted(rng.sample(range(FLOWS), 64))
+    streams = {}
+    for flow in flows:
+        total = rounds * BEAT_BYTES
+        stream = b""
+        while total - len(stream) > 400:
+            stream += random_request_get(rng)
+        stream += padded_get(rng, total - len(stream))
+        assert len(stream) == total
+        streams[flow] = [stream[index:index + BEAT_BYTES] for index in range(0, total, BEAT_BYTES)]
+
+    beats = []
+    for round_index in range(rounds):
+        order = list(flows)
+        rng.shuffle(order)
+        for flow in order:
+            last = round_index % 4 == 3 or round_index == rounds - 1
+            beats.append(Beat(flow, streams[flow][round_index], int(round_index == 0), int(last)))
+    return beats
+
+
+def basic_set(rng):
+    flows = sorted(rng.sample(range(FLOWS), 16))
+    queues = []
+    for index, flow in enumerate(flows):
+        stream = b""
+        for _ in range(rng.randint(2, 3)):
+            if index % 2:
+                stream += random_response(rng)
+            else:
+                stream += random_request(rng, headers_max=3)
+        queues.append(flow_beats(rng, flow, split(rng, stream, 16, 32)))
+    return interleave(rng, queues)
+
+
+def backpressure_set(rng):
+    flows = sorted(rng.sample(range(FLOWS), 40))
+    queues = []
+    for flow in flows:
+        stream = b"".join(random_request(rng, headers_max=3) if rng.random() < 0.7 else random_response(rng)
+                          for _ in range(rng.choice((1, 1, 2))))
+        queues.append(flow_beats(rng, flow, split(rng, stream, 1, 32), segment=(1, 2)))
+    beats = interleave(rng, queues)
+
+    # a few empty beats, which the input drops
+    for position in sorted(rng.sample(range(1, len(beats)), 3), reverse=True):
+        beats.insert(position, Beat(beats[position].flow, b"", 0, 1))
+    return beats
+
+
+def flows512_set(rng):
+    order = list(range(FLOWS))
+    rng.shuffle(order)
+    beats = [Beat(flow, b"GET /%d HTTP/1.1\r\n\r\n" % flow, 1, 1) for flow in order]
+
+    # ID reuse: a restart in the middle of a body and after an error
+    reused = rng.sample(range(FLOWS), 24)
+    queues = []
+    for index, flow in enumerate(reused):
+        if index % 2:
+            first = request(b"POST", b"/upload", [(b"Host", b"a"), (b"Content-Length", b"100")],
+                            random_text(rng, 30, 30))
+        else:
+            first = b"GET /x HTTP/1.1\r\nHost a\r\n\r\nGET /y HTTP/1.1\r\n"
+        second = request(b"GET", b"/again/%d" % flow, [(b"Host", b"b")])
+        queue = flow_beats(rng, flow, split(rng, first, 16, 32), restart=False)
+        queue += flow_beats(rng, flow, split(rng, second, 16, 32), restart=True)
+        queues.append(queue)
+    return beats + interleave(rng, queues)
+
+
+def body_set(rng):
+    streams = [
+        # Content-Length bodies across beats, ending mid-beat
+        request(b"POST", b"/a", [(b"Host", b"a"), (b"Content-Length", b"70")], b"b" * 70)
+        + request(b"GET", b"/after", [(b"Host", b"a")]),
+        response(200, b"OK", [(b"Content-Length", b"45")], b"GET / HTTP/1.1\r\nHost: x\r\n\r\n" + b"z" * 18)
+        + response(204, b"No Content"),
+        request(b"PUT", b"/big", [(b"Content-Length", b"2100")], bytes(range(256)) * 8 + b"q" * 52)
+        + request(b"GET", b"/wrapped"),
+        request(b"POST", b"/zeros", [(b"Content-Length", b"0000000000000010")], b"0123456789")
+        + request(b"POST", b"/empty", [(b"Content-Length", b"0")]),
+        # chunked bodies with extensions and trailers
+        request(b"POST", b"/c", [(b"Transfer-Encoding", b"chunked")],
+                b"1A;name=value\r\n" + b"c" * 26 + b"\r\n3f\r\n" + b"d" * 63 + b"\r\n0\r\n\r\n")
+        + request(b"GET", b"/next"),
+        response(200, b"OK", [(b"Transfer-Encoding", b"Chunked")],
+                 chunked([b"e" * 33, b"f" * 7], [(b"Expires", b"0"), (b"X-Trace", b"abc")]))
+        + response(304, b"Not Modified"),
+        request(b"PATCH", b"/up", [(b"Transfer-Encoding", b"chunked")],
+                b"00000004\r\nwxyz\r\nA\r\n0123456789\r\n0;last\r\n\r\n"),
+    ]
+    flows = rng.sample(range(FLOWS), 13)
+    queues = []
+    for flow, stream in zip(flows, streams):
+        queues.append(flow_beats(rng, flow, split(rng, stream, 5, 32)))
+
+    # maximum counts, then a restart; one more digit overflows
+    limits = [
+        (request(b"POST", b"/max", [(b"Content-Length", b"4294967295")], b"m" * 40), True),
+        (request(b"POST", b"/max", [(b"Transfer-Encoding", b"chunked")], b"ffffffff\r\n" + b"n" * 40), True),
+        (request(b"POST", b"/over", [(b"Content-Length", b"42949672950")]), False),
+        (request(b"POST", b"/over", [(b"Content-Length", b"4294967296")]), False),
+        (request(b"POST", b"/over", [(b"Transfer-Encoding", b"chunked")], b"fffffffff0\r\n"), False),
+        (request(b"POST", b"/over", [(b"Transfer-Encoding", b"chunked")], b"100000000\r\n"), False),
+    ]
+    for flow, (stream, _) in zip(flows[len(streams):], limits):
+        queue = flow_beats(rng, flow, split(rng, stream, 10, 32))
+        queue += flow_beats(rng, flow, split(rng, request(b"GET", b"/restart", [(b"Host", b"r")]), 10, 32))
+        queues.append(queue)
+    return interleave(rng, queues)
+
+
+MALFORMED = (
+    b"GeT / HTTP/1.1\r\n\r\n",
+    b"G@T / HTTP/1.1\r\n\r\n",
+    b"FETCH / HTTP/1.1\r\n\r\n",
+    b"GET  / HTTP/1.1\r\n\r\n",
+    b"GET / HTTP/2.0\r\n\r\n",
+    b"GET / HTTP/1.2\r\n\r\n",
+    b"GET / HTTPS/1.1\r\n\r\n",
+    b"GET /\r\n\r\n",
+    b"GET / HTTP/1.1\r\nHost value\r\n\r\n",
+    b"GET / HTTP/1.1\r\nX-No-Colon\r\n\r\n",
+    b"GET / HTTP/1.1\r\nHost : a\r\n\r\n",
+    b"GET /a\x01b HTTP/1.1\r\n\r\n",
+    b"GET / HTTP/1.1\r\nHost: a\x00b\r\n\r\n",
+    b"GET / HTTP/1.1\r\nHost: a\r\n folded\r\n\r\n",
+    b"GET / HTTP/1.1\r\nHost: a\n\r\n",
+    b"GET / HTTP/1.1\r\nContent-Length: 1x\r\n\r\n",
+    b"GET / HTTP/1.1\r\nContent-Length: \r\n\r\n",
+    b"GET / HTTP/1.1\r\nTransfer-Encoding: \x0bchunked\r\n\r\n",
+    b"HTTP/1.1 600 Bad\r\n\r\n",
+    b"HTTP/1.1 20 OK\r\n\r\n",
+    b"HTTP/1.1 200OK\r\n\r\n",
+    b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n\r\n",
+    b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n\n",
+    b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n5\n",
+    b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n2\r\nabX\r\n",
+    # the name trie takes one odd byte into an unknown name
+    b"GET / HTTP/1.1\r\nContent-Length\x0b: 5\r\n\r\nGET /z HTTP/1.1\r\n\r\n\x7f",
+)
+
+
+def malformed_set(rng):
+    flows = rng.sample(range(FLOWS), len(MALFORMED))
+    queues = []
+    for flow, bad in zip(flows, MALFORMED):
+        bad = bad + b"GET /ignored HTTP/1.1\r\n\r\n"
+        good = request(b"GET", b"/good", [(b"Host", b"ok")])
+        queue = flow_beats(rng, flow, split(rng, bad, 6, 32))
+        queue += flow_beats(rng, flow, split(rng, good, 10, 32))
+        queues.append(queue)
+    return interleave(rng, queues)
+
+
+def framing_set(rng):
+    streams = [
+        request(b"POST", b"/te-cl", [(b"Transfer-Encoding", b"chunked"), (b"Content-Length", b"5")],
+                chunked([b"hello"])) + request(b"GET", b"/1"),
+        request(b"POST", b"/cl-te", [(b"Content-Length", b"9"), (b"transfer-encoding", b"  CHUNKED \t")],
+                chunked([b"worlds"])) + request(b"GET", b"/2"),
+        request(b"POST", b"/two", [(b"Content-Length", b"5"), (b"Content-Length", b"12")], b"a" * 12)
+        + request(b"GET", b"/3"),
+        request(b"POST", b"/two", [(b"Content-Length", b"12"), (b"Content-Length", b"5")], b"b" * 5)
+        + request(b"GET", b"/4"),
+        request(b"POST", b"/same", [(b"Content-Length", b"6"), (b"Content-Length", b"6")], b"c" * 6)
+        + request(b"GET", b"/5"),
+        request(b"POST", b"/zero", [(b"Content-Length", b"7"), (b"Content-Length", b"0")])
+        + request(b"GET", b"/6"),
+        request(b"POST", b"/gzip", [(b"Transfer-Encoding", b"gzip")]) + request(b"GET", b"/7"),
+        request(b"POST", b"/list", [(b"Transfer-Encoding", b"gzip"), (b"Transfer-Encoding", b"chunked")],
+                chunked([b"xy"])) + request(b"GET", b"/8"),
+        request(b"POST", b"/near", [(b"Transfer-Encoding", b"chunkedx"), (b"Content-Length", b"3")], b"abc")
+        + request(b"GET", b"/9"),
+        request(b"POST", b"/comma", [(b"Transfer-Encoding", b"chunked, gzip")]) + request(b"GET", b"/10"),
+        response(200, b"OK", [(b"Content-Length", b"4"), (b"Transfer-Encoding", b"chunked")],
+                 chunked([b"resp"])) + response(200, b"OK", [(b"Content-Length", b"2")], b"ok"),
+        request(b"POST", b"/space", [(b"Content-Length", b"\t3 \t")], b"xyz") + request(b"GET", b"/11"),
+    ]
+    flows = rng.sample(range(FLOWS), len(streams))
+    queues = [flow_beats(rng, flow, split(rng, stream, 8, 32)) for flow, stream in zip(flows, streams)]
+    return interleave(rng, queues)
+
+
+def race_set(rng):
+    flows = rng.sample(range(FLOWS), 48)
+    pending = {}
+    for flow in flows:
+        stream = random_request(rng, bodies=False, headers_max=4)
+        pending[flow] = flow_beats(rng, flow, split(rng, stream, 8, 32), segment=(1, 1))
+
+    # Most returns come after more than 32 other beats, so the flow has left
+    # its slot, and some come a few beats after that.
+    beats = []
+    ready = [(rng.randint(0, 47), flow) for flow in flows]
+    time = 0
+    while ready:
+        ready.sort()
+        due, flow = ready.pop(0)
+        time = max(time, due) + 1
+        beats.append(pending[flow].pop(0))
+        if pending[flow]:
+            gap = rng.choice((rng.randint(33, 40), rng.randint(33, 40), rng.randint(1, 4)))
+            ready.append((time + gap, flow))
+    return beats
+
+
+def alternate_set(rng):
+    # run on the second image; the last flow ends in ERROR to show its numbering
+    beats = basic_set(rng)
+    flow = next(flow for flow in range(FLOWS) if flow not in {beat.flow for beat in beats})
+    bad = request(b"PATCH", b"/alt", [(b"Cookie", b"c=1"), (b"Expect", b"100-continue")]) + b"PUT /x HTTP/1.1\r\nAccept\r\n"
+    return beats + flow_beats(rng, flow, split(rng, bad, 16, 32))
+
+
+SETS = {
+    "workload": (workload_set, 1001),
+    "basic_a": (basic_set, 1002),
+    "basic_b": (basic_set, 1003),
+    "backpressure": (backpressure_set, 1004),
+    "flows512": (flows512_set, 1005),
+    "body": (body_set, 1006),
+    "malformed": (malformed_set, 1007),
+    "framing": (framing_set, 1008),
+    "race": (race_set, 1009),
+    "tables_alt": (alternate_set, 1010),
+}
+
+# sets whose tokens come from the second image
+ALTERNATE_SETS = ("tables_alt",)
+
+
+
+def build_set(name):
+    function, seed = SETS[name]
+    return function(random.Random(seed))
+
+
+def beat_lines(beats):
+    return [HEADER_LINE] + [beat_line(beat) for beat in beats] + ["0" * 76]
+
+
+def token_lines(tokens):
+    return [HEADER_LINE] + ["%08x" % token for token in tokens] + ["0" * 8]
+
+
+def check_set(name, beats, tokens):
+    for beat in beats:
+        assert 0 <= beat.flow < FLOWS and len(beat.data) <= BEAT_BYTES
+        assert beat.data or not beat.tuser, "empty beat with tuser"
+        assert beat_line(beat) != "0" * 76
+    kinds = [engine.split_token(token)[1] for token in tokens]
+    if name in ("workload", "basic_a", "basic_b", "backpressure", "framing", "race"):
+        assert grammar.TOKEN_ERROR not in kinds, "%s: unexpected ERROR token" % name
+    if name == "workload":
+        assert sum(len(beat.data) for beat in beats) >= 60000
+        assert all(len(beat.data) == BEAT_BYTES for beat in beats)
+
+
+def generate():
+    images = {"tables": compile_tables.main_image(), "tables_alt": compile_tables.alternate_image()}
+    files = {}
+    for folder, image in images.items():
+        files[folder + "/state_table.hex"] = image.state_table_lines()
+        files[folder + "/transition_table.hex"] = image.transition_table_lines()
+
+    summary = []
+    for name in SETS:
+        beats = build_set(name)
+        image = images["tables_alt" if name in ALTERNATE_SETS else "tables"]
+        tokens = engine.tokens_for(image, beats)
+        check_set(name, beats, tokens)
+        files[name + "/beats.hex"] = beat_lines(beats)
+        files[name + "/tokens.hex"] = token_lines(tokens)
+        flows = len({beat.flow for beat in beats})
+        size = sum(len(beat.data) for beat in beats)
+        summary.append((name, flows, len(beats), size, len(tokens)))
+    return images, files, summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write tests/cases")
+    parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--check", action="store_true", help="compare with the files on disk, write nothing")
+    options = parser.parse_args()
+
+    images, files, summary = generate()
+    stale = []
+    for relative, lines in files.items():
+        path = os.path.join(options.output, relative)
+        text = "\n".join(lines) + "\n"
+        if options.check:
+            if not os.path.exists(path) or open(path).read() != text:
+                stale.append(relative)
+            continue
+        os.makedirs(os.path.dirname(path), exist_ok=True)
+        with open(path, "w") as handle:
+            handle.write(text)
+
+    for folder, image in images.items():
+        used = image.entries_used()
+        print("%-12s states %d, transition entries %d of %d (%.1f%%)"
+              % (folder, image.states_used(), used, compile_tables.TABLE_ENTRIES,
+                 100.0 * used / compile_tables.TABLE_ENTRIES))
+    print("%-12s %5s %6s %7s %7s" % ("set", "flows", "beats", "bytes", "tokens"))
+    for row in summary:
+        print("%-12s %5d %6d %7d %7d" % row)
+    if stale:
+        print("stale: " + " ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
