@@ -18,25 +18,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "handloom_tb",
-    "files": ["tb/handloom_tb.sv"],
+    "files": [
+      "tb/handloom_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min",
+      "+test=backpressure +seed=3",
+      "+test=tables",
+      "+test=flows512",
+      "+test=body",
+      "+test=malformed",
+      "+test=framing",
+      "+test=race",
+      "+test=ring_frames"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/engine.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/handloom_func.sdc", "constraints/handloom_shift.sdc"]},
-  "goal": {"figure": "bench_header_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/handloom_func.sdc",
+      "constraints/handloom_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_header_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
