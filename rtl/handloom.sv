@@ -2,7 +2,7 @@
 module handloom
   import hl_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
