@@ -249,7 +249,8 @@ A flow's context is 128 bits and is stored as one bank row.
    11        body          Counted body bytes are being skipped
    12        smuggle       Reserved for the stricter framing rule, 0 in the base revision
    15:13     reserved      0
-   47:16     offset        Bytes of the connection consumed so far, wraps
+   26:16     offset        Bytes of the connection consumed so far, modulo 2,048
+   47:27     reserved      0
    79:48     length        Accepted Content-Length in the headers, body bytes left in a body
    111:80    accumulator   Digit accumulator of the line being parsed
    127:112   reserved      0

@@ -7,7 +7,7 @@ from model.compile_tables import TABLE_ENTRIES, split_state_word
 
 ERROR = grammar.ERROR
 COUNT_LIMIT = 0xFFFFFFFF
-OFFSET_MASK = 0xFFFFFFFF
+OFFSET_MASK = 0x7FF
 TOKEN_OFFSET_MASK = 0x7FF
 
 HEX_VALUES = {ord(character): int(character, 16) for character in "0123456789abcdefABCDEF"}

@@ -2,8 +2,9 @@
 // port is given, in this order, to the clear walk, to a write-back from one of
 // the per-lane queues (round robin over lanes) and to the head of the
 // prefetch queue. A prefetch whose flow still has a write-back queued takes
-// that entry's data instead of reading the bank, and its fill leaves two
-// cycles after it is served either way.
+// that entry's data instead of reading the bank and cancels the entry, and its
+// fill leaves two cycles after it is served either way. A flush empties every
+// queue and the fill pipeline before the clear walk.
 module hl_context
   import hl_pkg::*;
 #(
@@ -60,6 +61,7 @@ module hl_context
   logic [LANES-1:0]             push;
   logic [LANES-1:0]             pop;
   logic [LANES-1:0][1:0]        superseded;
+  logic [LANES-1:0][1:0]        cancelled;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -117,7 +119,7 @@ module hl_context
           if (pop[lane] && (queue_head[lane] == 1'(entry))) begin
             queue_valid[lane][entry] <= 1'b0;
           end
-          if (superseded[lane][entry]) begin
+          if (superseded[lane][entry] || cancelled[lane][entry]) begin
             queue_live[lane][entry] <= 1'b0;
           end
         end
@@ -224,24 +226,44 @@ module hl_context
   end
 
   // prefetch queue
-  logic [PREFETCH_DEPTH-1:0][8:0]           prefetch_queue_flow;
-  logic [PREFETCH_DEPTH-1:0][LANE_BITS-1:0] prefetch_queue_lane;
-  logic [PREFETCH_DEPTH-1:0][2:0]           prefetch_queue_slot;
-  logic [1:0]                               prefetch_head;
-  logic [1:0]                               prefetch_tail;
-  logic [2:0]                               prefetch_count;
-  logic                                     prefetch_push;
-  logic                                     serve;
+  // The queue is a registered head and a store of three entries behind it, so
+  // the forwarding compares start straight from flops. A request that finds
+  // the store empty and the head free goes straight to the head. The head is
+  // refilled only in the cycle after a serve, which keeps the serve decision
+  // off the head's own inputs and still allows a prefetch every other cycle.
+  localparam int PREFETCH_STORE_DEPTH = PREFETCH_DEPTH - 1;
+
+  logic [PREFETCH_STORE_DEPTH-1:0][8:0]           prefetch_store_flow;
+  logic [PREFETCH_STORE_DEPTH-1:0][LANE_BITS-1:0] prefetch_store_lane;
+  logic [PREFETCH_STORE_DEPTH-1:0][2:0]           prefetch_store_slot;
+  logic [1:0]                                     prefetch_read;
+  logic [1:0]                                     prefetch_write;
+  logic [1:0]                                     prefetch_stored;
+  logic [2:0]                                     prefetch_count;
+  logic                                           prefetch_push;
+  logic                                           prefetch_head_valid;
+  logic [8:0]                                     prefetch_head_flow;
+  logic [LANE_BITS-1:0]                           prefetch_head_lane;
+  logic [2:0]                                     prefetch_head_slot;
+  logic                                           prefetch_head_free;
+  logic                                           prefetch_bypass;
+  logic                                           prefetch_store_write;
+  logic                                           prefetch_store_read;
+  logic                                           serve;
 
   assign prefetch_ready = (prefetch_count != 3'(PREFETCH_DEPTH)) && !clearing;
   assign prefetch_push = prefetch_valid && prefetch_ready && !flush;
+  assign prefetch_head_free = !prefetch_head_valid;
+  assign prefetch_bypass = prefetch_push && prefetch_head_free && (prefetch_stored == 2'd0);
+  assign prefetch_store_write = prefetch_push && !prefetch_bypass;
+  assign prefetch_store_read = prefetch_head_free && (prefetch_stored != 2'd0);
 
-  for (genvar entry = 0; entry < PREFETCH_DEPTH; entry++) begin : gen_prefetch
+  for (genvar entry = 0; entry < PREFETCH_STORE_DEPTH; entry++) begin : gen_prefetch
     logic entry_clk;
 
     hl_clock_gate u_gate (
       .clk       (clk),
-      .enable    (prefetch_push && (prefetch_tail == 2'(entry))),
+      .enable    (prefetch_store_write && (prefetch_write == 2'(entry))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -256,24 +278,54 @@ module hl_context
       slot_register <= prefetch_slot;
     end
 
-    assign prefetch_queue_flow[entry] = flow_register;
-    assign prefetch_queue_lane[entry] = lane_register;
-    assign prefetch_queue_slot[entry] = slot_register;
+    assign prefetch_store_flow[entry] = flow_register;
+    assign prefetch_store_lane[entry] = lane_register;
+    assign prefetch_store_slot[entry] = slot_register;
   end
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      prefetch_head <= 2'd0;
-      prefetch_tail <= 2'd0;
+      prefetch_read <= 2'd0;
+      prefetch_write <= 2'd0;
+      prefetch_stored <= 2'd0;
       prefetch_count <= 3'd0;
+      prefetch_head_valid <= 1'b0;
     end else begin
-      if (prefetch_push) begin
-        prefetch_tail <= prefetch_tail + 2'd1;
+      if (prefetch_store_write) begin
+        prefetch_write <= (prefetch_write == 2'(PREFETCH_STORE_DEPTH - 1)) ? 2'd0 : prefetch_write + 2'd1;
       end
-      if (serve) begin
-        prefetch_head <= prefetch_head + 2'd1;
+      if (prefetch_store_read) begin
+        prefetch_read <= (prefetch_read == 2'(PREFETCH_STORE_DEPTH - 1)) ? 2'd0 : prefetch_read + 2'd1;
       end
+      prefetch_stored <= prefetch_stored + {1'b0, prefetch_store_write} - {1'b0, prefetch_store_read};
       prefetch_count <= prefetch_count + {2'd0, prefetch_push} - {2'd0, serve};
+      if (prefetch_head_free) begin
+        prefetch_head_valid <= prefetch_push || (prefetch_stored != 2'd0);
+      end else if (serve) begin
+        prefetch_head_valid <= 1'b0;
+      end
+    end
+  end
+
+  // prefetch head register
+  logic prefetch_head_clk;
+
+  hl_clock_gate u_prefetch_head_gate (
+    .clk       (clk),
+    .enable    (prefetch_bypass || prefetch_store_read),
+    .scan_en   (scan_en),
+    .gated_clk (prefetch_head_clk)
+  );
+
+  always_ff @(posedge prefetch_head_clk) begin
+    if (prefetch_bypass) begin
+      prefetch_head_flow <= prefetch_flow;
+      prefetch_head_lane <= prefetch_lane;
+      prefetch_head_slot <= prefetch_slot;
+    end else begin
+      prefetch_head_flow <= prefetch_store_flow[prefetch_read];
+      prefetch_head_lane <= prefetch_store_lane[prefetch_read];
+      prefetch_head_slot <= prefetch_store_slot[prefetch_read];
     end
   end
 
@@ -286,7 +338,7 @@ module hl_context
   logic [127:0]       forward_data;
   logic [1:0]         read_grant;
 
-  assign serve_flow = prefetch_queue_flow[prefetch_head];
+  assign serve_flow = prefetch_head_flow;
   assign serve_bank = serve_flow[0];
 
   always_comb begin
@@ -309,8 +361,11 @@ module hl_context
 
   // A write-back of the same flow arriving in this cycle is queued first, so
   // the prefetch waits one cycle and then forwards from it.
-  assign serve = accepting && (prefetch_count != 3'd0) && !incoming_match
+  assign serve = accepting && prefetch_head_valid && !incoming_match
               && (forward_hit || !write_grant[serve_bank]);
+
+  // A forward cancels the entry it came from (P3), so the flow keeps one queued write-back at most.
+  assign cancelled = forward_match & {(2 * LANES){serve}};
 
   assign read_grant[0] = serve && !forward_hit && !serve_bank;
   assign read_grant[1] = serve && !forward_hit && serve_bank;
@@ -380,8 +435,8 @@ module hl_context
   );
 
   always_ff @(posedge served_clk) begin
-    served_lane <= prefetch_queue_lane[prefetch_head];
-    served_slot <= prefetch_queue_slot[prefetch_head];
+    served_lane <= prefetch_head_lane;
+    served_slot <= prefetch_head_slot;
     served_flow <= serve_flow;
     served_forward <= forward_hit;
     served_bank <= serve_bank;

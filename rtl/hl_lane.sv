@@ -46,6 +46,9 @@ module hl_lane
   output logic [31:0]  table_read_data
 );
 
+  // Reserved context bits are cleared once per lap, so synthesis keeps no flops for them.
+  localparam logic [127:0] CONTEXT_USED = {16'd0, 64'hFFFF_FFFF_FFFF_FFFF, 21'd0, 11'h7FF, 3'd0, 13'h1FFF};
+
   // barrel phase
   logic [2:0] phase;
 
@@ -72,6 +75,7 @@ module hl_lane
   logic         body_pending;
   logic         parse_turn;
   logic         skip_turn;
+  logic         restart_turn;
   logic [31:0]  remaining;
   logic [5:0]   skip_count;
   logic [7:0]   start_state;
@@ -83,6 +87,7 @@ module hl_lane
   assign turn_allowed = !rst && !flush && run_enable && offer_valid && record_valid[0];
   assign skip_turn = turn_allowed && body_pending;
   assign parse_turn = turn_allowed && !body_pending && (credit != 4'd0);
+  assign restart_turn = turn_allowed && offer_restart && (credit != 4'd0);
   assign start_state = offer_restart ? STATE_START : record_context[0][CTX_STATE +: 8];
 
   always_comb begin
@@ -167,14 +172,12 @@ module hl_lane
   logic [7:0]  default_3;
   logic [12:0] actions_3;
   logic [7:0]  byte_3;
-  logic [5:0]  count_3;
 
   always_ff @(posedge clk) begin
     index_low_3 <= index[2:0];
     default_3 <= state_row[20:13];
     actions_3 <= state_row[12:0];
     byte_3 <= byte_2;
-    count_3 <= count_2;
   end
 
   // transition write staging, word 3 goes straight to the macro
@@ -268,11 +271,14 @@ module hl_lane
 
   hl_length u_length (
     .clk              (clk),
-    .early_offset     (record_context[3][CTX_OFFSET +: 32]),
-    .early_length     (record_context[3][CTX_LENGTH +: 32]),
-    .early_accumulator(record_context[3][CTX_ACCUMULATOR +: 32]),
-    .early_byte       (byte_3),
-    .early_count      (count_3),
+    .offset_2         (record_context[2][CTX_OFFSET +: 11]),
+    .length_low_2     (record_context[2][CTX_LENGTH +: 16]),
+    .accumulator_low_2(record_context[2][CTX_ACCUMULATOR +: 17]),
+    .digit_2          (byte_2[3:0]),
+    .count_2          (count_2),
+    .length_3         (record_context[3][CTX_LENGTH +: 32]),
+    .accumulator_3    (record_context[3][CTX_ACCUMULATOR +: 32]),
+    .byte_3           (byte_3),
     .parse_turn       (parse_stage[5]),
     .skip_turn        (skip_stage[5]),
     .actions          (actions_5),
@@ -292,9 +298,10 @@ module hl_lane
   // A turn whose record was dropped by a flush still returns its credit.
   assign token_push = parse_stage[5] && record_valid[5] && length_token_valid;
 
+  // The token register loads on every parse turn to keep the op decode off the gate enable.
   hl_clock_gate u_token_gate (
     .clk       (clk),
-    .enable    (token_push),
+    .enable    (parse_stage[5]),
     .scan_en   (scan_en),
     .gated_clk (token_clk)
   );
@@ -337,10 +344,21 @@ module hl_lane
 
   // stage 6 swap
   logic [2:0] swap_point_slot;
+  logic [7:0] swap_point_select;
   logic       swap_take;
 
   assign swap_point_slot = phase + 3'd2;
   assign swap_take = swap_valid && (swap_slot == swap_point_slot) && !flush;
+
+  // The staging select drives every bit of the stage 7 record, so it is kept
+  // one-hot in its own register instead of being decoded from phase.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      swap_point_select <= 8'b0000_0100;
+    end else begin
+      swap_point_select <= {swap_point_select[6:0], swap_point_select[7]};
+    end
+  end
 
   // per-slot staging
   logic [7:0][8:0]   staging_flow;
@@ -373,8 +391,26 @@ module hl_lane
         staging_ready[s] <= 1'b0;
       end else if (fill_valid && (fill_slot == 3'(s))) begin
         staging_ready[s] <= 1'b1;
-      end else if (swap_take && (swap_point_slot == 3'(s))) begin
+      end else if (swap_take && swap_point_select[s]) begin
         staging_ready[s] <= 1'b0;
+      end
+    end
+  end
+
+  // staged record at the swap point
+  logic         staged_ready;
+  logic [8:0]   staged_flow;
+  logic [127:0] staged_context;
+
+  always_comb begin
+    staged_ready = 1'b0;
+    staged_flow = '0;
+    staged_context = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (swap_point_select[slot]) begin
+        staged_ready = staged_ready | staging_ready[slot];
+        staged_flow = staged_flow | staging_flow[slot];
+        staged_context = staged_context | staging_context[slot];
       end
     end
   end
@@ -413,7 +449,7 @@ module hl_lane
       record_valid[0] <= record_valid[7];
       record_valid[5:1] <= record_valid[4:0];
       record_valid[6] <= record_valid[5];
-      record_valid[7] <= swap_take ? staging_ready[swap_point_slot] : record_valid[6];
+      record_valid[7] <= swap_take ? staged_ready : record_valid[6];
     end
   end
 
@@ -423,7 +459,7 @@ module hl_lane
     record_context[0] <= record_context[7];
 
     record_flow[1] <= record_flow[0];
-    record_context[1] <= (parse_turn && offer_restart) ? '0 : record_context[0];
+    record_context[1] <= restart_turn ? '0 : record_context[0];
 
     record_flow[5:2] <= record_flow[4:1];
     record_context[5:2] <= record_context[4:1];
@@ -431,8 +467,8 @@ module hl_lane
     record_flow[6] <= record_flow[5];
     record_context[6] <= updated_context;
 
-    record_flow[7] <= swap_take ? staging_flow[swap_point_slot] : record_flow[6];
-    record_context[7] <= swap_take ? staging_context[swap_point_slot] : record_context[6];
+    record_flow[7] <= swap_take ? staged_flow : record_flow[6];
+    record_context[7] <= (swap_take ? staged_context : record_context[6]) & CONTEXT_USED;
   end
 
   // table readback

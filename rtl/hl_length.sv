@@ -1,19 +1,25 @@
-// Length unit of one lane. The arithmetic of a turn (offset and remaining
-// count, the decimal multiply-add, the compares on the length fields) is
-// started at stage 3 from the slot's context, which no stage changes between
-// 1 and 5, and finished at stage 4. Stage 5 then only decodes the action op
-// against the byte class and selects the new context and the token.
+// Length unit of one lane. The slot's context does not change between stages
+// 1 and 5, so we spread the arithmetic of a turn over stages 2 to 4 in pieces
+// of at most 18 bits. The remaining count and the decimal multiply-add take
+// their low half at stage 2 and their high half at stage 3. Stage 5 only
+// decodes the action op against the byte class and selects the new context
+// and the token.
 module hl_length
   import hl_pkg::*;
 (
   input  logic         clk,
 
+  // stage 2
+  input  logic [10:0]  offset_2,
+  input  logic [15:0]  length_low_2,
+  input  logic [16:0]  accumulator_low_2,
+  input  logic [3:0]   digit_2,
+  input  logic [5:0]   count_2,
+
   // stage 3
-  input  logic [31:0]  early_offset,
-  input  logic [31:0]  early_length,
-  input  logic [31:0]  early_accumulator,
-  input  logic [7:0]   early_byte,
-  input  logic [5:0]   early_count,
+  input  logic [31:0]  length_3,
+  input  logic [31:0]  accumulator_3,
+  input  logic [7:0]   byte_3,
 
   // stage 5
   input  logic         parse_turn,
@@ -27,18 +33,30 @@ module hl_length
   output logic [7:0]   token_arg
 );
 
+  // stage 3 registers, low halves
+  logic [10:0] offset_sum_3;
+  logic [16:0] remaining_low_3;
+  logic [18:0] decimal_low_3;
+
+  // A digit byte is 0x30 to 0x39, so its low nibble is the digit value.
+  always_ff @(posedge clk) begin
+    offset_sum_3 <= offset_2 + 11'(count_2);
+    remaining_low_3 <= {1'b0, length_low_2} - 17'(count_2);
+    decimal_low_3 <= 19'({accumulator_low_2[14:0], 3'd0}) + 19'({accumulator_low_2, 1'b0}) + 19'(digit_2);
+  end
+
   // stage 3 byte classes
   logic is_digit;
   logic is_hex_letter;
 
-  assign is_digit = (early_byte >= 8'h30) && (early_byte <= 8'h39);
-  assign is_hex_letter = ((early_byte >= 8'h41) && (early_byte <= 8'h46))
-                      || ((early_byte >= 8'h61) && (early_byte <= 8'h66));
+  assign is_digit = (byte_3 >= 8'h30) && (byte_3 <= 8'h39);
+  assign is_hex_letter = ((byte_3 >= 8'h41) && (byte_3 <= 8'h46))
+                      || ((byte_3 >= 8'h61) && (byte_3 <= 8'h66));
 
-  // stage 4 registers
-  logic [31:0] offset_sum_4;
+  // stage 4 registers, high halves
+  logic [10:0] offset_sum_4;
   logic [31:0] remaining_4;
-  logic [35:0] times_ten_4;
+  logic [35:0] decimal_4;
   logic [3:0]  digit_value_4;
   logic        is_space_4;
   logic        is_cr_4;
@@ -51,26 +69,28 @@ module hl_length
   logic        length_differs_4;
 
   always_ff @(posedge clk) begin
-    offset_sum_4 <= early_offset + {26'd0, early_count};
-    remaining_4 <= early_length - {26'd0, early_count};
-    times_ten_4 <= {1'b0, early_accumulator, 3'd0} + {3'd0, early_accumulator, 1'b0};
-    digit_value_4 <= is_hex_letter ? early_byte[3:0] + 4'd9 : early_byte[3:0];
-    is_space_4 <= early_byte == 8'h20;
-    is_cr_4 <= early_byte == 8'h0d;
-    is_lf_4 <= early_byte == 8'h0a;
-    is_colon_4 <= early_byte == 8'h3a;
+    offset_sum_4 <= offset_sum_3;
+    remaining_4 <= {length_3[31:16] - 16'(remaining_low_3[16]), remaining_low_3[15:0]};
+    decimal_4 <= {{1'b0, accumulator_3[31:15]} + {3'd0, accumulator_3[31:17]} + 18'(decimal_low_3[18]),
+                  decimal_low_3[17:0]};
+    digit_value_4 <= is_hex_letter ? byte_3[3:0] + 4'd9 : byte_3[3:0];
+    is_space_4 <= byte_3 == 8'h20;
+    is_cr_4 <= byte_3 == 8'h0d;
+    is_lf_4 <= byte_3 == 8'h0a;
+    is_colon_4 <= byte_3 == 8'h3a;
     is_digit_4 <= is_digit;
     is_hex_4 <= is_digit || is_hex_letter;
-    accumulator_nonzero_4 <= |early_accumulator;
-    length_nonzero_4 <= |early_length;
-    length_differs_4 <= early_accumulator != early_length;
+    accumulator_nonzero_4 <= |accumulator_3;
+    length_nonzero_4 <= |length_3;
+    length_differs_4 <= accumulator_3 != length_3;
   end
 
   // stage 5 registers
-  logic [31:0] offset_sum_5;
+  logic [10:0] offset_sum_5;
   logic [31:0] remaining_5;
   logic        remaining_zero_5;
-  logic [35:0] decimal_5;
+  logic [31:0] decimal_5;
+  logic        decimal_overflow_5;
   logic [3:0]  digit_value_5;
   logic        is_space_5;
   logic        is_cr_5;
@@ -86,7 +106,8 @@ module hl_length
     offset_sum_5 <= offset_sum_4;
     remaining_5 <= remaining_4;
     remaining_zero_5 <= remaining_4 == 32'd0;
-    decimal_5 <= times_ten_4 + {32'd0, digit_value_4};
+    decimal_5 <= decimal_4[31:0];
+    decimal_overflow_5 <= |decimal_4[35:32];
     digit_value_5 <= digit_value_4;
     is_space_5 <= is_space_4;
     is_cr_5 <= is_cr_4;
@@ -150,7 +171,7 @@ module hl_length
   // overflow
   logic overflow;
 
-  assign overflow = (decimal_digit && (|decimal_5[35:32]))
+  assign overflow = (decimal_digit && decimal_overflow_5)
                  || (hex_digit && (|accumulator[31:28]));
 
   // framing at the end of the header block
@@ -188,11 +209,11 @@ module hl_length
 
     if (parse_turn) begin
       next_context[CTX_STATE +: 8] = state_next;
-      next_context[CTX_OFFSET +: 32] = offset_sum_5;
+      next_context[CTX_OFFSET +: 11] = offset_sum_5;
     end
 
     if (skip_turn) begin
-      next_context[CTX_OFFSET +: 32] = offset_sum_5;
+      next_context[CTX_OFFSET +: 11] = offset_sum_5;
       next_context[CTX_LENGTH +: 32] = remaining_5;
       if (remaining_zero_5) begin
         next_context[CTX_BODY] = 1'b0;
@@ -200,7 +221,7 @@ module hl_length
     end
 
     if (decimal_digit) begin
-      next_context[CTX_ACCUMULATOR +: 32] = decimal_5[31:0];
+      next_context[CTX_ACCUMULATOR +: 32] = decimal_5;
     end
 
     if (hex_digit) begin

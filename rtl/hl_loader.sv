@@ -43,6 +43,7 @@ module hl_loader
   localparam logic [15:0] ADDRESS_SNAP_PARSED_BYTES = 16'h0007;
   localparam logic [15:0] ADDRESS_SNAP_CYCLES = 16'h0008;
   localparam int PARSED_COUNT_BITS = $clog2(LANES + 1);
+  localparam int READ_WAIT_LIMIT = 15;
 
   typedef enum logic [2:0] {
     LOADER_IDLE,
@@ -63,6 +64,26 @@ module hl_loader
     .q   (request_sync)
   );
 
+  // The lanes form lanes_idle from their stage 0 turn logic, so it is registered here
+  // before any decoding. It can then lag by one cycle, which is safe because the lanes
+  // can only leave idle while run_enable is set, and run_enable closes the tables anyway.
+  // STATUS and the table rules also wait for 16 stopped cycles, as the lanes can look
+  // idle for a moment while running.
+  logic       lanes_idle_registered;
+  logic [4:0] stopped_cycles;
+
+  always_ff @(posedge clk) begin
+    if (rst || run_enable) begin
+      lanes_idle_registered <= 1'b0;
+      stopped_cycles <= '0;
+    end else begin
+      lanes_idle_registered <= lanes_idle && stopped_cycles[4];
+      if (!stopped_cycles[4]) begin
+        stopped_cycles <= stopped_cycles + 1'b1;
+      end
+    end
+  end
+
   // word decode
   logic [1:0]  word_index;
   logic [15:0] word_address;
@@ -81,11 +102,17 @@ module hl_loader
   assign is_state_table = word_address[15:8] == ADDRESS_STATE_TABLE[15:8];
   assign is_transition_table = word_address[15:10] == ADDRESS_TRANSITION_TABLE[15:10];
   assign is_table = is_state_table || is_transition_table;
-  assign table_open = !run_enable && lanes_idle && !clearing;
+  assign table_open = !run_enable && lanes_idle_registered && !clearing;
+
+  // A readback of a lane that does not exist has no answer to wait for.
+  logic [LANE_BITS-1:0] readback_lane;
+  logic                 readback_lane_exists;
+
+  assign readback_lane_exists = int'(readback_lane) < LANES;
 
   always_comb begin
     if (is_table) begin
-      legal = 1'b1;
+      legal = ring_write || readback_lane_exists;
     end else if (ring_write) begin
       legal = word_address == ADDRESS_CONTROL || word_address == ADDRESS_SNAPSHOT;
     end else begin
@@ -125,6 +152,20 @@ module hl_loader
   assign read_register = perform && !ring_write && !is_table;
   assign read_table = perform && !ring_write && is_table;
   assign read_done = state == LOADER_READ_WAIT && readback_valid;
+
+  // bounded readback wait
+  logic [3:0] read_wait;
+  logic       read_timeout;
+
+  always_ff @(posedge clk) begin
+    if (rst || state != LOADER_READ_WAIT) begin
+      read_wait <= '0;
+    end else begin
+      read_wait <= read_wait + 1'b1;
+    end
+  end
+
+  assign read_timeout = state == LOADER_READ_WAIT && !readback_valid && read_wait == 4'(READ_WAIT_LIMIT);
 
   // handshake and sequencing
   logic       refused_write;
@@ -175,6 +216,9 @@ module hl_loader
             state <= LOADER_IDLE;
           end else if (read_table) begin
             state <= LOADER_READ_WAIT;
+          end else if (read_timeout) begin
+            verdict <= STATUS_BAD_ADDRESS;
+            state <= LOADER_ANSWER;
           end else if (perform || read_done) begin
             word_index <= word_index + 1'b1;
             word_address <= word_address + 1'b1;
@@ -238,8 +282,6 @@ module hl_loader
   end
 
   // control register
-  logic [LANE_BITS-1:0] readback_lane;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       run_enable <= 1'b0;
@@ -265,11 +307,18 @@ module hl_loader
   assign table_read_lane = readback_lane;
 
   // refused writes
+  // The count takes the refusal one cycle late, long before the answer can reach the ring.
+  logic refused_pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      refused_pending <= 1'b0;
       refused_count <= '0;
-    end else if (refused_write && refused_count != 16'hFFFF) begin
-      refused_count <= refused_count + 1'b1;
+    end else begin
+      refused_pending <= refused_write;
+      if (refused_pending && refused_count != 16'hFFFF) begin
+        refused_count <= refused_count + 1'b1;
+      end
     end
   end
 
@@ -290,6 +339,14 @@ module hl_loader
     end
   end
 
+  // Each counter is kept in two 16-bit halves. The carry into the upper half is
+  // decoded from the lower half directly, so it needs no long adder.
+  logic parsed_carry;
+  logic cycles_carry;
+
+  assign parsed_carry = (&parsed_bytes[15:3]) && ({1'b0, parsed_bytes[2:0]} + 4'(parsed_count) >= 4'd8);
+  assign cycles_carry = run_enable && (&cycles[15:0]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       parsed_reg <= '0;
@@ -299,10 +356,10 @@ module hl_loader
     end else begin
       parsed_reg <= parsed;
       parsed_count <= parsed_sum;
-      parsed_bytes <= parsed_bytes + 32'(parsed_count);
-      if (run_enable) begin
-        cycles <= cycles + 1'b1;
-      end
+      parsed_bytes[15:0] <= parsed_bytes[15:0] + 16'(parsed_count);
+      parsed_bytes[31:16] <= parsed_bytes[31:16] + 16'(parsed_carry);
+      cycles[15:0] <= cycles[15:0] + 16'(run_enable);
+      cycles[31:16] <= cycles[31:16] + 16'(cycles_carry);
     end
   end
 
@@ -328,7 +385,7 @@ module hl_loader
     case (word_address[3:0])
       ADDRESS_ID[3:0]:                register_value = {ID_VALUE, 8'(LANES)};
       ADDRESS_CONTROL[3:0]:           register_value = 32'({readback_lane, 3'b000, run_enable});
-      ADDRESS_STATUS[3:0]:            register_value = {27'd0, all_slots_used, lanes_idle, tables_dirty, clearing, run_enable};
+      ADDRESS_STATUS[3:0]:            register_value = {27'd0, all_slots_used, lanes_idle_registered, tables_dirty, clearing, run_enable};
       ADDRESS_REFUSED[3:0]:           register_value = {16'd0, refused_count};
       ADDRESS_PARSED_BYTES[3:0]:      register_value = parsed_bytes;
       ADDRESS_CYCLES[3:0]:            register_value = cycles;
@@ -382,7 +439,7 @@ module hl_loader
     if (rst) begin
       readback_valid <= 1'b0;
     end else begin
-      readback_valid <= table_read_valid[readback_lane];
+      readback_valid <= readback_lane_exists && table_read_valid[readback_lane];
     end
   end
 

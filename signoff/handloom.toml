@@ -37,12 +37,12 @@ reason = "the same reset synchronizers; scan shift leaves them as they are"
 # Register-ring handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request*", "u_loader.acknowledge*"]
+from = ["ring_request", "core_acknowledge"]
 reason = "four-phase request and acknowledge between ring_clk and clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.payload*", "u_loader.response*"]
+from = ["ring_write", "ring_address*", "ring_count*", "ring_data*", "core_status*", "core_read_data*"]
 reason = "held stable while the request (or acknowledge) is high and taken only after its synchronizer"
 
 [[inserted]]

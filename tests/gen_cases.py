@@ -374,6 +374,127 @@ def alternate_set(rng):
     return beats + flow_beats(rng, flow, split(rng, bad, 16, 32))
 
 
+# sets for the context protocol rules
+
+def header_stream(rng, size):
+    # requests without bodies, so a flow is inside a header for most of its bytes
+    stream = b""
+    while len(stream) < size:
+        stream += random_request_get(rng)
+    return stream
+
+
+def even_flows(rng, count):
+    return sorted(rng.sample(range(0, FLOWS, 2), count))
+
+
+def shuffled_rounds(rng, queues):
+    queues = [list(queue) for queue in queues if queue]
+    beats = []
+    while queues:
+        rng.shuffle(queues)
+        for queue in queues:
+            beats.append(queue.pop(0))
+        queues = [queue for queue in queues if queue]
+    return beats
+
+
+def returning(rng, queues, gap):
+    # a flow's next beat is due a drawn number of beats after its last one
+    pending = {index: list(queue) for index, queue in enumerate(queues) if queue}
+    ready = [(rng.randint(0, len(pending)), index) for index in pending]
+    beats = []
+    time = 0
+    while ready:
+        ready.sort()
+        due, index = ready.pop(0)
+        time = max(time, due) + 1
+        beats.append(pending[index].pop(0))
+        if pending[index]:
+            ready.append((time + gap(), index))
+    return beats
+
+
+def race_bind_set(rng):
+    # three flows for every slot, so a bind follows nearly every swap decision
+    flows = rng.sample(range(FLOWS), 72)
+    queues = [flow_beats(rng, flow, split(rng, header_stream(rng, 60), 1, 6), segment=(1, 1))
+              for flow in flows]
+    return shuffled_rounds(rng, queues)
+
+
+def race_place_set(rng):
+    # Full beats of a few flows keep the pool full, so the one-byte beats of the others
+    # wait at the input while their flows are swapped out.
+    fillers = rng.sample(range(FLOWS), 40)
+    racers, fillers = fillers[:30], fillers[30:]
+    queues = [flow_beats(rng, flow, split(rng, header_stream(rng, 40), 1, 2), segment=(1, 1))
+              for flow in racers]
+    beats = returning(rng, queues, lambda: rng.choice((rng.randint(1, 6), rng.randint(20, 34))))
+    filler_beats = [flow_beats(rng, flow, split(rng, header_stream(rng, 600), 32, 32), segment=(1, 4))
+                    for flow in fillers]
+    merged = []
+    stride = max(1, len(beats) // max(1, sum(len(queue) for queue in filler_beats)))
+    for position, beat in enumerate(beats):
+        merged.append(beat)
+        if position % stride == 0:
+            live = [queue for queue in filler_beats if queue]
+            if live:
+                merged.append(rng.choice(live).pop(0))
+    for queue in filler_beats:
+        merged.extend(queue)
+    return merged
+
+
+def race_forward_set(rng):
+    # One bank only, so write-backs wait for its port, and each flow comes back just
+    # after it can have left its slot. Its prefetch then meets its queued write-back.
+    flows = even_flows(rng, 30)
+    queues = [flow_beats(rng, flow, split(rng, header_stream(rng, 50), 1, 1), segment=(1, 1))
+              for flow in flows]
+    return returning(rng, queues, lambda: rng.choice((rng.randint(24, 34), rng.randint(24, 34),
+                                                      rng.randint(2, 8))))
+
+
+def writeback_burst_set(rng):
+    # Waves of 24 even flows and 24 odd flows take turns, one equal beat each, so a wave
+    # swaps out the other bank's flows in every slot of a rotation. Write-backs then go
+    # to one bank while the prefetches that make the swaps read the other.
+    even = even_flows(rng, 24)
+    odd = sorted(rng.sample(range(1, FLOWS, 2), 24))
+    queues = {}
+    for flow in even + odd:
+        stream = header_stream(rng, 160)
+        stream = stream[:len(stream) - len(stream) % 4]
+        queues[flow] = flow_beats(rng, flow, split(rng, stream, 4, 4), segment=(1, 1))
+    beats = []
+    while any(queues.values()):
+        for wave in (even, odd):
+            order = [flow for flow in wave if queues[flow]]
+            rng.shuffle(order)
+            beats += [queues[flow].pop(0) for flow in order]
+    return beats
+
+
+def flush_before_set(rng):
+    # run on the second image and cut by a stop; long headers on one bank
+    flows = even_flows(rng, 40)
+    queues = [flow_beats(rng, flow, split(rng, header_stream(rng, 200), 1, 4), segment=(1, 1))
+              for flow in flows]
+    return shuffled_rounds(rng, queues)
+
+
+def flush_after_set(rng):
+    # The flows of flush_before again, with no tuser: after the flush each one must start
+    # from the initial context.
+    flows = sorted({beat.flow for beat in flush_before_set(random.Random(SETS["flush_before"][1]))})
+    queues = [flow_beats(rng, flow, split(rng, request(b"GET", b"/after/%d" % flow,
+                                                       [(b"Host", b"f")]), 4, 16),
+                         restart=False, segment=(1, 1))
+              for flow in flows]
+    return shuffled_rounds(rng, queues)
+
+
 SETS = {
     "workload": (workload_set, 1001),
     "basic_a": (basic_set, 1002),
@@ -385,10 +506,16 @@ SETS = {
     "framing": (framing_set, 1008),
     "race": (race_set, 1009),
     "tables_alt": (alternate_set, 1010),
+    "race_bind_during_swap": (race_bind_set, 1011),
+    "race_place_during_swap": (race_place_set, 1012),
+    "race_forward_twice": (race_forward_set, 1013),
+    "writeback_burst": (writeback_burst_set, 1014),
+    "flush_before": (flush_before_set, 1015),
+    "flush_after": (flush_after_set, 1016),
 }
 
 # sets whose tokens come from the second image
-ALTERNATE_SETS = ("tables_alt",)
+ALTERNATE_SETS = ("tables_alt", "flush_before")
 
 
 
@@ -411,7 +538,9 @@ def check_set(name, beats, tokens):
         assert beat.data or not beat.tuser, "empty beat with tuser"
         assert beat_line(beat) != "0" * 76
     kinds = [engine.split_token(token)[1] for token in tokens]
-    if name in ("workload", "basic_a", "basic_b", "backpressure", "framing", "race"):
+    if name in ("workload", "basic_a", "basic_b", "backpressure", "framing", "race",
+                "race_bind_during_swap", "race_place_during_swap", "race_forward_twice",
+                "writeback_burst", "flush_before", "flush_after"):
         assert grammar.TOKEN_ERROR not in kinds, "%s: unexpected ERROR token" % name
     if name == "workload":
         assert sum(len(beat.data) for beat in beats) >= 60000

@@ -282,17 +282,30 @@ module context_tb;
   endtask
 
   // Every flow once, so the bank contents are compared with the reference.
+  // A held context goes back through the write-back port first, because a
+  // forwarded prefetch has cancelled the queued copy it came from.
   task automatic sweep_all();
     traffic = 1'b0;
     repeat (20) @(negedge clk);
+    directed = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < 8; slot++) begin
         if (slot_state[lane][slot] == HELD) begin
+          while (!writeback_room[lane]) begin
+            @(negedge clk);
+          end
+          writeback_valid[lane] = 1'b1;
+          writeback_flow[lane] = 9'(slot_flow[lane][slot]);
+          writeback_context[lane] = reference[slot_flow[lane][slot]];
           resident[slot_flow[lane][slot]] = 1'b0;
           slot_state[lane][slot] = FREE;
+          @(negedge clk);
+          writeback_valid[lane] = 1'b0;
+          @(negedge clk);
         end
       end
     end
+    directed = 1'b0;
     sweep_flow = 0;
     sweep = 1'b1;
     while (sweep_flow < 512) begin
@@ -438,9 +451,126 @@ module context_tb;
     while (slot_state[2][7] != HELD) begin
       @(negedge clk);
     end
-    slot_state[2][7] = FREE;
-    resident[2] = 1'b0;
+    write_back(2, 7);
+    @(negedge clk);
+    writeback_valid = '0;
     repeat (20) @(negedge clk);
+    directed = 1'b0;
+  endtask
+
+  // P3: flow 2 is written back from lane 0 behind three other bank-0 entries
+  // and prefetched while that entry is still queued. The forward must cancel
+  // the entry, so the bank never sees flow 2's row until its next write-back.
+  int  watch_flow = -1;
+  bit  watch_armed = 1'b0;
+  int  cancel_forwards = 0;
+
+  always @(posedge clk) begin
+    if (!rst && watch_flow >= 0) begin
+      if (watch_armed) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          if (dut.bank_enable[bank] && dut.bank_write[bank] && !dut.clearing
+              && bank == watch_flow % 2 && int'(dut.bank_address[bank]) == watch_flow / 2) begin
+            fail($sformatf("forwarded write-back of flow %0d still reached the bank", watch_flow));
+          end
+        end
+      end
+      if (dut.serve && dut.forward_hit && int'(dut.serve_flow) == watch_flow) begin
+        watch_armed <= 1'b1;
+        cancel_forwards++;
+      end
+    end
+  end
+
+  task automatic forward_cancel_case();
+    directed = 1'b1;
+    hold(0, 0, 2);
+    hold(1, 0, 4);
+    hold(2, 0, 6);
+    hold(0, 1, 8);
+    @(negedge clk);
+    write_back(1, 0);
+    write_back(2, 0);
+    write_back(0, 1);
+    @(negedge clk);
+    writeback_valid = '0;
+    write_back(0, 0);
+    @(negedge clk);
+    writeback_valid = '0;
+    watch_flow = 2;
+    prefetch_valid = 1'b1;
+    prefetch_flow = 9'd2;
+    prefetch_lane = 2'd1;
+    prefetch_slot = 3'd5;
+    resident[2] = 1'b1;
+    slot_state[1][5] = WAITING;
+    slot_flow[1][5] = 2;
+    slot_expected[1][5] = reference[2];
+    @(negedge clk);
+    prefetch_valid = 1'b0;
+    while (slot_state[1][5] != HELD) begin
+      @(negedge clk);
+    end
+    repeat (30) @(negedge clk);
+    if (cancel_forwards == 0) begin
+      fail("P3 case: the prefetch was not forwarded");
+    end
+    watch_armed = 1'b0;
+    watch_flow = -1;
+    write_back(1, 5);
+    @(negedge clk);
+    writeback_valid = '0;
+    repeat (10) @(negedge clk);
+    directed = 1'b0;
+  endtask
+
+  // P4: a flush while write-backs wait behind each other, prefetches are
+  // queued and a fill is on its way. After the flush no fill may arrive and
+  // no old write-back may reach a bank, which the sweep after the walk shows.
+  int fills_after_flush;
+
+  task automatic flush_case();
+    directed = 1'b1;
+    hold(0, 0, 10);
+    hold(1, 0, 12);
+    hold(2, 0, 14);
+    hold(0, 1, 16);
+    @(negedge clk);
+    write_back(0, 0);
+    write_back(1, 0);
+    write_back(2, 0);
+    prefetch_valid = 1'b1;
+    prefetch_flow = 9'd21;
+    prefetch_lane = 2'd1;
+    prefetch_slot = 3'd6;
+    resident[21] = 1'b1;
+    slot_state[1][6] = WAITING;
+    slot_flow[1][6] = 21;
+    slot_expected[1][6] = reference[21];
+    @(negedge clk);
+    writeback_valid = '0;
+    write_back(0, 1);
+    prefetch_flow = 9'd23;
+    prefetch_slot = 3'd7;
+    resident[23] = 1'b1;
+    slot_state[1][7] = WAITING;
+    slot_flow[1][7] = 23;
+    slot_expected[1][7] = reference[23];
+    @(negedge clk);
+    writeback_valid = '0;
+    prefetch_valid = 1'b0;
+    if (dut.queue_valid == '0 || dut.prefetch_count == 3'd0 || !(dut.served_valid || dut.fill_pending)) begin
+      fail("P4 case: queues or fill pipeline empty before the flush");
+    end
+    flush = 1'b1;
+    @(negedge clk);
+    flush = 1'b0;
+    fills_after_flush = fills;
+    wait_clear();
+    repeat (10) @(negedge clk);
+    if (fills != fills_after_flush) begin
+      fail("P4 case: fill after the flush");
+    end
     directed = 1'b0;
   endtask
 
@@ -514,13 +644,17 @@ module context_tb;
       fail("directed case left no entry retired");
     end
     sweep_all();
+    forward_cancel_case();
+    sweep_all();
+    flush_case();
+    sweep_all();
 
     traffic = 1'b0;
     repeat (20) @(negedge clk);
 
     $display("context_tb: prefetches %0d, fills %0d, write-backs %0d, forwards %0d, same-cycle %0d, stalls %0d, retired %0d, walks %0d",
              prefetches, fills, writebacks, forwards, same_cycle, stalls, retired, walks);
-    if (forwards == 0 || same_cycle == 0 || stalls == 0 || walks != 7) begin
+    if (forwards == 0 || same_cycle == 0 || stalls == 0 || walks != 8) begin
       fail("a case was not reached");
     end
     if (errors == 0) begin

@@ -5,7 +5,7 @@ module event_tb;
 
   import hl_pkg::*;
 
-  localparam int LANES = 4;
+  parameter int LANES = 4;
   localparam realtime PERIOD = 0.943ns;
 
   logic                   clk = 1'b0;

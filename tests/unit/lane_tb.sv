@@ -656,7 +656,10 @@ module lane_tb;
         logic [127:0] final_context;
         final_context = context_memory[flow];
         if (final_context[CTX_STATE +: 8] !== expected_state[flow]
-            || final_context[CTX_OFFSET +: 32] !== expected_offset[flow]
+            || final_context[CTX_OFFSET +: 32] !== (expected_offset[flow] & 32'h7FF)
+            || final_context[127:112] !== 16'd0
+            || final_context[CTX_OFFSET + 11 +: 21] !== 21'd0
+            || final_context[15:13] !== 3'd0
             || final_context[CTX_BODY] !== expected_body[flow]
             || final_context[CTX_LENGTH +: 32] !== expected_length[flow]) begin
           fail($sformatf("flow %0d context state %0d offset %0d body %0d length %h", flow,

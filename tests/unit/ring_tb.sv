@@ -5,10 +5,10 @@ module ring_tb;
 
   import hl_pkg::*;
 
-  localparam int LANES = 4;
+  parameter int LANES = 3;
   realtime core_period = 0.943ns;
   localparam realtime RING_PERIOD = 5ns;
-  localparam logic [31:0] ID_WORD = 32'h484C_0104;
+  localparam logic [31:0] ID_WORD = {ID_VALUE, 8'(LANES)};
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -149,6 +149,7 @@ module ring_tb;
 
   // stub lanes: idle after a delay, random parse pulses, table macros
   int idle_delay = 16;
+  bit lanes_mute = 1'b0;
   int stopped_cycles;
   longint parsed_total = 0;
   longint running_cycles = 0;
@@ -194,7 +195,7 @@ module ring_tb;
             transition_table[lane][table_row] <= {table_data, staging[lane][95:0]};
           end
         end else begin
-          read_stage_1_valid[lane] <= 1'b1;
+          read_stage_1_valid[lane] <= !lanes_mute;
           read_stage_1_data[lane] <= table_select ? transition_table[lane][table_row][32*table_word +: 32]
                                                   : state_table[lane][table_row];
         end
@@ -557,7 +558,7 @@ module ring_tb;
         fail($sformatf("lane %0d transition row 9 %h", lane, transition_table[lane][9]));
       end
     end
-    write_word(ADDRESS_CONTROL, 32'h30, STATUS_OK);
+    write_word(ADDRESS_CONTROL, 32'((LANES - 1) << 4), STATUS_OK);
     read_words(16'h2000 + 4 * 9, 4, read_data, STATUS_OK);
     for (int word = 0; word < 4; word++) begin
       if (read_data[word] != data[word]) begin
@@ -565,9 +566,23 @@ module ring_tb;
       end
     end
     read_words(16'h2000 + 4 * 9 + 2, 4, read_data, STATUS_OK);
-    if (read_data[0] != data[2] || read_data[2] != transition_table[3][10][31:0]) begin
+    if (read_data[0] != data[2] || read_data[2] != transition_table[LANES - 1][10][31:0]) begin
       fail("transition read across rows");
     end
+
+    // readback of a lane that does not exist, and of lanes that never answer
+    for (int lane = LANES; lane < 4; lane++) begin
+      write_word(ADDRESS_CONTROL, 32'(lane << 4), STATUS_OK);
+      read_word(16'h1005, value, STATUS_BAD_ADDRESS);
+      read_words(16'h2000 + 4 * 9, 2, read_data, STATUS_BAD_ADDRESS);
+      expect_read(ADDRESS_CONTROL, 32'(lane << 4));
+    end
+    write_word(ADDRESS_CONTROL, 32'h0, STATUS_OK);
+    lanes_mute = 1'b1;
+    read_word(16'h1005, value, STATUS_BAD_ADDRESS);
+    read_words(16'h2000 + 4 * 9, 3, read_data, STATUS_BAD_ADDRESS);
+    lanes_mute = 1'b0;
+    expect_read(16'h1005, 32'hCAFE_0005);
 
     // restart with dirty tables flushes exactly once
     begin
