@@ -9,6 +9,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 -include tb/bench.mk
 -include flow/flow.mk
 -include formal/model.mk
+-include scripts/own/own.mk
 
 .PHONY: all ci lock design-bench mutants early check-floorplan signoff cases models clean
 
