@@ -2,8 +2,10 @@
 module handloom_tb;
 
   // engine facts
-  localparam logic [31:0] ID_VALUE = 32'h484C_0104;
-  localparam int LANE_COUNT = 4;
+  localparam logic [23:0] ID_PREFIX = 24'h484C_01;
+  localparam int MIN_LANES = 3;
+  localparam int MAX_LANES = 5;
+  localparam int EGRESS_WORDS = 4;
   localparam int FLOWS = 512;
   localparam int CLEAR_CYCLES = 256;
   localparam int CORE_RESET_CYCLES = 4;
@@ -113,6 +115,10 @@ module handloom_tb;
   real core_high_ns = 0.471;
   real core_low_ns = 0.472;
   real watchdog_ns = 400000.0;
+
+  // engine identity, from the ID register
+  logic [31:0] id_value = '0;
+  int lane_count = EGRESS_WORDS;
 
   // reporting
 
@@ -379,7 +385,7 @@ module handloom_tb;
   logic [31:0] expect_queue [FLOWS][$];
   logic [31:0] old_queue [FLOWS][$];
   int flow_received [FLOWS];
-  logic [LANE_COUNT-1:0] flow_lanes [FLOWS];
+  logic [EGRESS_WORDS-1:0] flow_lanes [FLOWS];
   int old_matched = 0;
   bit old_phase = 1'b0;
   int expected_left = 0;
@@ -440,11 +446,14 @@ module handloom_tb;
     bit message_end = 1'b0;
     if (egress_tkeep == '0)
       fail("egress beat with no token");
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+    for (int lane = 0; lane < EGRESS_WORDS; lane++) begin
       logic [3:0] keep = egress_tkeep[4*lane +: 4];
       logic [31:0] token = egress_tdata[32*lane +: 32];
       if (keep != 4'h0 && keep != 4'hF)
         fail($sformatf("egress_tkeep %04h is not whole tokens", egress_tkeep));
+      if (keep != 4'h0 && lane >= lane_count)
+        fail($sformatf("egress_tkeep %04h marks word %0d, but the engine has %0d lanes",
+                       egress_tkeep, lane, lane_count));
       if (keep == 4'hF) begin
         if ((token[22:19] == KIND_HEADERS_END && token[18:11] == 8'd0) ||
             token[22:19] == KIND_MESSAGE_END || token[22:19] == KIND_ERROR)
@@ -519,6 +528,7 @@ module handloom_tb;
   bit ingress_active = 1'b0;
   bit ingress_pause = 1'b0;
   longint ingress_first_cycle = -1;
+  int ingress_held_cycles = 0;
 
   task automatic present_beat(int position);
     int index = beat_order[position];
@@ -554,6 +564,8 @@ module handloom_tb;
           present_beat(ingress_next);
       end
       taken = ingress_tvalid && ingress_tready;
+      if (ingress_tvalid && !ingress_tready)
+        ingress_held_cycles++;
     end
     ingress_active = 1'b0;
   endtask
@@ -565,6 +577,7 @@ module handloom_tb;
     ingress_pause = 1'b0;
     ingress_active = 1'b1;
     ingress_first_cycle = -1;
+    ingress_held_cycles = 0;
     fork
       ingress_run();
     join_none
@@ -877,11 +890,23 @@ module handloom_tb;
     check_id();
   endtask
 
+  // The first ID read sets the lane count, later ones must match it
   task automatic check_id();
     logic [31:0] value;
     ring_read_when_ready(ADDRESS_ID, value);
-    if (value != ID_VALUE)
-      fail($sformatf("ID reads %08h, expected %08h", value, ID_VALUE));
+    if (id_value != '0) begin
+      if (value != id_value)
+        fail($sformatf("ID reads %08h, expected %08h", value, id_value));
+      return;
+    end
+    if (value[31:8] != ID_PREFIX || value[7:0] < MIN_LANES || value[7:0] > MAX_LANES) begin
+      fail($sformatf("ID reads %08h, expected %06h followed by a lane count of %0d to %0d", value,
+                     ID_PREFIX, MIN_LANES, MAX_LANES));
+      finish_run();
+    end
+    id_value = value;
+    lane_count = int'(value[7:0]);
+    note($sformatf("ID %08h, %0d lanes", id_value, lane_count));
   endtask
 
   task automatic load_tables(string folder);
@@ -979,8 +1004,8 @@ module handloom_tb;
     start_ingress(gap_percent);
     wait_ingress(20000);
     wait_tokens(20000);
-    note($sformatf("set %s done: %0d tokens, %0d flows seen in more than one lane", set,
-                   tokens_received, flows_on_several_lanes()));
+    note($sformatf("set %s done: %0d tokens, %0d flows in several lanes, ingress held %0d cycles",
+                   set, tokens_received, flows_on_several_lanes(), ingress_held_cycles));
   endtask
 
   function automatic int flows_on_several_lanes();
@@ -1047,8 +1072,13 @@ module handloom_tb;
     note($sformatf("window %0d cycles, %0d bytes parsed", window, close_bytes - open_bytes));
     if (window < 10000)
       fail($sformatf("measurement window of %0d cycles is under 10000", window));
-    if (close_bytes - open_bytes > LANE_COUNT * window)
+    if (close_bytes - open_bytes > lane_count * window)
       fail("PARSED_BYTES rose faster than one byte per lane per cycle");
+
+    // The target equals the peak of one byte per lane per cycle, so any lost turn fails
+    if (close_bytes - open_bytes < lane_count * window)
+      fail($sformatf("%0d bytes parsed in %0d cycles, under the target of %0d per cycle",
+                     close_bytes - open_bytes, window, lane_count));
 
     // Both snapshots pass the same synchronizers, so their spacing matches ours within
     // a few ring cycles of jitter.
@@ -1238,7 +1268,7 @@ module handloom_tb;
     ring_wait_node_ready();
     ring_flush_rx();
     note("ring reset during a handshake");
-    ring_expect(ADDRESS_ID, ID_VALUE);
+    ring_expect(ADDRESS_ID, id_value);
     ring_expect(ADDRESS_CONTROL, 32'd1, 32'h1);
 
     // ring reset while idle, access in the first cycle the node can take
@@ -1246,7 +1276,7 @@ module handloom_tb;
     ring_random_phase();
     pulse_ring_reset(RING_RESET_CYCLES);
     ring_wait_node_ready();
-    ring_expect(ADDRESS_ID, ID_VALUE);
+    ring_expect(ADDRESS_ID, id_value);
     ring_read(ADDRESS_PARSED_BYTES, value);
     if (value < parsed_before)
       fail($sformatf("PARSED_BYTES fell from %0d to %0d over ring resets", parsed_before, value));
@@ -1295,7 +1325,7 @@ module handloom_tb;
     sent_cycle = ring_tx_cycles[0];
     ring_receive(value, data, responded, RING_TIMEOUT);
     transfer_cycles = int'(ring_cycle - sent_cycle);
-    if (!responded || data[31:0] != ID_VALUE)
+    if (!responded || data[31:0] != id_value)
       fail("ID read after minimum resets failed");
     note($sformatf("a read takes %0d ring cycles from header to response", transfer_cycles));
 
@@ -1313,11 +1343,11 @@ module handloom_tb;
           pulse_core_reset(CORE_RESET_CYCLES);
         end
       join
-      check_cut_access(write, ADDRESS_ID, ID_VALUE, status, data, responded, 1'b1,
+      check_cut_access(write, ADDRESS_ID, id_value, status, data, responded, 1'b1,
                        $sformatf("core reset at ring cycle %0d of a transfer", offset));
       outcomes = {outcomes, (responded && status == RESPONSE_OK) ? "O" : "B"};
       ring_read_when_ready(ADDRESS_ID, value);
-      if (value != ID_VALUE)
+      if (value != id_value)
         fail($sformatf("ID %08h after core reset at ring cycle %0d", value, offset));
     end
 
@@ -1382,7 +1412,7 @@ module handloom_tb;
       ring_wait(2);
       ring_flush_rx();
       ring_read_when_ready(ADDRESS_ID, value);
-      if (value != ID_VALUE)
+      if (value != id_value)
         fail($sformatf("ID %08h after both resets at ring cycle %0d", value, offset));
     end
 
@@ -1430,14 +1460,14 @@ module handloom_tb;
     load_tables("tables");
     ring_expect(ADDRESS_STATUS, 32'h0000_000C, 32'h0000_000F);
 
-    // readback: lane 0 in full, the others sampled
-    read_back_tables(0, 1, 1);
-    for (int lane = 1; lane < LANE_COUNT; lane++)
-      read_back_tables(lane, 8, 16);
-    note("readback done");
+    // readback of every lane in full
+    for (int lane = 0; lane < lane_count; lane++)
+      read_back_tables(lane, 1, 1);
+    note($sformatf("readback of %0d lanes done", lane_count));
 
     // refused accesses while running must change nothing
     start_engine();
+    ring_expect(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_000F);
     clear_expectations();
     load_beats("basic_a");
     load_tokens("basic_a", 1'b0);
@@ -1455,7 +1485,7 @@ module handloom_tb;
     ring_access(1'b0, ADDRESS_STATE_TABLE + 16'd4, 4, '0, status, data, responded);
     if (responded && status != RESPONSE_REFUSED)
       fail($sformatf("state table read while running answered %s", status_text(status)));
-    ring_expect(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
+    ring_expect(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_000F);
     wait_ingress(20000);
     wait_tokens(20000);
 
@@ -1483,7 +1513,7 @@ module handloom_tb;
     // second image, then restart from clean contexts
     load_tables("tables_alt");
     ring_expect(ADDRESS_STATUS, 32'h0000_000C, 32'h0000_000F);
-    for (int lane = 0; lane < LANE_COUNT; lane++)
+    for (int lane = 0; lane < lane_count; lane++)
       read_back_tables(lane, 16, 32);
     load_beats("tables_alt");
     load_tokens("tables_alt", 1'b0);
@@ -1515,25 +1545,109 @@ module handloom_tb;
     if (old_matched == old_before_restart)
       fail("no token was held in the event unit across the table change");
     ring_expect(ADDRESS_REFUSED, refused_before + 2);
+
+    flush_with_queued_writeback();
+
+    // a readback that names a lane the engine does not have
+    stop_engine();
+    read_missing_lanes();
+  endtask
+
+  // Stop while flows of one bank are being swapped out in every lane, change the tables
+  // and restart. The same flows then send a request without tuser, which must be parsed
+  // from the initial context under the new tables.
+  task automatic flush_with_queued_writeback();
+    int old_before;
+    load_beats("flush_before");
+    clear_expectations();
+    load_tokens("flush_before", 1'b1);
+    old_phase = 1'b1;
+    old_before = old_matched;
+    egress_ready_percent = 100;
+    start_ingress(0);
+    while (ingress_next < beat_count / 2)
+      @(negedge clk);
+    ingress_pause = 1'b1;
+    ring_write(ADDRESS_CONTROL, 32'd0);
+    while (ingress_active)
+      @(negedge clk);
+    stop_engine();
+    note($sformatf("flush_before stopped after %0d of %0d beats", ingress_next, beat_count));
+
+    load_tables("tables");
+    load_beats("flush_after");
+    load_tokens("flush_after", 1'b0);
+    start_ingress(0);
+    start_engine();
+    wait_ingress(20000);
+    wait_tokens(20000);
+    note($sformatf("%0d flush_before tokens left before the flush", old_matched - old_before));
+    if (old_matched == old_before)
+      fail("no flush_before token left before the flush");
+  endtask
+
+  // Table reads through CONTROL bits 5:4 naming a lane at or above the lane count must be
+  // answered BAD_ADDRESS. A hang here shows as a missing response, and the register
+  // reads after it show whether the loader came back.
+  task automatic read_missing_lanes();
+    logic [2:0] status;
+    logic [127:0] data;
+    bit responded;
+    for (int lane = lane_count; lane < 4; lane++) begin
+      ring_write(ADDRESS_CONTROL, 32'(lane) << 4);
+      ring_access(1'b0, ADDRESS_STATE_TABLE + 16'd8, 4, '0, status, data, responded);
+      if (!responded)
+        fail($sformatf("state table read of missing lane %0d: no response", lane));
+      else if (status != RESPONSE_BAD_ADDRESS)
+        fail($sformatf("state table read of missing lane %0d answered %s", lane,
+                       status_text(status)));
+      ring_access(1'b0, ADDRESS_TRANSITION_TABLE + 16'd20, 1, '0, status, data, responded);
+      if (!responded)
+        fail($sformatf("transition table read of missing lane %0d: no response", lane));
+      else if (status != RESPONSE_BAD_ADDRESS)
+        fail($sformatf("transition table read of missing lane %0d answered %s", lane,
+                       status_text(status)));
+      ring_expect(ADDRESS_CONTROL, 32'(lane) << 4);
+    end
+    ring_write(ADDRESS_CONTROL, 32'd0);
+    ring_expect(ADDRESS_STATUS, 32'h0000_0008, 32'h0000_000F);
   endtask
 
   task automatic test_backpressure();
+    bit pattern_done = 1'b0;
     standard_start();
+
+    // A plain flag ends the egress pattern, because disable fork would also stop the clocks
     fork
       begin
         int pattern [6] = '{30, 0, 70, 10, 100, 50};
         int step = 0;
-        while (1) begin
+        while (!pattern_done) begin
           core_wait(300 + $urandom_range(1500));
-          egress_ready_percent = pattern[step % 6];
+          if (!pattern_done)
+            egress_ready_percent = pattern[step % 6];
           step++;
         end
       end
     join_none
     run_set("backpressure", 50, 20, 2);
-    disable fork;
+    pattern_done = 1'b1;
     if (flows_on_several_lanes() == 0)
       fail("no flow moved between lanes, so the cross-lane token order went untested");
+
+    // writeback_burst: alternate waves of even and odd flows at full ingress and egress rate
+    run_set("writeback_burst", 100, 0);
+    if (flows_on_several_lanes() == 0)
+      fail("writeback_burst: no flow moved between lanes");
+  endtask
+
+  // More flows than slots, then the three swap races
+  task automatic test_race();
+    standard_start();
+    run_set("race", 90, 0);
+    run_set("race_bind_during_swap", 100, 0);
+    run_set("race_place_during_swap", 95, 0);
+    run_set("race_forward_twice", 100, 0);
   endtask
 
   task automatic test_ring_frames();
@@ -1550,7 +1664,7 @@ module handloom_tb;
 
     // multi-word read
     ring_access(1'b0, ADDRESS_ID, 4, '0, status, data, responded);
-    if (status != RESPONSE_OK || data[31:0] != ID_VALUE || data[63:32] != 32'h20 ||
+    if (status != RESPONSE_OK || data[31:0] != id_value || data[63:32] != 32'h20 ||
         data[68:64] != 5'h08 || data[127:96] != 32'd0)
       fail($sformatf("read of ID..REFUSED returned %s %032h", status_text(status), data));
 
@@ -1610,7 +1724,7 @@ module handloom_tb;
     ring_tx_words.push_back({1'b1, ring_header(4'd0, OP_READ, 8'd1, ADDRESS_ID)});
     ring_send();
     ring_receive(header, data, responded, RING_TIMEOUT);
-    if (!responded || header != 32'h0201_0000 || data[31:0] != ID_VALUE)
+    if (!responded || header != 32'h0201_0000 || data[31:0] != id_value)
       fail($sformatf("read after a cut frame answered %08h %08h", header, data[31:0]));
     ring_wait(20);
     if (ring_rx_queue.size() != 0)
@@ -1702,10 +1816,11 @@ module handloom_tb;
       "reset_min": test_reset_min();
       "backpressure": test_backpressure();
       "tables": test_tables();
-      "flows512", "body", "malformed", "framing", "race": begin
+      "flows512", "body", "malformed", "framing": begin
         standard_start();
-        run_set(test_name, test_name == "race" ? 90 : 85, test_name == "race" ? 0 : 5);
+        run_set(test_name, 85, 5);
       end
+      "race": test_race();
       "ring_frames": test_ring_frames();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

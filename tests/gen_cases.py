@@ -431,7 +431,8 @@ def race_place_set(rng):
     queues = [flow_beats(rng, flow, split(rng, header_stream(rng, 40), 1, 2), segment=(1, 1))
               for flow in racers]
     beats = returning(rng, queues, lambda: rng.choice((rng.randint(1, 6), rng.randint(20, 34))))
-    filler_beats = [flow_beats(rng, flow, split(rng, header_stream(rng, 600), 32, 32), segment=(1, 4))
+    filler_beats = [flow_beats(rng, flow, split(rng, header_stream(rng, 600), 32, 32),
+                               segment=(1, 4))
                     for flow in fillers]
     merged = []
     stride = max(1, len(beats) // max(1, sum(len(queue) for queue in filler_beats)))
@@ -447,8 +448,8 @@ def race_place_set(rng):
 
 
 def race_forward_set(rng):
-    # One bank only, so write-backs wait for its port, and each flow comes back just
-    # after it can have left its slot. Its prefetch then meets its queued write-back.
+    # One bank only, so write-backs compete for its port, and each flow comes back just
+    # after it can have left its slot, so that its prefetch may find its write-back queued.
     flows = even_flows(rng, 30)
     queues = [flow_beats(rng, flow, split(rng, header_stream(rng, 50), 1, 1), segment=(1, 1))
               for flow in flows]
