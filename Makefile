@@ -11,9 +11,20 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 -include formal/model.mk
 -include scripts/own/own.mk
 
-.PHONY: all ci lock design-bench mutants early check-floorplan signoff cases models clean
+.PHONY: all ci lock signoff signoff-run handoff cases models clean
 
-all: signoff
+all: signoff handoff
+
+# Full sign-off: every result from a clean checkout to GDS, then the command and our own checks.
+# Both always run, and the target fails if either fails.
+signoff: gds layout-image
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
 
 models:
 	sh scripts/sim_models.sh build/models

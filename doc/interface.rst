@@ -84,12 +84,12 @@ Ports
      - out
      - 128
      - clk
-     - Up to four token words, word ``L`` at bits ``32L+31:32L``
+     - One token word per lane, word ``L`` at bits ``32L+31:32L``. With three lanes, word 3 is always zero
    * - ``egress_tkeep``
      - out
      - 16
      - clk
-     - Bits ``4L+3:4L`` all set when word ``L`` carries a token
+     - Bits ``4L+3:4L`` all set when word ``L`` carries a token. With three lanes, bits 15:12 are always 0
    * - ``egress_tlast``
      - out
      - 1
@@ -141,14 +141,14 @@ Ports
      -
      - Scan chain outputs, tied low in the RTL
 
-``ingress_tready``, every ``egress_*`` output and every ``ring_out_*`` output come straight from flops. The ingress inputs are registered before any logic. The port budgets of the functional mode are 380 ps in and out for ``ingress_*``, 470 ps for ``egress_*`` and 2.2 ns for ``ring_*``. In scan shift every port has 4 ns in and out of the 10 ns period.
+``ingress_tready``, every ``egress_*`` output and every ``ring_out_*`` output come straight from flops (through one port buffer). ``ingress_tvalid`` and ``ingress_tkeep[0]`` pass a few gates into the write enable of the skid FIFO, and the other ingress inputs go straight to its registers. The port budgets of the functional mode are 380 ps in and out for ``ingress_*``, 470 ps for ``egress_*`` and 2.2 ns for ``ring_*``. In scan shift every port has 4 ns in and out of the 10 ns period.
 
 Ingress
 =======
 
 A beat is transferred in a cycle where ``ingress_tvalid`` and ``ingress_tready`` are both high. Its byte count is the number of leading ones in ``ingress_tkeep`` (1 to 32). A beat with ``ingress_tkeep[0]`` low carries no bytes and is accepted and dropped. Beats of different flows may interleave in any order, beat by beat, and the beats of one flow are parsed in the order they are accepted. ``ingress_tuser`` on a beat makes its first byte start from the initial context, so a reused flow ID does not inherit the old connection's state.
 
-``ingress_tready`` is low while the core is in reset, during the clear walk, during a flush and while ``run_enable`` is 0. It also falls when the input FIFO is full.
+``ingress_tready`` is low from the first ``clk`` edge of a core reset, during the clear walk, during a flush and while ``run_enable`` is 0. It also falls when the two-entry skid FIFO is full. It is registered, so it follows these conditions one cycle late, and a beat accepted in that cycle is kept in the FIFO. The dispatcher places at most one beat every two cycles, so the engine parses at its full rate only while beats average 6 bytes or more.
 
 Tokens and egress
 =================
@@ -224,7 +224,7 @@ A token word has four fields:
 
 Kinds 0 and 11 to 15 are not used. The arguments of METHOD, VERSION, STATUS and FIELD come from the table image, and the values above are those of the reference model's grammar.
 
-An egress beat carries the tokens that the lanes made in one cycle. Word ``L`` holds lane ``L``'s token if that lane made one, and ``egress_tkeep[4L+3:4L]`` is then ``4'hf``. Words with their ``tkeep`` bits low carry no token and their contents are not specified. ``egress_tlast`` is set when the beat carries HEADERS_END with framing 0, MESSAGE_END or ERROR. The tokens of one flow leave in the order in which the flow's bytes were parsed, also when the flow moves between lanes. The order between flows is free.
+An egress beat carries the tokens that the lanes made in one cycle. Word ``L`` holds lane ``L``'s token if that lane made one, and ``egress_tkeep[4L+3:4L]`` is then ``4'hf``. Words with their ``tkeep`` bits low carry no token and are zero. ``egress_tlast`` is set when the beat carries HEADERS_END with framing 0, MESSAGE_END or ERROR. The tokens of one flow leave in the order in which the flow's bytes were parsed, also when the flow moves between lanes. The order between flows is free.
 
 As an example, flow 7 opens a connection with ``GET / HTTP/1.1`` CR LF ``Host: a`` CR LF CR LF. The bytes are at offsets 0 to 26, and the standard tables make these tokens:
 
@@ -277,14 +277,14 @@ The ring is a chain of the engines' ring ports, driven and closed by a ring mast
      - op: 2 RESPONSE
    * - 23:16
      - count of words, 1 to 4
-     - count of data words that follow (READ: the request's count, WRITE: 0)
+     - count of data words that follow (READ: the request's count, WRITE and BAD_FRAME: 0)
    * - 15:0
      - word address of the first word
      - status
 
 A WRITE header is followed by ``count`` data words for the addresses ``address``, ``address + 1`` and on. A READ has no data words.
 
-A node that receives a request header with a hop count other than 0 passes the frame on one ring cycle later, with the hop count decremented in the header and the other words unchanged. Responses and frames with other ops are passed on unchanged. A READ or WRITE with hop count 0 is for this engine and is not passed on. When all its words have arrived, the node performs it in the core and then sends a response frame, whose data words are 0 if the status is not OK. A ring frame is addressed by hop count, so the engines need no ID strap.
+A node that receives a request header with a hop count other than 0 passes the frame on one ring cycle later, with the hop count decremented in the header and the other words unchanged. Responses and frames with other ops are passed on unchanged. A READ or WRITE with hop count 0 is for this engine and is not passed on. When all its words have arrived, the node performs it in the core and then sends a response frame, one word per ring cycle, whose data words are 0 if the status is not OK. If such a frame's count is outside 1 to 4, the node answers BAD_FRAME at once, with a count of 0, and drops the words that follow. A ring frame is addressed by hop count, so the engines need no ID strap.
 
 .. list-table:: Response status
    :header-rows: 1
@@ -303,14 +303,16 @@ A node that receives a request header with a hop count other than 0 passes the f
      - Table access while running or before ``lanes_idle``, nothing performed
    * - 3
      - BAD_ADDRESS
-     - A word's address is not in the map, or not allowed for the op
+     - A word's address is not in the map or not allowed for the op, or a table read found no answer, nothing performed
    * - 4
      - BAD_FRAME
      - count outside 1 to 4, nothing performed
 
-A frame is checked word by word before anything is done. It is performed only if every word is allowed. Otherwise nothing is performed and the status is BAD_ADDRESS if any address is illegal, else REFUSED.
+A frame is checked word by word before anything is done, and it is performed only if every word is allowed, so a frame of several words is performed whole or not at all. The status follows this priority: BUSY if the core is in reset or clearing when the request arrives, else BAD_ADDRESS if any word's address is illegal, else REFUSED if any word is a table access that is not open. A table read that names a lane the engine does not have (CONTROL bits 5:4 at ``LANES`` or above) is illegal. A table read that gets no answer from its lane within 15 ``clk`` cycles is answered BAD_ADDRESS as well. The one exception to whole frames is a reset in the middle of performing one, see Where requests meet.
 
-The ring master keeps one request outstanding at a time and waits for its response before it sends the next. Words that reach a node while it is sending its own response are dropped. A ``ring_in_start`` in the middle of a frame ends that frame, which is dropped. If that frame was being passed on, its first part has already left, and the next node drops it when it sees the new start. After a ring reset the node ignores every word until the first ``ring_in_start``.
+The ring master keeps one request outstanding at a time and waits for its response before it sends the next. A node is busy from the last word of a frame for itself until the last word of its response has left, and every word that reaches it in that time is dropped, frames for other engines included. After the response the node ignores words until the next ``ring_in_start``. A ``ring_in_start`` in the middle of a frame ends that frame, which is dropped. If that frame was being passed on, its first part has already left, and the next node drops it when it sees the new start. After a ring reset the node takes words from the third ``ring_clk`` edge after ``ring_rst_n`` rises, and it ignores every word until the first ``ring_in_start``.
+
+After a ring reset, or after the node gave up on a core in reset, the node raises its next request to the core only when the core's acknowledge has been low for 15 ring cycles. The first access after a ring reset is therefore answered about 15 ring cycles later than usual. Frames for other engines pass at once.
 
 Example: writing row 5 of the transition table in the third engine from the master (hop count 2). The row's words go to addresses ``0x2014`` to ``0x2017``.
 
@@ -343,7 +345,7 @@ Example: reading STATUS of the first engine (hop count 0). The request is the si
 Register map
 ============
 
-Addresses are word addresses. A WRITE to a read-only register and a READ of SNAPSHOT are BAD_ADDRESS, as is any address not listed.
+Addresses are word addresses. A WRITE to a read-only register and a READ of SNAPSHOT are BAD_ADDRESS, as is any address not listed (for example ``0x0009`` to ``0x0FFF``, ``0x1100`` and ``0x2400``).
 
 .. list-table:: Core registers
    :header-rows: 1
@@ -355,11 +357,11 @@ Addresses are word addresses. A WRITE to a read-only register and a READ of SNAP
    * - ``0x0000``
      - ID
      - RO
-     - ``0x484C_0104``: 'H', 'L', version 1, ``LANES`` in bits 7:0
+     - ``0x484C_0103``: 'H', 'L', version 1, ``LANES`` (3) in bits 7:0
    * - ``0x0001``
      - CONTROL
      - RW
-     - Bit 0 ``run_enable``, bits 5:4 lane read by table reads
+     - Bit 0 ``run_enable``, bits 5:4 lane read by table reads. Other bits read as 0
    * - ``0x0002``
      - STATUS
      - RO
@@ -367,11 +369,11 @@ Addresses are word addresses. A WRITE to a read-only register and a READ of SNAP
    * - ``0x0003``
      - REFUSED
      - RO
-     - Refused table write frames, 16 bits, saturating
+     - Write frames answered REFUSED, 16 bits, saturating
    * - ``0x0004``
      - PARSED_BYTES
      - RO
-     - Bytes parsed by all lanes (parse turns), 32 bits, wraps
+     - Bytes parsed by all lanes (parse turns, not skipped body bytes), 32 bits, wraps
    * - ``0x0005``
      - CYCLES
      - RO
@@ -397,9 +399,11 @@ Addresses are word addresses. A WRITE to a read-only register and a READ of SNAP
      - RW
      - Word w of transition-table row r, w = 0 is bits 31:0
 
-A core reset clears CONTROL, STATUS bits 2 and 4, REFUSED, PARSED_BYTES, CYCLES and the two SNAP registers. ``all_slots_used`` is set once every slot has held a flow since the last reset or flush. ``lanes_idle`` is set after ``run_enable`` has been 0 for 16 cycles.
+A core reset clears CONTROL, STATUS bits 2 and 4, REFUSED, PARSED_BYTES, CYCLES and the two SNAP registers. ``all_slots_used`` is set once every slot has held a flow since the last reset or flush. ``lanes_idle`` is set only after ``run_enable`` has been 0 for 16 cycles and the lanes have no turn in flight, and it is clear whenever ``run_enable`` is set. A running engine therefore reads STATUS ``0x01`` in bits 3:0.
 
-Table writes and reads are allowed only while ``run_enable`` is 0 and ``lanes_idle`` is set. Otherwise they are answered REFUSED, and a refused write frame adds one to REFUSED. During the clear walk every access is answered BUSY. Writes go to every lane. Reads return the lane chosen by CONTROL bits 5:4. Any allowed table write sets ``tables_dirty``, and the next CONTROL write that sets ``run_enable`` then flushes every flow and runs the clear walk before ``ingress_tready`` rises.
+PARSED_BYTES lags the lanes' parse turns by 2 cycles, while CYCLES counts in the cycle itself. A SNAPSHOT write copies both in the same cycle, so a window between two snapshots is off by at most the bytes of 2 cycles at its ends.
+
+Table writes and reads are allowed only while ``run_enable`` is 0 and ``lanes_idle`` is set. Otherwise they are answered REFUSED, and a refused write frame adds one to REFUSED (a refused read does not). During the clear walk every access is answered BUSY. Writes go to every lane. Reads return the lane chosen by CONTROL bits 5:4, and a value of 3 names no lane, so table reads are then BAD_ADDRESS. Any allowed table write sets ``tables_dirty``, and the next CONTROL write that sets ``run_enable`` on the stopped engine then flushes every flow and runs the clear walk before ``ingress_tready`` rises.
 
 Table image
 ===========
@@ -417,15 +421,19 @@ Where requests meet
    * - Requests
      - Outcome
    * - Clear walk, write-back and prefetch on one context bank port
-     - Clear walk first, then write-back, then prefetch
+     - Clear walk first, then write-back (round-robin over the lanes), then prefetch
    * - A beat for a flow whose context is being swapped out of its slot
-     - The beat waits at the input until the context is in the write-back queue, then the flow is bound again
+     - The beat waits at the input until the flow's write-back is queued, then the flow is bound again
    * - A prefetch for a flow whose write-back is still queued
-     - The context comes from the youngest queued write-back, which is then cancelled, and the bank is not read
-   * - Swap-out of a flow and placement of a new beat of that flow in one cycle
-     - The swap wins, and the beat waits as in the second row
+     - The context comes from the queued write-back, which is then cancelled, and the bank is not read
+   * - A prefetch for a flow whose write-back arrives in the same cycle
+     - The prefetch waits one cycle and then forwards from the new entry
+   * - A swap request for a slot and placement of a new beat of the flow it would swap out, in one cycle
+     - The swap wins, and the beat waits as in the second row, also when the swap then loses arbitration
    * - A table write or read while running or before ``lanes_idle``
      - REFUSED, and a refused write frame counts in REFUSED
+   * - A frame with an illegal word and a refused table word
+     - BAD_ADDRESS, nothing performed
    * - Tokens of one flow from two lanes
      - They leave in production order. One flow never has tokens from two lanes in the same cycle
    * - Tokens of different flows
@@ -433,17 +441,19 @@ Where requests meet
    * - A ring access to a core register during core reset or the clear walk
      - BUSY, nothing performed
    * - A core reset while a ring access is under way
-     - BUSY if the ring node has not yet seen the acknowledge. The access may have been performed, and every register write can be repeated safely
+     - BUSY if the ring node has not yet seen the acknowledge. The access may have been performed in full or, for a frame of several words, in part. Every register write can be repeated safely
    * - A ring reset while a ring access is under way
-     - The response is lost. The access may have been performed
+     - The response is lost. The core stops at once, so the access may have been performed in full, in part or not at all
    * - A new ``ring_in_start`` inside a frame
      - The cut frame is dropped, and the new frame is handled
-   * - Ring words while the node sends its response
-     - Dropped
+   * - Ring words while the node is busy with its own request or response
+     - Dropped, frames for other engines included
    * - ``ingress_tuser`` on a beat of a flow that is already resident
      - The beat goes to the flow's slot, and its first byte starts from the initial context
+   * - SNAPSHOT write while the lanes parse
+     - PARSED_BYTES and CYCLES are copied in the same cycle, with PARSED_BYTES 2 cycles behind the lanes
 
 Resets at the ports
 ===================
 
-While ``rst_n`` is low and during the clear walk after it, ``ingress_tready`` and ``egress_tvalid`` are low and ring accesses to core registers get BUSY, while the ring node goes on passing frames for other engines. While ``ring_rst_n`` is low the ring outputs are 0, and the core goes on parsing. A beat or a ring word offered in the first cycle after a reset ends is handled by the ordinary rules: the beat waits for ``ingress_tready``, and the ring word is ignored unless it starts a frame. The minimum length of each reset is given in the handloom specification, section Minimum reset lengths.
+While ``rst_n`` is low and during the clear walk after it, no port of the core accepts a transfer: ``ingress_tready`` and ``egress_tvalid`` are low and ring accesses to core registers get BUSY, while the ring node goes on passing frames for other engines. Tokens still in the event unit are lost. Note that ``ingress_tready`` is a register with a synchronous reset, so it falls only at the first ``clk`` edge that sees the reset. A beat that a source hands over on that edge is accepted and lost. This misses the rule above and is open (handloom design review, section Later findings). From the first ``ring_clk`` edge that sees ``ring_rst_n`` low the ring outputs are 0, and the core goes on parsing. A beat or a ring word offered in the first cycle after a reset ends is handled by the ordinary rules: the beat waits for ``ingress_tready``, and the ring word is ignored unless it starts a frame and reaches the node from the third ``ring_clk`` edge after release. The minimum length of each reset is given in the handloom specification, section Minimum reset lengths.

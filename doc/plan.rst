@@ -2,7 +2,7 @@
 handloom specification
 ======================
 
-handloom is one HTTP/1.x parsing engine of a DPI SmartNIC, and the chip carries twelve of them. It takes reassembled TCP payload as 256-bit AXI4-Stream beats tagged with a flow ID, runs the bytes of every flow through a table-driven DFA, and sends tokens (method, target, field IDs, message boundaries, errors) to the classifier on a 128-bit AXI4-Stream. The block is flat, in ASAP7, with four lanes, about 50,000 placed cells and ten SRAM macros. It is built with our own Yosys and OpenROAD scripts.
+handloom is one HTTP/1.x parsing engine of a DPI SmartNIC, and the chip carries twelve of them. It takes reassembled TCP payload as 256-bit AXI4-Stream beats tagged with a flow ID, runs the bytes of every flow through a table-driven DFA, and sends tokens (method, target, field IDs, message boundaries, errors) to the classifier on a 128-bit AXI4-Stream. The block is flat, in ASAP7, with three lanes and eight SRAM macros. It is built with our own Yosys and OpenROAD scripts.
 
 Ports, registers, ring frames and token words are specified in the handloom interface. The limits quoted here are the specification's, and sign-off checks them.
 
@@ -17,8 +17,8 @@ Data moves west to east. Ingress beats enter on the west edge and the dispatcher
    Unit              Module           Job
    ================= ================ =====================================================================
    Dispatcher        ``hl_dispatch``  Accepts beats, keeps the pool, binds flows to slots, offers bytes
-   Lane (x4)         ``hl_lane``      Eight-slot barrel running the DFA, per-slot context staging
-   Length unit (x4)  ``hl_length``    Action ops, Content-Length and chunk-size decoding, tokens
+   Lane (x3)         ``hl_lane``      Eight-slot barrel running the DFA, per-slot context staging
+   Length unit (x3)  ``hl_length``    Action ops, Content-Length and chunk-size decoding, tokens
    Context manager   ``hl_context``   Two context banks, prefetch, write-back queues, clear walk
    Event unit        ``hl_event``     Token FIFO per lane, order queue, egress
    Loader            ``hl_loader``    Core registers, table writes and reads, core side of the CDC
@@ -30,50 +30,81 @@ SRAMs, clock gates and synchronizers stand behind the wrappers ``hl_sram_256x32`
 Main sizes
 ----------
 
+The lane count was set from the first synthesis (run synth-1). The same RTL gave 90,003 cells at four lanes and 71,804 at three, and the first placement at four lanes held 99,063 cells (run place-1). The rule is to take the count within 3 to 5 that comes nearest 50,000 placed cells, and that is three, so ``LANES`` is 3.
+
 .. table:: Sizes
 
    ======================== ========= ==========================================================
    Quantity                 Value     Reason
    ======================== ========= ==========================================================
-   ``LANES``                4         Legal range 3 to 5. Four give the 4 bytes per cycle target
+   ``LANES``                3         Legal range 3 to 5, nearest to 50,000 placed cells
    Slots per lane           8         Set by the lane loop below
-   Slots                    32        ``LANES`` x 8
+   Slots                    24        ``LANES`` x 8
    Flows                    512       9-bit flow ID
-   Pool entries             32        One ready beat behind every slot's active beat
-   Staging registers        32        One per slot
+   Residency entries        48        Current and next residency of every slot
+   Pool entries             32        Fixed, shared by all slots
+   Active beat registers    24        One per slot, so 56 beats are held in all
+   Staging registers        24        One per slot
+   Prefetch queue           4         Registered head and three entries behind it
+   Write-back queue         2         Per lane
    Event FIFO depth         12        Credit loop of a lane, see Event unit
-   Order queue depth        48        ``LANES`` x 12
-   SRAM macros              10        2 x ``LANES`` + 2 context banks
+   Order queue depth        36        ``LANES`` x 12
+   SRAM macros              8         2 x ``LANES`` + 2 context banks
    ======================== ========= ==========================================================
 
-The peak rate is one byte per lane per cycle, 4.0 bytes per cycle. At 1.06 GHz that is 4.24 GB/s or 33.9 Gb/s, and twelve engines carry 407 Gb/s of inspected traffic. The sustained target equals the peak, so the figure is taken only over a steady-state window with a stated ingress interleaving (see Throughput).
+The peak rate is one byte per lane per cycle, and the header-rate target follows ``LANES``: N lanes give a target of N bytes per cycle, 3.0 with three lanes. At 1.06 GHz that is 3.18 GB/s or 25.4 Gb/s, and twelve engines carry about 305 Gb/s of inspected traffic. The sustained target equals the peak, so the figure is taken only over a steady-state window with a stated ingress interleaving (see Throughput).
+
+Note that the locked limit still states 4.0 bytes per cycle, which assumes four lanes. The specification's rule is that the target follows ``LANES``, and three lanes cannot reach 4.0, so the sign-off goal on this figure stays unmet until the limit is brought in line with the lane count.
 
 Dispatcher
 ==========
 
-Ingress beats pass a two-entry input FIFO at the port and are then written into the pool, one beat per cycle. A beat with ``ingress_tkeep[0]`` low carries no bytes and is dropped at the input. ``ingress_tlast`` needs no action, because slots give up flows at beat boundaries.
+Ingress beats pass a two-entry skid FIFO. ``ingress_tready`` is registered, and it is high only when the FIFO has room for the next cycle, ``run_enable`` is set and neither a flush nor the clear walk is under way. A beat with ``ingress_tkeep[0]`` low carries no bytes and is not written into the FIFO. ``ingress_tlast`` needs no action, because slots give up flows at beat boundaries.
 
-Every slot has a current residency, a next residency, an active beat register and a leaving flag. A residency holds a flow ID and the list of that flow's beats in the pool. Placement works on the beat at the head of the input FIFO:
+Every slot has two residency entries, one current and one next, and a bit that names the current one, so a swap flips one bit. An entry holds a flow ID, a valid and a leaving flag and a linked list of that flow's beats in the pool. Every slot also has an active beat register with a byte pointer, and this is the beat that the slot offers to its lane.
 
-* If its flow is the current or next flow of a slot, the beat is appended to that list.
-* If its flow is leaving a slot, the beat waits until the leaving ends. This includes a flow that the transfer port swaps out in the same cycle (P2).
-* Otherwise the flow is bound as the next flow of a slot whose next residency is free and whose last swap has reached stage 6 (P1), and a prefetch of its context is sent to the context manager. The choice is round-robin over such slots and prefers slots that have no current flow.
-* Otherwise the beat waits.
+Placement
+---------
+
+Placement works on the beat at the head of the FIFO and alternates a compare cycle and a decision cycle, so it takes at most one beat every two cycles. In the compare cycle the head's flow ID is compared with all 48 residency entries and the match is registered. In the decision cycle:
+
+* If the flow matches an entry that is not leaving, the beat is appended to that entry's list. The append is blocked when the entry's slot asks for a swap in that cycle that would swap the entry out (P2).
+* If the flow matches a leaving entry, or its append was blocked, the beat waits.
+* If the flow matches no entry, it is bound as the next flow of the slot that the bind search offers, and a prefetch of its context is sent to the context manager. The prefetch request is one register, so a bind also waits while the previous request has not been taken.
+* If the pool is full or the bind search offers no slot, the beat waits.
+
+A beat that is blocked costs at most a retry two cycles later. Because one placement takes two cycles, the lanes are the limit only while beats average 6 bytes or more (3 bytes per cycle at three lanes). Full beats leave a wide margin.
 
 Binding happens at arrival, not at a segment start, so a segment may be any number of beats long and beats of many flows may interleave beat by beat. A beat with ``ingress_tuser`` set starts a new connection, and its first byte is parsed from the initial context.
 
-One transfer per cycle moves a beat from the pool into an active register. A slot whose active beat is used up takes the head of its current list. If that list is empty, its next flow has a beat, its staging register is ready and its lane has write-back room (queued entries plus leaving slots below the depth of 2, P5), the slot swaps: the next residency becomes current, the old current flow becomes leaving, and the lane is told to swap the slot at its stage 6. The leaving flag clears once the lane has put the old context into the write-back queue.
+The bind search is a three-stage pipeline of registers. The first stage sorts the slots into need classes. A slot can take a new flow only if it has no next residency, no swap pending and an empty staging register (P1). Among those slots, the ones whose current list is empty are ranked by the bytes left in their active beat (at most 2, 5, 10 or 18, then any), and slots that still have a current list come last. The second stage registers the neediest class. The third registers two candidates within it, the first slot above the last bound one and the first slot overall, and the bind picks between them (round-robin). The slot bound in the previous cycle is struck out in both later stages. Binds never come in consecutive cycles, so no other bind can be missing from the search.
 
-The dispatcher offers each lane one byte per cycle for the slot that reaches stage 0 next. An offer is valid only when the active beat has bytes left, the engine runs, no flush or clear is in progress, and no swap is pending for that slot. The lane answers with the number of bytes consumed, and the pointer advances before the slot's next turn. Rules P1, P2 and P5 come from model checking and are given in section Rules from the models.
+Transfer and swap
+-----------------
+
+A slot asks for the transfer port when its active register is empty, no transfer for it is under way and no swap is pending. It asks for a load if its current list holds a beat. If the list is empty, it asks for a swap when its next residency holds a beat, its staging register holds the next flow's context (``staging_ready``) and the engine runs. A swap is not asked for when the slot's index equals ``phase + 3``, because it could no longer reach stage 6 in this round.
+
+One request is granted per cycle. The order depends on the phase only: slot index ``phase + 4`` comes first, and within one slot index the lowest lane wins. The order is kept as a registered 8 x 8 matrix.
+
+A granted beat moves in three stages. The grant registers the slot and its list head, the pick stage registers the pool entry (one-hot) and frees it, and the beat is then read into the 263-bit transfer register (256 data bits, a 6-bit byte count and the restart flag), which loads the slot's active register. The popped list's new head is read from the entry's link one cycle later, to keep the link lookup off the transfer path. The slot stays busy until its load, so it cannot ask again in between.
+
+A swap grant flips the slot's current bit, marks the old current flow as leaving and sets ``swap_pending``. The swap is sent to the lane in the cycle before the slot's stage 6, and only if the lane's write-back queue has room and no swap was sent to that lane in the two cycles before (P5). Otherwise it waits a round, and the slot's offers stay off meanwhile. The lane takes the swap at stage 6, sends the old context to its write-back queue and loads the staged one. The leaving entry is released at the slot's next stage 0, two cycles later, when the write-back is already queued. A new prefetch of that flow is therefore always sent after its write-back.
+
+Offers
+------
+
+The dispatcher registers each lane's offer one cycle ahead, for the slot that reaches stage 0 next (slot index ``phase + 1``). An offer is valid when the active beat has bytes left, or its beat is still in the transfer register and is offered from there, and when no swap is pending for that slot, the engine runs and no flush or clear walk is under way. It carries the byte, the bytes left in the beat and a restart flag on byte 0 of a beat that had ``ingress_tuser``. The lane answers one cycle later with the number of bytes consumed, and the pointer advances before the slot's next turn.
+
+``all_slots_used`` is set once every slot has taken a swap since the last reset or flush. Rules P1, P2 and P5 come from model checking and are given in section Rules from the models.
 
 Throughput
 ----------
 
-The target of 4 bytes per cycle is stated for shuffled rounds of 32 or more active flows: every round, each active flow sends one beat, in random order within the round. The bench run ``test=workload`` uses 64 flows with full 32-byte beats. Its figure is the number of bytes parsed divided by the cycles of a window that opens when every slot has held a flow (``all_slots_used``) and closes when the last offered beat is accepted. The window must be at least 10,000 cycles long. Any lost turn in the window shows, because the target is the peak.
+The target of ``LANES`` bytes per cycle is stated for shuffled rounds of 32 or more active flows: every round, each active flow sends one beat, in random order within the round. The bench run ``test=workload`` uses 64 flows with full 32-byte beats of headers. Its figure is the number of bytes parsed divided by the cycles of a window that opens when STATUS shows ``all_slots_used`` and closes when the last beat is accepted, both read from SNAPSHOT. The window must be at least 10,000 cycles long. Any lost turn in the window shows, because the target is the peak. The bench run ``test=workload`` measures 3.0000 bytes per cycle, which meets the three-lane target. Its record is not yet kept under ``runs/``.
 
-A cycle model of the dispatcher gave these estimates. The model is a quick Python study that is not part of the repository.
+Before the RTL, a cycle model of the dispatcher gave the estimates below for four lanes. The model is a quick Python study that is not part of the repository. With three lanes the same model gave exactly 3.0 for shuffled rounds.
 
-.. table:: Dispatcher schemes in a cycle model (bytes per cycle, four lanes)
+.. table:: Dispatcher schemes in a cycle model (bytes per cycle, four-lane estimates)
 
    ============================================== ========================= ===============
    Scheme                                         Independent random flows  Shuffled rounds
@@ -82,12 +113,12 @@ A cycle model of the dispatcher gave these estimates. The model is a quick Pytho
    Shared pool of 64 beats, binding at arrival    3.75                      4.0
    ============================================== ========================= ===============
 
-The settled design holds 64 beats in all (32 pool entries and the 32 active beat registers). We do not claim the target for independent random flow choice, where the estimate is about 3.75.
+We do not claim the target for independent random flow choice, where the four-lane estimate is about 3.75 of 4.0 bytes per cycle.
 
 Lane pipeline
 =============
 
-Slot ``k`` of every lane is at stage 0 in the cycles where the common 3-bit ``phase`` equals ``k``. The slot's record (valid, flow, context) travels through eight stage registers and returns to stage 0 eight cycles later.
+Slot ``k`` of every lane is at stage 0 in the cycles where the common 3-bit ``phase`` equals ``k``. The slot's record (valid, flow, context) travels through eight stage registers and returns to stage 0 eight cycles later. The turn taken at stage 0 travels beside it.
 
 .. list-table:: Lane stages
    :header-rows: 1
@@ -102,40 +133,42 @@ Slot ``k`` of every lane is at stage 0 in the cycles where the common 3-bit ``ph
      - State-table read data (base, default, actions) registered
      - Clock to output 240 ps
    * - 2
-     - ``index = base + byte`` (11 bits), transition-table address ``index[10:3]``
+     - ``index = base + byte`` (11 bits), transition-table address ``index[10:3]``. Length unit: offset sum, low half of the remaining count and of the decimal multiply-add
      - SRAM setup 50 ps
    * - 3
-     - Transition-table read, 8:1 select of 16-bit entries by ``index[2:0]``
+     - Transition-table read, 8:1 select of 16-bit entries by ``index[2:0]``. Length unit: high halves and byte classes
      - Clock to output 240 ps
    * - 4
      - ``next = (check == state) ? next : default``, ERROR stays ERROR
      -
    * - 5
-     - Length unit, context update, token push, unused credit returned
+     - Length unit: op decode, new context, token and unused credit
      -
    * - 6
-     - Swap point
+     - Swap point, token register, write-back register
      -
    * - 7
-     - Transport back to stage 0
+     - Transport back to stage 0, reserved context bits cleared
      -
 
 A byte's next state must reach the state-table address at most eight cycles after that byte's state-table read. With a 943 ps period and 28 ps of setup uncertainty, each stage has 915 ps. The SRAM views are typical only, so we derate their clock-to-output of 218 ps by 10% to 240 ps, and every figure that rests on them is an estimate.
 
 .. table:: Loop budget per stage
 
-   ===== ========================================= ================================
-   Stage Path                                      Left for logic and wire (ps)
-   ===== ========================================= ================================
-   0     Slot state to state-table address pins    915 - 50 = 865
-   1     State-table read data to flops            915 - 240 = 675
-   2     Base plus byte to transition-table pins   915 - 50 = 865
-   3     Read data, 8:1 select of 16 bits, flops   915 - 240 = 675
-   4     8-bit compare and default mux             915
-   5-7   Spare (transport, ECO force term)         3 x 915 = 2,745
-   ===== ========================================= ================================
+   ===== ============================================= ================================
+   Stage Path                                          Left for logic and wire (ps)
+   ===== ============================================= ================================
+   0     Slot state to state-table address pins        915 - 50 = 865
+   1     State-table read data to flops                915 - 240 = 675
+   2     Base plus byte to transition-table pins       915 - 50 = 865
+   3     Read data, 8:1 select of 16 bits, flops       915 - 240 = 675
+   4     8-bit compare and default mux                 915
+   5-7   Op decode and override, swap mux, transport   3 x 915 = 2,745
+   ===== ============================================= ================================
 
-The loop work fits in stages 0 to 4, which leaves three stages for the two crossings of the macro channels and for the stricter framing rule's force term, which enters stage 4 beside the transition macros (``stage4_next_state``). Only the selected 16 bits leave the transition macro's pin area.
+The table work fits in stages 0 to 4. The length unit can override the next state at stage 5 (end of the header block, chunk commit, overflow), and stages 6 and 7 carry the record through the swap mux and back across the macro channel. The stricter framing rule's force term enters stage 4 beside the transition macros (``stage4_next_state``). Only the selected 16 bits leave the transition macro's pin area.
+
+The length unit spreads its arithmetic over stages 2 to 4 in pieces of at most 18 bits. This is safe because a slot's context does not change between stages 1 and 5.
 
 Turns
 -----
@@ -150,7 +183,7 @@ In stage 0 the lane decides the slot's turn from the offer:
      - Bytes used
      - SRAM read
    * - Skip
-     - Offer valid, ``body`` set and ``length`` not zero
+     - Offer valid, ``body`` set, ``length`` not zero, not a restart byte
      - The smaller of ``length`` and the bytes left in the beat
      - No
    * - Parse
@@ -158,18 +191,18 @@ In stage 0 the lane decides the slot's turn from the offer:
      - 1
      - Yes
    * - Idle
-     - No offer, or no credit
+     - No offer, or a parse turn without credit
      - 0
      - No
 
-A skip subtracts the bytes from ``length`` and clears ``body`` when it reaches zero. Both skip and parse add the bytes to ``offset``. If the offer marks byte 0 of a beat with ``ingress_tuser`` set, the context is replaced by the initial context before use. The barrel never stops with reads in flight, since the kit's SRAM model drives X on a read without chip enable. An idle turn simply changes nothing.
+A skip needs no credit, subtracts the bytes from ``length`` and clears ``body`` when it reaches zero. Both skip and parse add the bytes to ``offset``. If a parse turn takes a restart byte, the context is replaced by the initial context before use. The state row and the transition entry are registered only on parse turns, because the kit's SRAM model drives X on a cycle without chip enable. An idle turn changes nothing.
 
 Event unit
 ==========
 
-Each lane pushes at most one token per cycle into its own FIFO of 12 entries. A parse turn takes one credit in stage 0 and gives it back in stage 5 if the byte made no token. Otherwise the credit returns when the token leaves on egress. From stage 0 to the push in stage 5 is five cycles, and the registered egress stage and the credit return add at least two more, so a lane needs about eight credits to parse a byte in every cycle against a ready egress. Twelve leave margin for the registered output stage.
+Each lane presents at most one token per cycle, from a register that loads at the end of stage 5. The event unit registers it again on arrival and then writes it into the lane's own FIFO of 12 entries. A parse turn takes one credit in stage 0. If the byte made no token, the credit comes back one cycle after stage 5. Otherwise it comes back when the token leaves on egress, through a registered ``credit_return``. A token reaches ``egress_tvalid`` three cycles after the lane presents it. At full egress rate the loop from a credit being taken to its return is about 9 cycles, so about 9 of the 12 credits are in flight and three are spare.
 
-The order queue gets one record, the mask of lanes that pushed, in every cycle in which any lane pushed. Every record holds at least one token and the FIFOs hold at most 48, so 48 records never overflow. An egress beat carries one record, and its word ``L`` is the head of lane ``L``'s FIFO if the mask has bit ``L``. The egress beat has one word per lane, so this format serves up to four lanes. A flow never has tokens in two lanes in the same cycle (model 2 checks this), so the word order inside a beat never reorders a flow's tokens.
+The order queue gets one record, the mask of lanes that pushed, in every cycle in which any lane pushed. Every record holds at least one token and the FIFOs hold at most 36, so 36 records never overflow. An egress beat carries one record, and its word ``L`` is the head of lane ``L``'s FIFO if the mask has bit ``L`` and zero otherwise. With three lanes, word 3 is always zero and ``egress_tkeep[15:12]`` is always 0. The egress beat has four words, so this format serves at most four lanes. A flow never has tokens in two lanes in the same cycle (model 2 checks this), so the word order inside a beat never reorders a flow's tokens. The egress register reloads in the cycle it is emptied, so a steady ``egress_tready`` takes a beat every cycle.
 
 Tables
 ======
@@ -201,7 +234,7 @@ For a byte ``b`` in state ``s``, ``index = (base[s] + b) mod 2048``, the entry i
 Action ops and tokens
 =====================
 
-The op of the state in which a byte is parsed decides what the length unit does with it. The byte conditions are in hardware, so the table compiler only assigns ops to states.
+The op of the state in which a byte is parsed decides what the length unit does with it. The byte conditions are in hardware, so the table compiler only assigns ops to states. No op acts on a byte parsed in ERROR.
 
 .. table:: Action ops
 
@@ -256,7 +289,7 @@ A flow's context is 128 bits and is stored as one bank row.
    127:112   reserved      0
    ========= ============= ====================================================================
 
-The initial context is all zero, which is state START. The fields use 112 of the 128 bits. Because ``length`` and ``accumulator`` are 32 bits wide, the largest Content-Length is 4,294,967,295 and the largest chunk size is ``ffffffff``. One more digit on either overflows and gives ERROR. The stricter framing rule needs ``cl_seen``, ``chunked``, ``cl_conflict`` and ``smuggle``, so they are kept per flow in the base revision.
+The initial context is all zero, which is state START. The fields use 88 of the 128 bits. The offset is 11 bits because tokens carry only those bits. The lane clears the reserved bits at stage 7 on every lap, so the barrel keeps no flops for them. Because ``length`` and ``accumulator`` are 32 bits wide, the largest Content-Length is 4,294,967,295 and the largest chunk size is ``ffffffff``. One more digit on either overflows and gives ERROR. The stricter framing rule needs ``cl_seen``, ``chunked``, ``cl_conflict`` and ``smuggle``, so they are kept per flow in the base revision.
 
 Flow context protocol
 =====================
@@ -266,14 +299,14 @@ Flow ``f`` lives in bank ``f[0]`` at row ``f[8:1]``. A flow is resident in at mo
 The context moves as follows:
 
 1. Binding sends a prefetch (flow, lane, slot) to the context manager, which queues up to four.
-2. The context manager serves the prefetch when the flow's bank port is free. If a write-back of the flow is still queued, the context is taken from the youngest such entry, that entry is cancelled (P3 below) and the bank is not read.
-3. The fill reaches the slot's staging register two cycles after the bank read, and ``staging_ready`` tells the dispatcher.
-4. At the slot's stage 6 after the swap decision, the lane sends the outgoing record to its write-back queue (depth 2) and loads the staged context into the slot.
-5. The write-back is written into the bank when the port is free.
+2. The context manager serves the head of the queue when the flow's bank port is not taken by a write-back. If a write-back of the flow is still queued, the context is taken from that entry, the entry is cancelled (P3) and the bank is not read. If a write-back of the flow arrives in the same cycle, the prefetch waits one cycle and forwards from it. The head is refilled in the cycle after a serve, so at most one prefetch is served every other cycle.
+3. The fill reaches the slot's staging register two cycles after the serve, and ``staging_ready`` tells the dispatcher.
+4. At the slot's stage 6 after the swap is sent, the lane registers the outgoing record for its write-back queue (depth 2) and loads the staged context into the slot.
+5. The write-back is written into the bank when the port is free. A newer write-back of the same flow retires an older queued one, and cancelled entries leave the queue without a bank access.
 
-Each bank has one port and one arbiter, and the order is clear walk first, then write-back, then prefetch. The clear walk writes row ``r`` of both banks with the initial context in cycle ``r`` after reset release or flush, 256 cycles in all, and ``ingress_tready`` stays low until it ends.
+Each bank has one port and one arbiter, and the order is clear walk first, then write-back (round-robin over the lanes), then prefetch. The clear walk writes row ``r`` of both banks with the initial context in cycle ``r`` after reset release or flush, 256 cycles in all, and ``ingress_tready`` stays low until it ends.
 
-Tokens leave in production order. The event unit keeps an order queue with one record for every cycle in which any lane pushed a token, and an egress beat carries exactly one record. A flow may therefore move to any lane at any beat boundary, and its tokens still leave in order. The earlier plan made a flow wait for a slot in its previous lane until its last token had left, and the order queue replaces that rule.
+Tokens leave in production order. The event unit keeps an order queue with one record for every cycle in which any lane pushed a token, and an egress beat carries one record. A flow may therefore move to any lane at any beat boundary, and its tokens still leave in order.
 
 Murphi models
 -------------
@@ -288,16 +321,20 @@ Both models check the same properties. A flow is resident in at most one slot, a
 
 .. table:: Model sizes and results (``make model``, two threads)
 
-   ===================== ======================================================= ========== ======
-   Model                 Size                                                    States     Time
-   ===================== ======================================================= ========== ======
-   context_messages      3 flows, 2 lanes of 1 slot, 2 banks of 2 rows, pool 2,  1,047,182  33 s
+   ===================== ======================================================= ==========
+   Model                 Size                                                    States
+   ===================== ======================================================= ==========
+   context_messages      3 flows, 2 lanes of 1 slot, 2 banks of 2 rows, pool 2,  1,047,182
                          prefetch queue 1, write-back queue 2, FIFO 1, 5 beats,
                          one flush
-   context_pipeline      3 flows, 2 lanes of 1 slot, 8 phases, 2 banks of 2      962,850    48 s
+   context_pipeline      3 flows, 2 lanes of 1 slot, 8 phases, 2 banks of 2      962,850
                          rows, pool 2, prefetch queue 2, write-back queue 2,
                          6 one-byte beats
-   ===================== ======================================================= ========== ======
+   ===================== ======================================================= ==========
+
+Both runs reported no error and took under a minute each. No record of them is kept under ``runs/`` yet.
+
+The models were written before the RTL and have not been changed since, so three rules are checked in a form that differs from the RTL. Model 2 blocks an append when the swap is granted, while the RTL blocks it already on the swap request (P2), which only makes placement wait more often. The models free a slot for binding after its swap (P1), and the RTL also waits for an empty staging register. The models count leaving slots in the write-back room, while the RTL spaces a lane's swaps three cycles apart and checks room at the moment the swap is sent (P5). The models also arbitrate lanes in fixed order, where the RTL uses round-robin.
 
 The models leave out:
 
@@ -312,69 +349,72 @@ The models leave out:
 Rules from the models
 ---------------------
 
-The models found four cases that the rules above do not settle, and one more came from reasoning about the write-back room. The RTL must follow these rules:
+The models found four cases that the rules above do not settle, and one more came from reasoning about the write-back room. The RTL follows these rules:
 
 .. list-table:: Protocol rules added by model checking
    :header-rows: 1
 
    * - Rule
-     - Statement
-     - Bench case
+     - Statement in the RTL
+     - Where it is exercised
    * - P1
-     - A slot's next residency is free for binding only after its pending swap has been done at stage 6
-     - ``race_bind_during_swap`` in ``test=race``
+     - A slot's next residency is free for binding only after its pending swap has been sent and its staging register is empty
+     - Both models, ``race_bind_during_swap`` in ``test=race``, dispatcher unit bench run ``race_bind``
    * - P2
-     - When the transfer port swaps a flow out in the same cycle that placement would append a beat of that flow, the swap wins and the beat stays at the input FIFO head as a beat of a leaving flow
-     - ``race_place_during_swap`` in ``test=race``
+     - A swap request blocks appends to the flow that it would swap out, so the beat stays at the FIFO head and waits as a beat of a leaving flow
+     - Model 2, ``race_place_during_swap`` in ``test=race``, dispatcher unit bench run ``race_place``
    * - P3
      - A prefetch that is forwarded from a queued write-back cancels that entry, so a flow never has more than one write-back queued
-     - ``race_forward_twice`` in ``test=race``
+     - Model 1, context unit bench (P3 case)
    * - P4
      - Flush also empties the prefetch queue, the write-back queues and the fill pipeline
-     - ``flush_with_queued_writeback`` in ``test=tables``
+     - Model 1, context unit bench (P4 case), outcome only in ``flush_with_queued_writeback`` of ``test=tables``
    * - P5
-     - A lane's write-back room counts its slots that are leaving, not only its queued entries
-     - ``writeback_burst`` in ``test=backpressure``
+     - A swap is sent to a lane only if its write-back queue has room, and swaps in one lane are spaced at least 3 cycles apart
+     - Dispatcher unit bench run ``writeback_burst``, and the reasoning below
 
 The cases behind them are:
 
 * P1. Slot 0 decides to swap flow 2 in at phase 7, so its stage 6 comes seven cycles later. In the next cycle flow 1 is bound to the freed next residency. Its prefetch is served one cycle later, and its fill arrives two cycles after that, while flow 2's context is still waiting in the staging register. Model 2 reports "fill into a full staging register", and model 1 finds the same.
 * P2. Flow 2 is current in slot 0 with an empty list, and its next beat waits at the input because the pool is full. In the cycle after slot 1 takes a beat out of the pool, the transfer port swaps flow 1 into slot 0 and placement appends flow 2's beat to slot 0's current list, which now belongs to flow 1. Model 2 reports "beat placed for a flow that left its slot in the same cycle". We first blocked the swap while a beat of the current flow waited at the input, and model 2 then deadlocked: that beat waited for a pool entry held by the next flow, and the next flow waited for the swap.
-* P3. Flow 0 is written back in lane 1 behind a write-back of flow 1 for the other bank. It is bound in lane 0, its prefetch is forwarded from lane 1's queue, it parses a beat and is swapped out again. Lane 0's queue then holds a newer write-back of flow 0 while lane 1's older one is still queued, and the arbiter may write them in either order. Model 1 reports this as a failed invariant. Model 2 does not reach the case with the rule off, because at its size a write-back is written within a cycle or two of entering the queue, so P3 guards a case that only model 1's free timing shows. We keep it because it costs one valid bit and keeps forwarding simple to reason about.
-* P4. A flow is written back while the engine is stopped. The flush starts the clear walk, the queued write-back waits behind it and is written after it, and the flow's next prefetch reads the context from before the table change. Model 1 first reports "second fill for one slot", where a prefetch queued before the flush fills a staging register that the flush has emptied, and with only the write-back queues left full it reports "prefetch returns a stale context". In the RTL the 16 idle cycles and the ring frame between a table write and the restart leave the queues empty in practice, but no rule guarantees it, and emptying them costs a few valid bits.
-* P5. Swaps are decided up to seven cycles before their stage 6, and one lane can have several leaving slots at once. With fixed lane priority at a bank, one lane's entry can wait while more of its leaving slots arrive, so room that counts only queued entries can overflow. The models are too small to reach this case (it needs more flows than they have), so P5 rests on this reasoning.
+* P3. Flow 0 is written back in lane 1 behind a write-back of flow 1 for the other bank. It is bound in lane 0, its prefetch is forwarded from lane 1's queue, it parses a beat and is swapped out again. Lane 0's queue then holds a newer write-back of flow 0 while lane 1's older one is still queued, and the arbiter may write them in either order. Model 1 reports this as a failed invariant. Model 2 does not reach the case with the rule off, because at its size a write-back is written within a cycle or two of entering the queue. We keep the rule because it costs one valid bit and keeps forwarding simple to reason about.
+* P4. A flow is written back while the engine is stopped. The flush starts the clear walk, the queued write-back waits behind it and is written after it, and the flow's next prefetch reads the context from before the table change. Model 1 first reports "second fill for one slot", where a prefetch queued before the flush fills a staging register that the flush has emptied, and with only the write-back queues left full it reports "prefetch returns a stale context". In the RTL the 16 stopped cycles and the ring frames between a table write and the restart leave the queues empty in practice, but no rule guarantees it, and emptying them costs a few valid bits.
+* P5. Swaps are decided up to seven cycles before their stage 6, and one lane can have several leaving slots at once, so room checked at the decision can overflow the queue. The RTL checks room when the swap is sent, one cycle before stage 6. A write-back reaches the queue one cycle after stage 6 and shows in the room one cycle later, so with swaps of one lane three cycles apart every check sees the write-back before it. A swap that finds no room waits a round. The models are too small to reach this case (it needs more flows than they have), so P5 rests on this reasoning and on the dispatcher unit bench.
 
 Control, restart and reset
 ==========================
 
-The engine runs only while ``run_enable`` (CONTROL bit 0) is set, and it resets to stopped. While stopped, ``ingress_tready`` is low and no byte is offered, the bytes in flight finish within eight cycles, and buffered beats stay. ``lanes_idle`` is set after 16 stopped cycles. Table writes and reads are accepted only while stopped with ``lanes_idle`` set, and are refused otherwise. During the clear walk every ring access to the core is answered BUSY.
+The engine runs only while ``run_enable`` (CONTROL bit 0) is set, and it resets to stopped. While stopped, ``ingress_tready`` is low and no byte is offered, the bytes in flight finish within eight cycles, and buffered beats stay. The loader registers the lanes' idle signal, and STATUS shows ``lanes_idle`` only after ``run_enable`` has been 0 for 16 cycles, because the lanes can look idle for a moment while running. Table writes and reads are accepted only while stopped with ``lanes_idle`` set, and are refused otherwise. During the clear walk every ring access to the core is answered BUSY.
 
-Any accepted table write sets ``tables_dirty``. A CONTROL write that sets ``run_enable`` while ``tables_dirty`` is set raises ``flush`` for one cycle and clears ``tables_dirty``. Flush discards every buffered beat and residency, every slot record and staging register, and the context manager's queues (P4), and it starts the clear walk. The event FIFOs keep the tokens already made. Without ``tables_dirty``, setting ``run_enable`` resumes where the engine stopped. Flows saved under the old tables therefore never continue under new ones.
+Any accepted table write sets ``tables_dirty``. A CONTROL write that sets ``run_enable`` on a stopped engine while ``tables_dirty`` is set raises ``flush`` for one cycle and clears ``tables_dirty``. Flush discards the skid FIFO, every buffered beat and residency, the prefetch request, every slot record and staging register, and the context manager's queues and fill pipeline (P4), and it starts the clear walk. The event FIFOs keep the tokens already made. Without ``tables_dirty``, setting ``run_enable`` resumes where the engine stopped. Flows saved under the old tables therefore never continue under new ones.
 
 Each reset can be applied alone.
 
-.. table:: What each reset does
+.. list-table:: What each reset does
+   :header-rows: 1
 
-   ================ ==================================================================== ==============================================
-   Reset            Cleared                                                              Kept
-   ================ ==================================================================== ==============================================
-   ``rst_n``        ``run_enable``, pool, residencies, lanes, event FIFOs, order queue,  Table SRAMs, ring node, ring frames in flight,
-                    ``tables_dirty``, REFUSED, statistics and snapshots, CDC request and  CDC response payload
-                    acknowledge. Clear walk of every context after release
-   ``ring_rst_n``   Ring node registers, ``ring_out_*``, a frame in progress, the ring    Everything in the core domain, including a
-                    side of the CDC                                                       core access already under way
-   ================ ==================================================================== ==============================================
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``rst_n``
+     - ``run_enable``, skid FIFO, pool, residencies, lanes and credits, context queues, event FIFOs, order queue, ``tables_dirty``, REFUSED, statistics and snapshots, CDC request synchronizer and acknowledge. Clear walk of every context after release
+     - Table SRAMs, ring node, ring frames in flight, CDC response payload
+   * - ``ring_rst_n``
+     - Ring node registers, ``ring_out_*``, a frame in progress, the ring side of the CDC. The handshake guard is set
+     - Everything in the core domain, the CDC request payload
 
-While a domain is in reset or clearing, its ports accept nothing: ``ingress_tready`` and ``egress_tvalid`` are low, and ring accesses to core registers are answered BUSY. The ring node keeps forwarding frames for other engines during a core reset.
+While a domain is in reset, and the core also while clearing, its ports accept nothing: ``ingress_tready`` and ``egress_tvalid`` are low, and ring accesses to core registers are answered BUSY. The ring node keeps forwarding frames for other engines during a core reset. The RTL meets this rule from the first clock edge that sees the reset. ``ingress_tready`` is a register and can still be high at that edge, which is open (handloom design review, section Later findings).
 
 Minimum reset lengths
 ---------------------
 
 ``rst_n`` must be low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. The clear walk then takes 256 ``clk`` cycles after ``rst_n`` is released.
 
-Each reset synchronizer asserts its reset as soon as the pin falls and releases it on the second clock edge after the pin rises. With the pin low for 4 cycles, every register of the domain sees at least 5 edges with its synchronous reset asserted. A gated register needs two of them, one for its clock gate to latch an enable that includes the reset and one for the register itself, so the rest is margin. The lanes, the pool and the FIFOs clear on the first such edge because their valid bits carry the reset, and SRAM chip enables are low throughout.
+Each reset synchronizer asserts its reset as soon as the pin falls and releases it on the second clock edge after the pin rises. With the pin low for 4 cycles, every register of the domain sees at least 5 edges with its synchronous reset asserted. A gated register with a reset needs two of them, one for its clock gate to latch an enable that includes the reset and one for the register itself, so the rest is margin. The lanes, the pool and the FIFOs clear on the first such edge because their valid bits carry the reset, and SRAM chip enables are low from that edge on. The ring node takes words from the third ``ring_clk`` edge after ``ring_rst_n`` rises.
 
-The CDC handshake is covered as follows. During a core reset the ring side sees ``core_in_reset`` because its synchronizer also asserts at once and holds for two ring edges after release. It then reports BUSY, drops its request and waits for the acknowledge to fall. A request that reaches the core after release meets the clear walk, whose 256 cycles (241 ns, about 48 ring cycles) outlast the ring side's reaction by far, so it is answered BUSY and nothing is performed. During a ring reset the request stays low for at least 4 ring cycles (20 ns). The core needs three ``clk`` cycles to see the request fall and drop its acknowledge, so the acknowledge is low before the ring side leaves reset. The response payload in the core is not reset, so a ring side that saw the acknowledge before a core reset still reads a valid response.
+The CDC handshake is covered as follows. During a core reset the ring side sees ``core_in_reset`` because its synchronizer also asserts at once and holds for two ring edges after release. A request that has not yet been acknowledged is then abandoned: the node answers BUSY, drops its request and sets its guard. A request that reaches the core after release meets the clear walk, whose 256 cycles (241 ns, about 48 ring cycles) outlast the ring side's reaction by far, so it is answered BUSY and nothing is performed.
+
+After an abandoned handshake or a ring reset, the node raises no new request until the acknowledge has stayed low for 15 ring cycles with the core out of reset. The core may still answer the old request after its reset ends, and this late acknowledge must not be taken for the next request. When the request falls before its answer, the loader stops at once, because the ring node may soon load a new frame into the request payload. Without this, a ring reset in the middle of a table read could let the core pick up the next frame's payload and perform the read as a table write. The response payload in the core is not reset, so a ring side that saw the acknowledge before a core reset still reads a valid response.
 
 Clocking and modes
 ==================
@@ -389,78 +429,109 @@ Clocking and modes
    Shift        10 ns        Both clocks in mode ``shift``, ``scan_en`` at 1
    ============ ============ ============================================================
 
-Uncertainty is 28 ps for setup and 8 ps for hold. The two domains meet only at the CDC handshake and the reset synchronizers. Request, acknowledge and ``core_in_reset`` pass two-flop synchronizers, and the payloads are held stable for the whole handshake, so every crossing path is bounded by a maximum delay of one core period (943 ps) and has no hold check. Every functional register uses a synchronous reset from its domain's synchronizer, because ASAP7 scan flops have no asynchronous reset. Every clock gate ORs its domain's reset into its enable, except the gate of the CDC response payload.
+Uncertainty is 28 ps for setup and 8 ps for hold, with 5% derates on cells and nets and 10% on the SRAM macros. The two domains meet only at the CDC handshake and the reset synchronizers. Request, acknowledge and ``core_in_reset`` pass two-flop synchronizers, and the payloads are held stable for the whole handshake, so every crossing path is bounded by a maximum delay of one core period (943 ps) and has no hold check. Every functional register uses a synchronous reset from its domain's synchronizer, because ASAP7 scan flops have no asynchronous reset. The six flops of the three reset synchronizers are the only ones with an asynchronous clear, and they stay out of the scan chains. Every clock gate in front of a register with a reset ORs its domain's reset into its enable. Payload registers (beat data, contexts, token data) have no reset, and their valid bits are reset instead. The CDC payloads in both directions have no reset term, so they hold their value through a reset of their own domain.
 
-The clock enters at the southwest corner from the chip spine. The tree must meet an insertion delay of at most 350 ps and a skew of at most 80 ps at every corner, measured by our own script on the final layout. We build the tool's tree first with the clock wires' RC set to the layers that carry them, strong root buffers and the SRAM clock pins on the register tree, and balance the gated leaves after it. A hand trunk from the corner is added only if insertion exceeds 350 ps.
+The clock enters at the southwest corner from the chip spine. The tree must meet an insertion delay of at most 350 ps and a skew of at most 80 ps at every corner, measured by our own script on the final layout. The clock-tree script builds the tool's tree from a ``BUFx16f`` root with ``BUFx4`` to ``BUFx12f`` buffers and the clock wires' RC set to M5. The SRAM clock pins are taken off the net before the build, because the tool would give them a tree of their own clocked well ahead of the flops, and each is then joined to its nearest register leaf. A hand trunk from the corner stays the fallback if insertion exceeds 350 ps. Results are recorded under ``runs/`` once the tree is built.
 
 Floorplan
 =========
 
-The outline is a 3:2 rectangle, long side east-west, at 52% starting utilization, fixed at RTL freeze. The plan's estimate is 13,000 um2 of cells and 9,830 um2 of macros (four 8.36 x 42 um state tables and six 16.72 x 84 um transition tables and context banks). At 52% that is 43,900 um2, or about 257 x 171 um. The floorplan script computes the outline from the synthesized area.
+The outline is a 3:2 rectangle, long side east-west, at 52% starting utilization, fixed at RTL freeze. The floorplan script derives it from the synthesized area: standard cells, the growth of the scan swap and the macros, divided by 0.52. The row count is rounded so that the flipped SRAMs put their M4 pins on track, and the die adds eight rows (2.16 um) on every side of the core.
 
-.. table:: Floorplan figures (filled in from the first synthesis and placement)
+The plan's four-lane estimate was 13,000 um2 of cells and 9,830 um2 of macros, 257 x 171 um at 52%. The macros are 8.36 x 42 um (state tables) and 16.72 x 84 um (transition tables and context banks), so three lanes carry 8,075.8 um2 of macros.
 
-   ============================ ================ ==============
-   Figure                       Estimate         Measured
-   ============================ ================ ==============
-   Cell area (um2)              13,000           see runs/
-   Core outline (um)            257 x 171        see runs/
-   Utilization                  52%              see runs/
-   Dispatcher region density    65%              see runs/
-   Pair channel width (um)      not estimated    see runs/
-   ============================ ================ ==============
+.. table:: Floorplan figures
 
-The transition tables and the context banks line the north edge in face-to-face pairs, so two lanes share one channel and each lane's logic sits at its own macro's pins. Each state table stands under its lane's transition table with its pins on the same face, oriented so that the state table's read data and the transition table's address are next to each other. The stack is 126 um tall, which leaves a band of about 45 um in the south. The dispatcher and its pool sit in the southwest by the ingress pins, because the 256-bit ingress bus is the widest in the block and only one byte per lane travels east. That region is planned at 65% density and extends under lanes 0 and 1. The event unit and its FIFOs sit against the east edge. Macros are flush with the core edge where they meet it and carry a halo for the grid and pin access, and the channel mouths get soft placement blockages. The pair channel width is checked first on the congestion map.
+   ============================ ================ ===================================
+   Figure                       Estimate         Measured (run place-2)
+   ============================ ================ ===================================
+   Cell area (um2)              13,000           12,043.8 plus 1,990.6 of scan growth
+   Macro area (um2)             9,830            8,075.8
+   Core outline (um)            257 x 171        250.776 x 169.560
+   Die outline (um)             not estimated    255.096 x 173.880 (core and margin)
+   Utilization                  52%              52% by construction
+   Pair channel width (um)      not estimated    34 (setting), congestion see runs/
+   ============================ ================ ===================================
+
+The transition tables and the context banks line the north edge from west to east: bank 0 and bank 1 facing each other across a 20 um channel, then lane 0 and lane 1 facing each other across a 34 um channel, then lane 2. Neighbouring pairs are 12 um apart. Each lane's logic sits at its own macro's pins, and with three lanes the last transition table faces open core and has no channel. Each state table stands under its lane's transition table, 1.92 um below it, with its pins on the channel side, and every macro is flipped north to south so that the state table's read data and the transition table's address are next to each other. The stack is 127.9 um tall, which leaves a band of about 41.6 um in the south. Macros carry a 2 um halo for the grid and pin access, and every channel mouth gets a soft placement blockage 6 um deep, because that is where global routing overflows.
+
+Placement uses one target density of 0.62 for the whole core. The dispatcher region of 65% under lanes 0 and 1 that the plan asked for is not built, so the dispatcher and its pool are placed by the timing-driven global placement near the west ingress pins. No density or congestion map has been read yet (see runs/).
 
 Each lane keeps placement whitespace beside its stage 4 next-state logic and its length unit for the stricter framing rule, which must land as about 120 gates and one flop per lane.
 
-Pins are placed as follows: ingress on the west edge, egress on the east edge, and clocks, resets and the ring on the south edge by the southwest corner, with scan east of the ring.
+Pins are placed as follows: ingress on the west edge, egress on the east edge, and clocks, resets and the ring on the south edge in a 40 um span that starts 1 um east of the core's southwest corner, with scan in the next 60 um east of the ring. Horizontal pins use M4 and vertical pins M5.
 
 Power grid
 ==========
 
-Signals use M1 to M7. The grid uses the cell rails, intermediate straps to reach them and the macros' M4 pins, and a mesh on M8 and M9 fed from the top. The static IR drop must stay within 2% per rail. For the analysis every 256x128 macro draws 4 mW and every 256x32 macro 1.5 mW, 30 mW for the ten macros. The cell power comes from the activity of ``test=workload``.
+Signals use M2 to M7. The grid has the M1 and M2 cell rails, M5 and M6 straps at a 5.4 um pitch, and M7, M8 and M9 straps at a 20 um pitch, fed from M9 at the top. The SRAMs get M5 straps of their own placed from the macro's edge, joined to their M4 pins, and the core straps stop at the halo. A core strap across a macro's edge would meet the M4 pins too narrowly for a via (PDN-0110 in run place-2). The static IR drop must stay within 2% per rail. For the analysis every 256x128 macro draws 4 mW and every 256x32 macro 1.5 mW, 24.5 mW for the eight macros. The cell power comes from the activity of ``test=workload``.
 
-The feed points stand for the chip's power bumps. They are points on our M9 straps at the crossings nearest a 40 um grid, and feeding every strap end instead would hide the drop. Their coordinates come from the floorplan script and are listed in the handloom integration notes, section Power.
+The feed points stand for the chip's power bumps. They are points on our M9 straps at the crossings nearest a 40 um grid, and feeding every strap end instead would hide the drop. The power-source script takes them from the final layout, and they are listed in the handloom integration notes, section Power.
 
 Scan and Vt
 ===========
 
-Every flop is a scan flop, and every register bank with a common enable sits behind an ICG whose SE pin is driven by ``scan_en``. Flops are swapped to scan flops by script after synthesis and stitched into 32 chains after global placement. A chain stays within one clock domain and holds at most about 1,000 flops. The scan ports are in the RTL with ``scan_out`` tied low until the chains are stitched.
+Every flop except the six reset-synchronizer flops is a scan flop, and every register bank with a common enable sits behind an ICG whose SE pin is driven by ``scan_en``. Flops are swapped to scan flops by script after synthesis and stitched into 32 chains after global placement, by location. A chain stays within one clock domain and holds at most 1,000 flops. The ring domain takes the last chain (``scan_in[31]`` and ``scan_out[31]``). Each chain ends on its flop nearest its ``scan_out`` pin, and a synchronizer's first stage never ends a chain. In run place-2, 27,306 flops were stitched as 31 chains of 871 (the last 842) on ``clk`` and one of 334 on ``ring_clk``. The scan ports are in the RTL with ``scan_out`` tied low until the chains are stitched.
 
 LVT is the base flavor. SLVT may be used for at most 32% of cells, and our own script counts it.
 
 Verification
 ============
 
-The Python reference model in ``model/`` compiles the grammar into the table image and turns each flow's bytes into the expected tokens, and ``tests/gen_cases.py`` writes the test vectors into ``tests/cases/``. The self-checking testbench loads the tables over the ring, drives the ingress, and compares the tokens of each flow in order, leaving the order between flows free. Its runs are:
+The Python reference model in ``model/`` compiles the grammar into the table image and turns each flow's bytes into the expected tokens, and ``tests/gen_cases.py`` writes the vector sets and both table images into ``tests/cases/``. The self-checking testbench reads the lane count from the ID register, loads the tables over the ring, drives the ingress, and compares the tokens of each flow in order, leaving the order between flows free. It also checks that egress beats hold until taken, that ``egress_tkeep`` marks whole words of existing lanes only, that ``egress_tlast`` matches the tokens, and that ``ingress_tready`` and ``egress_tvalid`` are low during a core reset and the clear walk. Its runs are the bench plusargs of ``design.json``:
 
 .. list-table:: Bench runs
    :header-rows: 1
 
    * - Run
-     - What it must show
+     - What it checks
    * - ``test=workload``
-     - 64 flows in shuffled rounds, the throughput figure of section Throughput, and the activity for power
+     - 64 flows in 32 shuffled rounds of full header beats, the throughput figure of section Throughput (window of at least 10,000 cycles, no lost turn), and PARSED_BYTES against the set's bytes
    * - ``test=core_reset``
-     - A core reset in mid-traffic, then a beat and a ring access in the first cycle after it ends
+     - A core reset in mid-traffic with tokens held at egress and a STATUS read in its handshake, forwarding and BUSY during the reset, a beat offered from the first cycle after release, BUSY through the clear walk, then zero counters and a stopped engine
    * - ``test=ring_reset``
-     - A ring reset in mid-frame while traffic runs, then a ring access in the first cycle after it ends
+     - A ring reset inside a frame, words without a start ignored after it, a ring reset during a read handshake and one while idle, each followed by an access at once, while traffic runs
    * - ``test=reset_min``
-     - Both resets at their minimum lengths, alone and together, from a random state and in every cycle of a CDC transfer
-   * - ``test=backpressure``
-     - Egress stalls with flows moving between slots and lanes, a token on every byte, and ``writeback_burst``
+     - Both resets at their minimum lengths from the random start, then the core reset, the ring reset and both together at every ring cycle of a transfer, and a core reset between the header and the data word of a frame
+   * - ``test=backpressure +seed=3``
+     - Egress stalls in a changing pattern with short beats, gaps and reordered ingress, at least one flow moving between lanes, and ``writeback_burst``
    * - ``test=tables``
-     - Loading, a write refused while running, a second image with restart and flush, and ``flush_with_queued_writeback``
+     - Register values after reset, loading and full readback of every lane, refused table accesses while running (REFUSED, STATUS), a stop in mid-traffic, a second image with readback, restart with flush and BUSY during the walk, ``flush_with_queued_writeback``, and readback of a lane that does not exist
    * - ``test=flows512``
      - Every flow ID, and ID reuse with ``ingress_tuser`` in a body and after an error
    * - ``test=body``
      - Bodies that span beats, the largest Content-Length and chunk size, and the overflow to ERROR
    * - ``test=malformed``
-     - Bad requests, each followed by a restart with a good one
+     - Bad requests and responses, each followed by a restart with a good one
    * - ``test=framing``
-     - Content-Length with chunked, and two equal or different Content-Length values
+     - Content-Length with chunked, two equal or different Content-Length values, other transfer codings
    * - ``test=race``
-     - More flows than slots with one-beat segments, and the cases ``race_bind_during_swap``, ``race_place_during_swap`` and ``race_forward_twice``
+     - More flows than slots with one-beat segments, and the sets ``race_bind_during_swap``, ``race_place_during_swap`` and ``race_forward_twice``
    * - ``test=ring_frames``
-     - Frames for other engines, cut frames, bad counts and addresses, and words sent during a response
+     - Multi-word reads, frames for other engines, responses and reserved ops passed on, BAD_ADDRESS and BAD_FRAME, cut frames and a frame with idle cycles between its words
+
+The unit benches under ``tests/unit/`` reach states that the ports cannot force. ``sh tests/unit/dispatch.sh`` runs the dispatcher bench (runs ``workload``, ``random``, ``flush``, ``race_bind``, ``race_place`` and ``writeback_burst``), and the runs ``race_bind``, ``race_place`` and ``writeback_burst`` each fail unless they met their case at least once (a bind within 8 cycles of its slot's swap, an append held for a swap request, a swap held for write-back room). ``make -f tests/unit/Makefile.lane`` runs the lane, context, event and ring benches. The context bench has cases for P3 and P4, and the ring bench covers the loader and the ring node, including a ring reset during a slow request (``test_ring_reset_race``). The Murphi models run with ``make model``, outside CI.
+
+Our own checks (``make own-checks``) cover the targets that sign-off does not measure. Each one fails on its own bad input under ``tests/cases/own_bad`` (``make own-bad``), and the floorplan and scan rules do the same with ``tests/cases/floorplan_bad``.
+
+.. table:: Own checks
+
+   ===================== ===========================================================================
+   Target                Check
+   ===================== ===========================================================================
+   ``own-xcheck``        Four-state reset check in Icarus. It runs on the synthesized netlist with
+                         the kit's cell models, because Icarus cannot elaborate some of the RTL's
+                         packed-array selects. No control output may be unknown after both resets
+   ``own-slvt``          SLVT share of the final layout, at most 32% of cells
+   ``own-utilization``   Utilization and shape of the floorplan (52%, 3:2). Placement is only reported
+   ``own-clock-tree``    Insertion delay, skew and clock-path slew at both corners and in both modes
+   ``own-scan``          Traces every chain of the stitched netlist and shifts a pattern through it
+   ===================== ===========================================================================
+
+Bench, unit-bench and model results are not yet recorded under ``runs/``. The known gaps are:
+
+* The top-level bench never reached write-back forwarding or a full write-back queue, so P3 and P5 rest on the models and the unit benches.
+* The state that P4 guards cannot be reached from the ports (the ring frames between a stop, a table write and the restart take far longer than the queues need to drain), so ``test=tables`` checks only the outcome.
+* No bench sends ring words while the node is busy with its own request, so the rule that drops them is not tested.
+* The models check P1, P2 and P5 in a form that differs from the RTL (section Murphi models).
+* ``LANES`` = 5 does not fit the four-word egress beat, so only three and four lanes can be built, although the legal range is 3 to 5.

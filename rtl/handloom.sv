@@ -33,6 +33,12 @@ module handloom
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
+  logic dispatch_tready;
+  logic event_tvalid;
+  logic node_out_valid;
+  logic node_out_start;
+  logic [31:0] node_out_data;
+
   // resets
   logic rst;
   logic ring_rst;
@@ -135,7 +141,7 @@ module handloom
     .ingress_tlast  (ingress_tlast),
     .ingress_tid    (ingress_tid),
     .ingress_tuser  (ingress_tuser),
-    .ingress_tready (ingress_tready),
+    .ingress_tready (dispatch_tready),
     .run_enable     (run_enable),
     .flush          (flush),
     .clearing       (clearing),
@@ -230,7 +236,7 @@ module handloom
     .token_valid   (token_valid),
     .token         (token),
     .credit_return (credit_return),
-    .egress_tvalid (egress_tvalid),
+    .egress_tvalid (event_tvalid),
     .egress_tdata  (egress_tdata),
     .egress_tkeep  (egress_tkeep),
     .egress_tlast  (egress_tlast),
@@ -275,9 +281,9 @@ module handloom
     .ring_in_valid    (ring_in_valid),
     .ring_in_start    (ring_in_start),
     .ring_in_data     (ring_in_data),
-    .ring_out_valid   (ring_out_valid),
-    .ring_out_start   (ring_out_start),
-    .ring_out_data    (ring_out_data),
+    .ring_out_valid   (node_out_valid),
+    .ring_out_start   (node_out_start),
+    .ring_out_data    (node_out_data),
     .ring_request     (ring_request),
     .ring_write       (ring_write),
     .ring_address     (ring_address),
@@ -288,5 +294,15 @@ module handloom
     .core_read_data   (core_read_data),
     .core_in_reset    (core_in_reset)
   );
+
+  // Port handshakes in reset
+  // The reset synchronizers assert asynchronously, so these gates drop the handshake as soon as a
+  // reset pin falls. The registers behind them clear only at the next clock edge, and a transfer
+  // taken at that edge would be lost.
+  assign ingress_tready = dispatch_tready && !rst;
+  assign egress_tvalid = event_tvalid && !rst;
+  assign ring_out_valid = node_out_valid && !ring_rst;
+  assign ring_out_start = node_out_start && !ring_rst;
+  assign ring_out_data = ring_rst ? '0 : node_out_data;
 
 endmodule

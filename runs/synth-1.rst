@@ -9,7 +9,7 @@ override. Both took under a minute.
 LANES             cells     flops     ICGs   cell area (um2)   macros (um2)
 ================  ========  ========  =====  ================  ==============
 4 (``synth-1a``)  90,003    36,000    258    15,993            9,831 (10)
-3 (``synth-1b``)  71,804    29,623    207    about 13,510      7,373 (8)
+3 (``synth-1b``)  71,804    29,623    207    about 12,807      8,076 (8)
 ================  ========  ========  =====  ================  ==============
 
 The lines behind the table, from Yosys's ``stat``::
