@@ -15,17 +15,22 @@ set_load 4.0 [all_outputs]
 source [file join [file dirname [info script]] common.tcl]
 source /opt/signoff/sdc.tcl
 
-# Every port is held to 4 ns in and out of the tester period. Ring ports count
-# from ring_clk, and all others, scan ports and resets included, from clk.
+# Every port is held to 4 ns in and out of the tester period. Ring ports and
+# the last scan chain, which the flow stitches through the ring_clk flops,
+# count from ring_clk. All others, the other scan ports and rst_n included,
+# count from clk.
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
+set ring_scan {scan_in[31] scan_out[31]}
 set core_inputs {}
 foreach port $data_inputs {
-  if {![string match ring_* [get_full_name $port]]} { lappend core_inputs $port }
+  set name [get_full_name $port]
+  if {![string match ring_* $name] && $name ni $ring_scan} { lappend core_inputs $port }
 }
 set core_outputs {}
 foreach port [all_outputs] {
-  if {![string match ring_* [get_full_name $port]]} { lappend core_outputs $port }
+  set name [get_full_name $port]
+  if {![string match ring_* $name] && $name ni $ring_scan} { lappend core_outputs $port }
 }
 
 set_input_delay {*}$core_clock -max 4000 $core_inputs
@@ -33,7 +38,7 @@ set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
-set_input_delay {*}$ring_clock -max 4000 [get_ports {ring_in_* ring_rst_n}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_* ring_rst_n}]
-set_output_delay {*}$ring_clock -max 4000 [get_ports ring_out_*]
-set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
+set_input_delay {*}$ring_clock -max 4000 [get_ports {ring_in_* ring_rst_n scan_in[31]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_* ring_rst_n scan_in[31]}]
+set_output_delay {*}$ring_clock -max 4000 [get_ports {ring_out_* scan_out[31]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_* scan_out[31]}]

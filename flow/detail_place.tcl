@@ -5,6 +5,16 @@ read_db $build/stitch.odb
 read_mode func 1
 set_flow_limits
 
+# Every switching port gets its own buffer at the pin. The scan_out nets then
+# run from the last flop to that buffer, and repair_design sizes them like any
+# other net.
+buffer_ports -inputs -outputs
+
+# Synthesis leaves one tie cell of each kind for the whole design, so every
+# constant load gets its own.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

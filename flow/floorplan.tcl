@@ -129,7 +129,10 @@ foreach lane [lsort -integer [dict keys $transition]] {
     place_at $table $x [expr {$core_top - $big_height}] $facing_east
     place_at $small [expr {$x + $big_width - $small_width}] $stack_bottom $facing_east
     set next [snap_site [expr {$x + $big_width + $lane_channel}]]
-    lappend channels [list [expr {$x + $big_width}] $next $stack_bottom]
+    # With an odd lane count the last table faces open core and has no channel.
+    if {$lane < [dict size $transition] - 1} {
+      lappend channels [list [expr {$x + $big_width}] $next $stack_bottom]
+    }
   } else {
     place_at $table $x [expr {$core_top - $big_height}] $facing_west
     place_at $small $x $stack_bottom $facing_west

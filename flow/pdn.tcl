@@ -28,10 +28,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM pins on M4, reached by the M5 straps that cross the macros
+# SRAM pins on M4
+# The macros get M5 straps of their own, placed from the macro's edge, and
+# the core straps stop at the halo. A core strap that ran across a macro's
+# edge would meet the M4 pins too narrowly for a via (PDN-0110).
 define_pdn_grid -name sram -macro -cells {fakeram7_256x32 fakeram_256x128} \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 write_db $build/pdn.odb

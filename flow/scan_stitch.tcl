@@ -113,17 +113,31 @@ if {[llength $chains] > $chain_count} {
   error "scan: [llength $chains] chains needed, $chain_count ports"
 }
 
-# A chain must not end on a synchronizer's first stage, because its output
-# would then reach a port and the crossing check rejects it. Such a flop
-# trades places with the one before it.
+# Each chain ends on its flop nearest the scan_out pin, which keeps the port
+# net short. A synchronizer's first stage never ends a chain, because its
+# output would then reach a port and the crossing check rejects it.
 set report [open $build/reports/scan_chains.txt w]
 set index 0
 foreach chain $chains {
   lassign $chain domain flops
-  set insts [lmap flop $flops {lindex $flop 2}]
-  if {[string match $first_stage [[lindex $insts end] getName]] && [llength $insts] > 1} {
-    set insts [linsert [lrange $insts 0 end-2] end [lindex $insts end] [lindex $insts end-1]]
+  set pin [[find_port scan_out $index] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest -1
+  set best_distance 0
+  set position 0
+  foreach flop $flops {
+    lassign $flop x y inst
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {![string match $first_stage [$inst getName]] && ($nearest < 0 || $distance < $best_distance)} {
+      set nearest $position
+      set best_distance $distance
+    }
+    incr position
   }
+  if {$nearest < 0} { error "scan: chain $index has only synchronizer first stages" }
+  set insts [lmap flop [lreplace $flops $nearest $nearest] {lindex $flop 2}]
+  lappend insts [lindex $flops $nearest 2]
 
   set previous [port_net scan_in $index]
   foreach inst $insts {
@@ -147,7 +161,8 @@ foreach chain $chains {
     }
   }
 
-  puts $report "chain $index $domain [llength $insts] [[lindex $insts 0] getName] [[lindex $insts end] getName]"
+  puts $report [format "chain %d %s %d %s %s %.1f" $index $domain [llength $insts] \
+    [[lindex $insts 0] getName] [[lindex $insts end] getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
 close $report

@@ -45,6 +45,17 @@ scheme = "qualified"
 from = ["ring_write", "ring_address*", "ring_count*", "ring_data*", "core_status*", "core_read_data*"]
 reason = "held stable while the request (or acknowledge) is high and taken only after its synchronizer"
 
+# Egress word 3 has no lane behind it with three lanes.
+[[allow]]
+what = "constant_output"
+names = ["egress_tdata[96]", "egress_tdata[97]", "egress_tdata[98]", "egress_tdata[99]", "egress_tdata[100]", "egress_tdata[101]", "egress_tdata[102]", "egress_tdata[103]", "egress_tdata[104]", "egress_tdata[105]", "egress_tdata[106]", "egress_tdata[107]", "egress_tdata[108]", "egress_tdata[109]", "egress_tdata[110]", "egress_tdata[111]", "egress_tdata[112]", "egress_tdata[113]", "egress_tdata[114]", "egress_tdata[115]", "egress_tdata[116]", "egress_tdata[117]", "egress_tdata[118]", "egress_tdata[119]", "egress_tdata[120]", "egress_tdata[121]", "egress_tdata[122]", "egress_tdata[123]", "egress_tdata[124]", "egress_tdata[125]", "egress_tdata[126]", "egress_tdata[127]", "egress_tkeep[12]", "egress_tkeep[13]", "egress_tkeep[14]", "egress_tkeep[15]"]
+reason = "with LANES = 3 egress word 3 and its tkeep bits carry no token and are driven low"
+
+[[allow]]
+what = "unread_input"
+names = ["ingress_tlast"]
+reason = "slots give up flows at beat boundaries, so the end of a segment needs no action"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
