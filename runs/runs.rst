@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run of the flow. Slack is at the slow corner with placement parasitics and ideal clocks
+up to placement, in ps; hold is the worst of both modes. Each run has a record in this folder.
+
+==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
+run         RTL commit   stage reached              func WNS  func TNS   hold WNS  overflow    DRC    cell area (um2)
+==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
+synth-1     d7f166e      synthesis, LANES 4 and 3   n/a       n/a        n/a       n/a         n/a    15,993 / 12,807
+place-1     d7f166e      detailed placement (4)     -168.9    -115,358   -7.0      not run     n/a    19,519 placed
+place-2     (05:06 RTL)  detailed placement         -1.6      -8.3       +10.8     not run     n/a    12,044 synthesized
+place-3     b3e83eb      detailed placement         +14.1     0          -7.4      not run     n/a    see place-3
+cts-1       (05:28 RTL)  clock tree, hold failed    -37.8     n/a        -70.1     not run     n/a    +5.3% hold buffers
+==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
