@@ -271,6 +271,7 @@ module handloom_tb;
   logic [31:0]  state_image [256];
   logic [127:0] transition_image [256];
   int beat_count = 0;
+  int set_repeats = 1;
   longint set_bytes = 0;
 
   function automatic int keep_count(logic [31:0] keep);
@@ -332,28 +333,31 @@ module handloom_tb;
     end
   endtask
 
-  // Load a set's expected tokens into the per-flow queues
+  // Load a set's expected tokens into the per-flow queues, once for every pass of the set
   task automatic load_tokens(string set, bit into_old);
     string path = {CASES, "/", set, "/tokens.hex"};
     int count = 0;
     for (int i = 0; i < MAX_TOKENS; i++)
       token_image[i] = '0;
     $readmemh(path, token_image);
-    while (count < MAX_TOKENS && token_image[count] != '0) begin
-      if (into_old)
-        old_queue[token_image[count][31:23]].push_back(token_image[count]);
-      else begin
-        expect_queue[token_image[count][31:23]].push_back(token_image[count]);
-        expected_left++;
-      end
+    while (count < MAX_TOKENS && token_image[count] != '0)
       count++;
-    end
     if (count == 0 || count == MAX_TOKENS) begin
       fail($sformatf("%s missing or holds %0d tokens (bench limit %0d)", path, count,
                      MAX_TOKENS - 1));
       finish_run();
     end
-    note($sformatf("set %s: %0d beats, %0d bytes, %0d tokens", set, beat_count, set_bytes, count));
+    for (int pass = 0; pass < set_repeats; pass++)
+      for (int i = 0; i < count; i++) begin
+        if (into_old)
+          old_queue[token_image[i][31:23]].push_back(token_image[i]);
+        else begin
+          expect_queue[token_image[i][31:23]].push_back(token_image[i]);
+          expected_left++;
+        end
+      end
+    note($sformatf("set %s: %0d beats, %0d bytes, %0d tokens, %0d passes", set, beat_count,
+                   set_bytes, count, set_repeats));
   endtask
 
   task automatic load_table_images(string folder);
@@ -531,7 +535,7 @@ module handloom_tb;
   int ingress_held_cycles = 0;
 
   task automatic present_beat(int position);
-    int index = beat_order[position];
+    int index = beat_order[position % beat_count];
     ingress_tvalid = 1'b1;
     ingress_tdata = beats[index][255:0];
     ingress_tkeep = beats[index][287:256];
@@ -572,7 +576,7 @@ module handloom_tb;
 
   task automatic start_ingress(int gap_percent);
     ingress_next = 0;
-    ingress_last = beat_count;
+    ingress_last = beat_count * set_repeats;
     ingress_gap_percent = gap_percent;
     ingress_pause = 1'b0;
     ingress_active = 1'b1;
@@ -594,7 +598,7 @@ module handloom_tb;
       end else if (core_cycle - moved > stall_limit) begin
         fail($sformatf("ingress stalled for %0d cycles at beat %0d of %0d (flow %0d)",
                        stall_limit, ingress_next, ingress_last,
-                       beats[beat_order[ingress_next]][300:292]));
+                       beats[beat_order[ingress_next % beat_count]][300:292]));
         finish_run();
       end
     end
@@ -991,9 +995,11 @@ module handloom_tb;
     start_engine();
   endtask
 
-  task automatic run_set(string set, int ready_percent, int gap_percent, int order_mode = 0);
+  task automatic run_set(string set, int ready_percent, int gap_percent, int order_mode = 0,
+                         int repeats = 1);
     clear_expectations();
     load_beats(set);
+    set_repeats = repeats;
     load_tokens(set, 1'b0);
     void'($value$plusargs("order=%d", order_mode));
     void'($value$plusargs("ready=%d", ready_percent));
@@ -1004,6 +1010,7 @@ module handloom_tb;
     start_ingress(gap_percent);
     wait_ingress(20000);
     wait_tokens(20000);
+    set_repeats = 1;
     note($sformatf("set %s done: %0d tokens, %0d flows in several lanes, ingress held %0d cycles",
                    set, tokens_received, flows_on_several_lanes(), ingress_held_cycles));
   endtask
@@ -1547,6 +1554,7 @@ module handloom_tb;
     ring_expect(ADDRESS_REFUSED, refused_before + 2);
 
     flush_with_queued_writeback();
+    restart_with_binds_waiting();
 
     // a readback that names a lane the engine does not have
     stop_engine();
@@ -1584,6 +1592,40 @@ module handloom_tb;
     note($sformatf("%0d flush_before tokens left before the flush", old_matched - old_before));
     if (old_matched == old_before)
       fail("no flush_before token left before the flush");
+  endtask
+
+  // Stop while new flows are still being bound, so that a slot can hold a bound and staged
+  // flow that waits for run_enable to swap in, and the restart can flush it in the cycle of
+  // its swap request. Every stop_binds beat is a whole request of its own flow, so a beat
+  // that the flush drops takes its tokens with it and the others still match. A set that
+  // uses every slot then shows whether the flush left any slot in a bad state.
+  task automatic restart_with_binds_waiting();
+    int old_before;
+    load_beats("stop_binds");
+    clear_expectations();
+    load_tokens("stop_binds", 1'b1);
+    old_phase = 1'b1;
+    egress_ready_percent = 100;
+    start_ingress(0);
+    while (ingress_next < beat_count / 2)
+      @(negedge clk);
+
+    // the driver keeps offering through the stop
+    stop_engine();
+
+    // row 0 written with its own value, so that the restart flushes
+    ring_write(ADDRESS_STATE_TABLE, state_image[0]);
+    ring_expect(ADDRESS_STATUS, 32'h0000_000C, 32'h0000_000F);
+    note($sformatf("stop_binds stopped after %0d of %0d beats", ingress_next, beat_count));
+    old_before = old_matched;
+    start_engine();
+    wait_ingress(20000);
+    core_wait(2000);
+    note($sformatf("%0d stop_binds tokens after the restart", old_matched - old_before));
+    if (old_matched == old_before)
+      fail("no stop_binds token after the restart");
+
+    run_set("race_bind_during_swap", 100, 0);
   endtask
 
   // Table reads through CONTROL bits 5:4 naming a lane at or above the lane count must be
@@ -1641,13 +1683,17 @@ module handloom_tb;
       fail("writeback_burst: no flow moved between lanes");
   endtask
 
-  // More flows than slots, then the three swap races
+  // More flows than slots, then the swap races. In a pass of a return set, a beat reaches
+  // placement in the very cycle that its flow's slot is granted the swap only about once per
+  // slot, so both return sets are sent four times over.
   task automatic test_race();
     standard_start();
     run_set("race", 90, 0);
     run_set("race_bind_during_swap", 100, 0);
     run_set("race_place_during_swap", 95, 0);
     run_set("race_forward_twice", 100, 0);
+    run_set("race_return_bank", 100, 0, 0, 4);
+    run_set("race_return_mixed", 100, 0, 0, 4);
   endtask
 
   task automatic test_ring_frames();

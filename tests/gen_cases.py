@@ -457,6 +457,33 @@ def race_forward_set(rng):
                                                       rng.randint(2, 8))))
 
 
+def cut_streams(rng, flows, size, largest):
+    # Streams are cut to size, so every flow sends the same number of bytes. Each flow's
+    # first beat carries tuser, which lets the bench replay the set.
+    return [flow_beats(rng, flow, split(rng, header_stream(rng, size)[:size], 1, largest),
+                       segment=(1, 1))
+            for flow in flows]
+
+
+def race_return_bank_set(rng):
+    # Thirty flows of one bank for 24 slots, one byte a beat. Most flows come back just after
+    # they could have left their slot, so many returns meet the swap that takes them out.
+    queues = cut_streams(rng, even_flows(rng, 30), 260, 1)
+    return returning(rng, queues, lambda: rng.randint(*rng.choice(((24, 34), (24, 34), (2, 8)))))
+
+
+def race_return_mixed_set(rng):
+    # the same race on both banks, with 36 flows that take turns at random
+    return shuffled_rounds(rng, cut_streams(rng, rng.sample(range(FLOWS), 36), 200, 2))
+
+
+def stop_binds_set(rng):
+    # One whole request a flow, each a new flow with tuser, so a beat that a flush drops
+    # leaves no partial context behind and every other beat parses the same either side.
+    flows = rng.sample(range(FLOWS), 400)
+    return [Beat(flow, b"GET /%d HTTP/1.1\r\n\r\n" % flow, 1, 1) for flow in flows]
+
+
 def writeback_burst_set(rng):
     # Waves of 24 even flows and 24 odd flows take turns, one equal beat each, so a wave
     # swaps out the other bank's flows in every slot of a rotation. Write-backs then go
@@ -513,7 +540,13 @@ SETS = {
     "writeback_burst": (writeback_burst_set, 1014),
     "flush_before": (flush_before_set, 1015),
     "flush_after": (flush_after_set, 1016),
+    "race_return_bank": (race_return_bank_set, 1017),
+    "race_return_mixed": (race_return_mixed_set, 1018),
+    "stop_binds": (stop_binds_set, 1019),
 }
+
+# sets that the bench may send several times over, so each flow restarts at its first beat
+REPLAYED_SETS = ("race_return_bank", "race_return_mixed")
 
 # sets whose tokens come from the second image
 ALTERNATE_SETS = ("tables_alt", "flush_before")
@@ -541,8 +574,14 @@ def check_set(name, beats, tokens):
     kinds = [engine.split_token(token)[1] for token in tokens]
     if name in ("workload", "basic_a", "basic_b", "backpressure", "framing", "race",
                 "race_bind_during_swap", "race_place_during_swap", "race_forward_twice",
-                "writeback_burst", "flush_before", "flush_after"):
+                "writeback_burst", "flush_before", "flush_after", "race_return_bank",
+                "race_return_mixed", "stop_binds"):
         assert grammar.TOKEN_ERROR not in kinds, "%s: unexpected ERROR token" % name
+    if name in REPLAYED_SETS:
+        first = {}
+        for beat in beats:
+            first.setdefault(beat.flow, beat)
+        assert all(beat.tuser for beat in first.values()), "%s: a flow starts without tuser" % name
     if name == "workload":
         assert sum(len(beat.data) for beat in beats) >= 60000
         assert all(len(beat.data) == BEAT_BYTES for beat in beats)
