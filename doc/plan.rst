@@ -496,7 +496,7 @@ The Python reference model in ``model/`` compiles the grammar into the table ima
    * - ``test=backpressure +seed=3``
      - Egress stalls in a changing pattern with short beats, gaps and reordered ingress, at least one flow moving between lanes, and ``writeback_burst``
    * - ``test=tables``
-     - Register values after reset, loading and full readback of every lane, refused table accesses while running (REFUSED, STATUS), a stop in mid-traffic, a second image with readback, restart with flush and BUSY during the walk, ``flush_with_queued_writeback``, and readback of a lane that does not exist
+     - Register values after reset, loading and full readback of every lane, refused table accesses while running (REFUSED, STATUS), a stop in mid-traffic, a second image with readback, restart with flush and BUSY during the walk, ``flush_with_queued_writeback``, a restart while new flows are still being bound (``stop_binds``), and readback of a lane that does not exist
    * - ``test=flows512``
      - Every flow ID, and ID reuse with ``ingress_tuser`` in a body and after an error
    * - ``test=body``
@@ -506,7 +506,7 @@ The Python reference model in ``model/`` compiles the grammar into the table ima
    * - ``test=framing``
      - Content-Length with chunked, two equal or different Content-Length values, other transfer codings
    * - ``test=race``
-     - More flows than slots with one-beat segments, and the sets ``race_bind_during_swap``, ``race_place_during_swap`` and ``race_forward_twice``
+     - More flows than slots with one-beat segments, the sets ``race_bind_during_swap``, ``race_place_during_swap`` and ``race_forward_twice``, and ``race_return_bank`` and ``race_return_mixed`` four times each (flows on one bank, or both, returning right after they leave their slot)
    * - ``test=ring_frames``
      - Multi-word reads, frames for other engines, responses and reserved ops passed on, BAD_ADDRESS and BAD_FRAME, cut frames and a frame with idle cycles between its words
 

@@ -21,7 +21,7 @@ export OWN_UTILIZATION OWN_UTILIZATION_MARGIN OWN_ASPECT OWN_ASPECT_TOLERANCE OW
 
 # inputs
 OWN_MACROS := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
-OWN_FLOORPLAN_ODB ?= $(FLOW_BUILD)/floorplan.odb
+OWN_SCAN_ODB ?= $(FLOW_BUILD)/scan.odb
 OWN_PLACE_ODB ?= $(FLOW_BUILD)/place.odb
 OWN_FINAL_ODB ?= $(FLOW_BUILD)/final.odb
 OWN_SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_BUILD)/final.v $(FLOW_BUILD)/place.v) $(FLOW_BUILD)/final.v)
@@ -50,10 +50,11 @@ own-xcheck:
 own-slvt:
 	python3 scripts/own/slvt_share.py $(OWN_FINAL_ODB) --limit $(OWN_SLVT_PCT)
 
-# Utilization and shape are decided at the floorplan; placement is only reported.
+# Utilization and shape are decided once the scan flops are in, which is what the floorplan sized
+# the core for; placement is only reported.
 own-utilization:
 	UTILIZATION_ODB=$(OWN_PLACE_ODB) UTILIZATION_ROLE=report $(OWN_OPENROAD) scripts/own/utilization.tcl
-	UTILIZATION_ODB=$(OWN_FLOORPLAN_ODB) UTILIZATION_ROLE=decide $(OWN_OPENROAD) scripts/own/utilization.tcl
+	UTILIZATION_ODB=$(OWN_SCAN_ODB) UTILIZATION_ROLE=decide $(OWN_OPENROAD) scripts/own/utilization.tcl
 
 # One session per corner and mode, because several corners in one session mix the clock latencies.
 own-clock-tree:

@@ -11,7 +11,35 @@ SRAM macros.
 
 ## Targets and results
 
-LAYOUT_TABLE
+Status: not signed off. The design is placed on its floorplan and meets setup at placement; the
+clock tree and routing are in progress (see `runs/`), and the items that are not met stand in
+`signoff/pending`. RTL freeze is declared at commit `b3e83eb` (see below).
+
+| target (the specification's) | measured | run |
+|---|---|---|
+| core clock 1.06 GHz (943 ps), setup at SS | +14.1 ps WNS after placement (func), +730.3 ps (shift) | place-3 |
+| hold, 8 ps uncertainty | -7.4 ps after placement (shift), +14.2 / +7.0 ps (func slow/fast) after the tree | place-3, cts-3 |
+| clock insertion at most 350 ps | 398.5 ps slow, 260.6 ps fast (not met at SS) | cts-3 |
+| clock skew at most 80 ps | 70.0 ps slow, 48.9 ps fast | cts-3 |
+| header rate, LANES bytes per cycle | 3.0000 bytes per cycle with three lanes (locked limit 4.0 assumes four; pending) | bench `test=workload` |
+| SLVT at most 32% of cells | 0% (all LVT) | own check on place-3 |
+| starting utilization 52% | 52.00% with the scan flops swapped in (own check); 54.16% after placement | place-3 |
+| outline 3:2, long side east-west | core 252.882 x 169.560 um, die 257.202 x 173.880 um | place-3 |
+| scan chains of at most about 1,000 flops, one domain each | 31 on clk (longest 885), 1 on ring_clk (334) | place-3 |
+| bench, coverage | 12 runs pass; coverage 90% lines and branches met | CI |
+| mutants 26 of 30 and 14 of 20 | 24 of 30 (pending), 18 of 20 | CI |
+| static IR drop at most 2% | not run yet | |
+| DRC, LVS, routed timing at every corner | not run yet | |
+
+The lane count was set from the first synthesis: 90,003 cells at four lanes and 71,804 at three,
+and three lanes come nearest the planned 50,000 placed cells (run synth-1). The macro count is
+therefore eight and the header-rate target 3 bytes per cycle.
+
+## RTL freeze
+
+RTL freeze is at commit `b3e83eb`. At freeze, 52% utilization gives a core of 252.882 x 169.560 um
+(42,879 um2) and a die of 257.202 x 173.880 um (44,722 um2), resting on 12,195.9 um2 of synthesized
+cells, 2,023.2 um2 of expected scan-flop growth and 8,075.8 um2 of macros (run place-3).
 
 ## Building and testing
 
