@@ -83,11 +83,17 @@ report_worst_slack -min
 report_tns
 
 # repair
-# Hold is repaired at the fast corner with a margin, because the typical-only
-# SRAM views and the placement parasitics leave the final hold a few ps off.
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
+
+# Hold repair is capped, because the gated branches leave more misses on the
+# scan chains than buffers can mend. It stops with RSZ-0060 at the cap, and we
+# keep the buffers it placed and report what remains.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
+      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+  if {![string match *RSZ-0060* $message]} { error $message }
+  puts "cts: hold repair stopped at $::env(HOLD_BUFFER_PERCENT)% buffers, misses remain"
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -3,9 +3,8 @@ source flow/platform.tcl
 read_views 0
 read_db $build/global_route.odb
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
   -output_drc $build/reports/detail_route_drc.rpt \
   -drc_report_iter_step 5 \

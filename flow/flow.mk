@@ -19,7 +19,8 @@ export PDN_STRAP_PITCH PDN_MESH_PITCH
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER
 export SCAN_CHAINS SCAN_MAX_CHAIN SCAN_SYNC_FIRST_STAGE
 export UTIL_BELOW UTIL_ABOVE
-export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS DETAIL_ROUTE_ITERATIONS FILL_CELLS
+export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT
+export DETAIL_ROUTE_ITERATIONS FILL_CELLS
 
 # A stage's digest holds the checksums of its inputs and its settings. It is
 # rewritten only when they change, so make sees a new time stamp only then.
@@ -91,13 +92,13 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.sum $(FLOW_BUILD)/stitch.odb
 
 # clock tree and repair at both corners
 $(FLOW_BUILD)/cts.sum: FORCE
-	$(call digest,flow/cts.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(HOLD_MARGIN_PS) $(CLOCK_WIRE_LAYER))
+	$(call digest,flow/cts.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) $(CLOCK_WIRE_LAYER))
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum $(FLOW_BUILD)/place.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
 
 # global routing and repair
 $(FLOW_BUILD)/global_route.sum: FORCE
-	$(call digest,flow/global_route.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call digest,flow/global_route.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.sum $(FLOW_BUILD)/cts.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/global_route.log flow/global_route.tcl
 

@@ -17,14 +17,20 @@ report_worst_slack -min
 report_tns
 
 # repair on routed parasitics
+# The router follows only the changes made after -start_incremental, so each
+# repair runs inside it.
+global_route -start_incremental
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 
+# Hold is not repaired here. Inside the incremental router every hold buffer
+# reroutes the dirty nets at once, and an hour gave no end to it, so the
+# misses left after the tree are carried to the routed design.
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt

@@ -36,6 +36,8 @@ puts $summary [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_
 
 # Clock arrival at the core registers, from the built tree. A flop is gated
 # when a clock gate lies between it and the clk port; SRAMs are counted apart.
+# The gated set holds database names, which keep the netlist's escapes, so
+# each timing instance is looked up by its database name.
 if {$stage ne "place" && $mode eq "func"} {
   set block [ord::get_db_block]
   set gated [dict create]
@@ -66,7 +68,7 @@ if {$stage ne "place" && $mode eq "func"} {
     if {$arrival eq "" || $arrival eq "INF"} continue
     if {[string match fakeram* $cell]} {
       dict lappend groups sram $arrival
-    } elseif {[dict exists $gated [get_full_name $inst]]} {
+    } elseif {[dict exists $gated [[sta::sta_to_db_inst $inst] getName]]} {
       dict lappend groups gated $arrival
     } else {
       dict lappend groups free $arrival
@@ -83,8 +85,17 @@ if {$stage ne "place" && $mode eq "func"} {
       [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
       [tcl::mathfunc::max {*}$values]]
   }
-  report_clock_skew -setup -clocks clk -digits 1 >> $path
-  report_clock_skew -hold -clocks clk -digits 1 >> $path
+
+  # skew of clk
+  # The tool's report_clock_skew stops on -clocks (it reads its clock list
+  # before setting it), so its report command is called directly for clk.
+  array set keys {}
+  set scenes [sta::parse_scenes_or_all keys]
+  foreach check {setup hold} {
+    sta::redirect_file_append_begin $path
+    sta::report_clk_skew [get_clocks clk] $scenes $check 0 1
+    sta::redirect_file_end
+  }
 }
 close $summary
 puts [read [open $build/reports/${name}_summary.txt]]
