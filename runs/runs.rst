@@ -12,4 +12,8 @@ place-1     d7f166e      detailed placement (4)     -168.9    -115,358   -7.0   
 place-2     (05:06 RTL)  detailed placement         -1.6      -8.3       +10.8     not run     n/a    12,044 synthesized
 place-3     b3e83eb      detailed placement         +14.1     0          -7.4      not run     n/a    see place-3
 cts-1       (05:28 RTL)  clock tree, hold failed    -37.8     n/a        -70.1     not run     n/a    +5.3% hold buffers
+cts-2       b3e83eb      clock tree, capped hold    -34.9     -58.3      -60.4     not run     n/a    +3.5% hold buffers
+cts-3       b3e83eb      cloned gates, tree         -9.1      -10.3      -37.1     not run     n/a    +0.6% second pass
+route-1     b3e83eb      global route (of cts-2)    -130.4    -4,036     -141.2    0           n/a    97,627 cells
+route-2     b3e83eb      global route (of cts-3)    -256.0    n/a        -72.0     0           n/a    detail route running
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================

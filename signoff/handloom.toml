@@ -64,3 +64,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Feed points: the chip's bumps, on our M9 straps at a 40 um pitch (written by make power-sources, flow/power_sources.tcl)
+[power]
+sources.VDD = [["M9", 106.660, 102.160], ["M9", 106.660, 142.160], ["M9", 106.660, 22.160], ["M9", 106.660, 62.160], ["M9", 146.660, 102.160], ["M9", 146.660, 142.160], ["M9", 146.660, 22.160], ["M9", 146.660, 62.160], ["M9", 186.660, 102.160], ["M9", 186.660, 142.160], ["M9", 186.660, 22.160], ["M9", 186.660, 62.160], ["M9", 226.660, 102.160], ["M9", 226.660, 142.160], ["M9", 226.660, 22.160], ["M9", 226.660, 62.160], ["M9", 26.660, 102.160], ["M9", 26.660, 142.160], ["M9", 26.660, 22.160], ["M9", 26.660, 62.160], ["M9", 66.660, 102.160], ["M9", 66.660, 142.160], ["M9", 66.660, 22.160], ["M9", 66.660, 62.160]]
+sources.VSS = [["M9", 103.460, 102.160], ["M9", 103.460, 142.160], ["M9", 103.460, 22.160], ["M9", 103.460, 62.160], ["M9", 143.460, 102.160], ["M9", 143.460, 142.160], ["M9", 143.460, 22.160], ["M9", 143.460, 62.160], ["M9", 183.460, 102.160], ["M9", 183.460, 142.160], ["M9", 183.460, 22.160], ["M9", 183.460, 62.160], ["M9", 223.460, 102.160], ["M9", 223.460, 142.160], ["M9", 223.460, 22.160], ["M9", 223.460, 62.160], ["M9", 23.460, 102.160], ["M9", 23.460, 142.160], ["M9", 23.460, 22.160], ["M9", 23.460, 62.160], ["M9", 63.460, 102.160], ["M9", 63.460, 142.160], ["M9", 63.460, 22.160], ["M9", 63.460, 62.160]]

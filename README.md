@@ -7,20 +7,21 @@ the classifier on a 128-bit AXI4-Stream. Flow contexts for 512 flows live in two
 tables are loaded over a 200 MHz register ring. The block is flat in ASAP7 at 1.06 GHz, with eight
 SRAM macros.
 
-![layout](runs/layout.png)
-
 ## Targets and results
 
-Status: not signed off. The design is placed on its floorplan and meets setup at placement; the
-clock tree and routing are in progress (see `runs/`), and the items that are not met stand in
-`signoff/pending`. RTL freeze is declared at commit `b3e83eb` (see below).
+Status: not signed off. The design is placed on its floorplan and meets setup at placement. The
+clock tree is built, global routing has no overflow, and detailed routing had not converged when
+this revision was committed, so no full sign-off run has judged a routed layout yet. Every known
+miss stands in `signoff/pending`. There is no layout picture yet because no GDS has been streamed. RTL freeze is declared at commit `b3e83eb` (see below).
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 1.06 GHz (943 ps), setup at SS | +14.1 ps WNS after placement (func), +730.3 ps (shift) | place-3 |
 | hold, 8 ps uncertainty | -7.4 ps after placement (shift), +14.2 / +7.0 ps (func slow/fast) after the tree | place-3, cts-3 |
-| clock insertion at most 350 ps | 398.5 ps slow, 260.6 ps fast (not met at SS) | cts-3 |
-| clock skew at most 80 ps | 70.0 ps slow, 48.9 ps fast | cts-3 |
+| clock insertion at most 350 ps | 398.5 / 260.6 ps slow/fast after the tree; 520.5 / 357.7 ps with global-route parasitics (not met) | cts-3, route-2 |
+| clock skew at most 80 ps | 70.0 / 48.9 ps after the tree; 143.9 / 106.7 ps with global-route parasitics (not met) | cts-3, route-2 |
+| routed setup and hold | -256.0 ps setup, -72.0 ps hold with global-route parasitics, before repair | route-2 |
+| global-route overflow | 0 | route-1, route-2 |
 | header rate, LANES bytes per cycle | 3.0000 bytes per cycle with three lanes (locked limit 4.0 assumes four; pending) | bench `test=workload` |
 | SLVT at most 32% of cells | 0% (all LVT) | own check on place-3 |
 | starting utilization 52% | 52.00% with the scan flops swapped in (own check); 54.16% after placement | place-3 |
