@@ -2,7 +2,8 @@
 
 # platform
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_THREADS ?= 8
+# Results repeat exactly only at one thread count.
+FLOW_THREADS = 6
 
 # synthesis
 SYNTH_VT = LVT
@@ -41,8 +42,7 @@ CLOCK_WIRE_LAYER = M5
 # clock tree and repair
 CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-HOLD_MARGIN_PS = 0
-HOLD_BUFFER_PERCENT = 40
+HOLD_MARGIN_PS = 10
 
 # routing and finish
 DETAIL_ROUTE_ITERATIONS = 64

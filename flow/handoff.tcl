@@ -1,9 +1,11 @@
 # Hand-off views for chip integration: abstract, timing model of one corner, SDC
 source flow/platform.tcl
 source flow/corners.tcl
+source flow/slvt.tcl
 set corner $::env(HANDOFF_CORNER)
 read_corner_views [list $corner]
 read_db $build/final.odb
+read_slvt_views [list $corner]
 read_sdc constraints/handloom_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/final.spef

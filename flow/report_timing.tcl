@@ -1,11 +1,13 @@
 # Timing of one stage in one mode at one corner, a session each
 source flow/platform.tcl
 source flow/corners.tcl
+source flow/slvt.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 read_corner_views $corner
 read_db $build/$stage.odb
+if {$stage eq "final"} { read_slvt_views $corner }
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_mode $mode
 set_flow_limits

@@ -5,6 +5,7 @@ import pya
 platform = os.environ["PLATFORM_DIR"]
 lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef",
         f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+        f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
         f"{platform}/lef/fakeram7_256x32.lef",
         f"{platform}/lef/fakeram_256x128.lef"]
 
@@ -28,6 +29,7 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
 layout.read(f"{platform}/gds/asap7sc7p5t_28_L_220121a.gds")
+layout.read(f"{platform}/gds/asap7sc7p5t_28_SL_220121a.gds")
 
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram"))
 if empty:
