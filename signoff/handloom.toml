@@ -48,6 +48,14 @@ scheme = "qualified"
 from = ["ring_write", "ring_address*", "ring_count*", "ring_data*", "core_status*", "core_read_data*"]
 reason = "held stable while the request (or acknowledge) is high and taken only after its synchronizer"
 
+# The last scan chain runs through the ring_clk flops and ends on scan_out[31].
+[[crossing]]
+scheme = "other"
+from = ["node_out_data[26]"]
+to = ["scan_out[31]"]
+modes = ["func"]
+reason = "scan_out[31] ends the ring_clk scan chain; in functional mode nothing reads it and it has a false path, and the shift mode times it against ring_clk"
+
 # Egress word 3 has no lane behind it with three lanes.
 [[allow]]
 what = "constant_output"

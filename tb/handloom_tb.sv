@@ -1626,6 +1626,9 @@ module handloom_tb;
       fail("no stop_binds token after the restart");
 
     run_set("race_bind_during_swap", 100, 0);
+
+    // Three flows for every slot after the flush, so the bind search must have used them all
+    ring_expect(ADDRESS_STATUS, 32'h0000_0011, 32'h0000_0013);
   endtask
 
   // Table reads through CONTROL bits 5:4 naming a lane at or above the lane count must be
@@ -1683,11 +1686,77 @@ module handloom_tb;
       fail("writeback_burst: no flow moved between lanes");
   endtask
 
+  // Bind ranking from a clean start. Flows 448 to 471 are bound to slots 0 to 23 in turn, each
+  // with one beat that starts a GET request and makes one METHOD token at byte 3. Slot 7
+  // (lane 0) gets 12 bytes and slot 15 (lane 1) gets 8, the other slots 32. Flow 472 comes
+  // a fixed time after slot 15's token, when slot 15 has 1 or 2 bytes left and is alone in the
+  // neediest class, while slot 7 still has 3 to 5. Its token must then leave in lane word 1,
+  // where a pick between both slots would take slot 7 in lane 0.
+  localparam int RANKING_FIRST_FLOW = 448;
+  localparam int RANKING_SLOTS = 24;
+
+  // The RTL binds flow 472 to slot 15 for delays of 8 to 23 cycles, so 14 sits in the middle.
+  localparam int RANKING_DELAY = 14;
+
+  function automatic logic [303:0] ranking_beat(int flow, int size);
+    logic [255:0] data = '0;
+    logic [31:0] keep = '0;
+    string text = "GET /";
+    for (int i = 0; i < size; i++) begin
+      data[8*i +: 8] = (i < text.len()) ? text.getc(i) : 8'h61 + 8'(i % 26);
+      keep[i] = 1'b1;
+    end
+    return {12'(flow), 4'b0010, keep, data};
+  endfunction
+
+  task automatic check_bind_ranking();
+    int target = RANKING_FIRST_FLOW + 15;
+    int newcomer = RANKING_FIRST_FLOW + RANKING_SLOTS;
+    longint start_cycle;
+
+    clear_expectations();
+    for (int slot = 0; slot <= RANKING_SLOTS; slot++) begin
+      int flow = RANKING_FIRST_FLOW + slot;
+      int size = (slot == 7) ? 12 : (slot == 15) ? 8 : 32;
+      beats[slot] = ranking_beat(flow, size);
+      beat_order[slot] = slot;
+      expect_queue[flow].push_back({9'(flow), 4'd1, 8'd1, 11'd3});
+      expected_left++;
+    end
+    egress_ready_percent = 100;
+    beat_count = RANKING_SLOTS;
+    start_ingress(0);
+    start_cycle = core_cycle;
+    while (flow_received[target] == 0 && core_cycle - start_cycle < 2000)
+      @(negedge clk);
+    if (flow_received[target] == 0)
+      fail($sformatf("no token from flow %0d of the ranking set", target));
+    core_wait(RANKING_DELAY);
+    if (ingress_active)
+      fail("ranking set still being taken when its last flow was due");
+    wait_ingress(2000);
+
+    // the newcomer
+    beat_order[0] = RANKING_SLOTS;
+    beat_count = 1;
+    start_ingress(0);
+    wait_ingress(2000);
+    wait_tokens(2000);
+    for (int slot = 0; slot < RANKING_SLOTS; slot++)
+      if (flow_lanes[RANKING_FIRST_FLOW + slot] != 4'(1 << (slot / 8)))
+        fail($sformatf("flow %0d of the ranking set left in lane words %04b, expected slot %0d",
+                       RANKING_FIRST_FLOW + slot, flow_lanes[RANKING_FIRST_FLOW + slot], slot));
+    if (flow_lanes[newcomer] != 4'b0010)
+      fail($sformatf("flow %0d, bound while slot 15 had 2 bytes or fewer left, left in lane words %04b",
+                     newcomer, flow_lanes[newcomer]));
+  endtask
+
   // More flows than slots, then the swap races. In a pass of a return set, a beat reaches
   // placement in the very cycle that its flow's slot is granted the swap only about once per
   // slot, so both return sets are sent four times over.
   task automatic test_race();
     standard_start();
+    check_bind_ranking();
     run_set("race", 90, 0);
     run_set("race_bind_during_swap", 100, 0);
     run_set("race_place_during_swap", 95, 0);
@@ -1753,7 +1822,11 @@ module handloom_tb;
     ring_write(16'h3000, 32'h1, RESPONSE_BAD_ADDRESS);
     ring_write(16'h0100, 32'h1, RESPONSE_BAD_ADDRESS);
 
-    // BAD_FRAME: count 0 has no data words either way
+    // BAD_FRAME: count 0 has no data words either way. The first one follows a four-word
+    // read, so its header must not keep that read's count.
+    ring_access(1'b0, ADDRESS_ID, 4, '0, status, data, responded);
+    if (status != RESPONSE_OK)
+      fail($sformatf("four-word read of ID answered %s", status_text(status)));
     ring_access(1'b0, ADDRESS_CONTROL, 0, '0, status, data, responded);
     if (status != RESPONSE_BAD_FRAME)
       fail($sformatf("read with count 0 answered %s", status_text(status)));
