@@ -1,7 +1,7 @@
 # Fill, final database, netlist, DEF and extracted parasitics
 source flow/platform.tcl
 read_views 0
-read_db $build/route_repair.odb
+read_db $build/detail_route.odb
 
 # fill
 filler_placement $::env(FILL_CELLS)

@@ -113,7 +113,8 @@ $(FLOW_BUILD)/detail_route.sum: FORCE
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.sum $(FLOW_BUILD)/global_route.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/detail_route.log flow/detail_route.tcl
 
-# timing repair on the routed design
+# Timing repair on the routed design. This stage is not in the chain to the
+# final database yet: its incremental detailed route had not converged.
 $(FLOW_BUILD)/route_repair.sum: FORCE
 	$(call digest,flow/route_repair.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN_PS) $(DETAIL_ROUTE_ITERATIONS))
 $(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/route_repair.sum $(FLOW_BUILD)/detail_route.odb
@@ -122,7 +123,7 @@ $(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/route_repair.sum $(FLOW_BUILD)/det
 # fill, final views and extraction
 $(FLOW_BUILD)/final.sum: FORCE
 	$(call digest,flow/finish.tcl flow/platform.tcl,$(FILL_CELLS))
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum $(FLOW_BUILD)/route_repair.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum $(FLOW_BUILD)/detail_route.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/finish.log flow/finish.tcl
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 
