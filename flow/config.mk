@@ -1,9 +1,6 @@
 # Flow settings for handloom, by stage
 
 # platform
-# The flow's installation, when the environment does not name it
-FLOW_HOME ?= /opt/orfs/flow
-export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # Results repeat exactly only at one thread count.
 FLOW_THREADS = 6

@@ -2,6 +2,10 @@
 # Each stage reruns when the content of its scripts, constraints, settings or
 # input changes; touching a file alone does not.
 
+# the flow's installation, when the environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include flow/config.mk
 
 FLOW_BUILD ?= build/flow

@@ -9,28 +9,30 @@ SRAM macros.
 
 ## Targets and results
 
-Status: not signed off. The design is placed on its floorplan and meets setup at placement. The
-clock tree is built, global routing has no overflow, and detailed routing had not converged when
-this revision was committed, so no full sign-off run has judged a routed layout yet. Every known
-miss stands in `signoff/pending`. There is no layout picture yet because no GDS has been streamed. RTL freeze is declared at commit `b3e83eb` (see below).
+Status: not signed off. The design is routed and streamed (run final-2, flow of commit `40409f1`
+onward, RTL `b3e83eb`), and the full sign-off has run on it in both modes at every corner. DRC,
+LVS, equivalence, the netlist benches and crossings pass; setup, hold, clock slew, signal slew and
+IR drop do not. Every miss stands in `signoff/pending` with its figure and cause, and the run
+records in `runs/` give the tool's lines. The layout picture is `runs/layout.png`.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.06 GHz (943 ps), setup at SS | +14.1 ps WNS after placement (func), +730.3 ps (shift) | place-3 |
-| hold, 8 ps uncertainty | -7.4 ps after placement (shift), +14.2 / +7.0 ps (func slow/fast) after the tree | place-3, cts-3 |
-| clock insertion at most 350 ps | 398.5 / 260.6 ps slow/fast after the tree; 520.5 / 357.7 ps with global-route parasitics (not met) | cts-3, route-2 |
-| clock skew at most 80 ps | 70.0 / 48.9 ps after the tree; 143.9 / 106.7 ps with global-route parasitics (not met) | cts-3, route-2 |
-| routed setup and hold | -256.0 ps setup, -72.0 ps hold with global-route parasitics, before repair | route-2 |
-| global-route overflow | 0 | route-1, route-2 |
+| core clock 1.06 GHz (943 ps), setup at SS | -180.6 ps WNS, -142.0 ns TNS on the routed design (func); +686.8 ps (shift) | final-2 |
+| hold, 8 ps uncertainty | -53.6 ps at FF (func), -61.9 ps (shift) | final-2 |
+| clock insertion at most 350 ps | 539.4 ps at SS, 371.3 ps at FF (not met) | final-2 |
+| clock skew at most 80 ps | 153.5 ps at SS, 110.5 ps at FF (not met) | final-2 |
+| routing | 0 overflow, 0 DRC after detailed routing; DRC and LVS clean in sign-off | final-2 |
+| static IR drop at most 2% | see `signoff/pending` (not met) | final-2 |
 | header rate, LANES bytes per cycle | 3.0000 bytes per cycle with three lanes (locked limit 4.0 assumes four; pending) | bench `test=workload` |
-| SLVT at most 32% of cells | 0% (all LVT) | own check on place-3 |
-| starting utilization 52% | 52.00% with the scan flops swapped in (own check); 54.16% after placement | place-3 |
+| SLVT at most 32% of cells | 0% (all LVT) | own check on final-2 |
+| starting utilization 52% | 52.00% with the scan flops swapped in (own check) | place-3 |
 | outline 3:2, long side east-west | core 252.882 x 169.560 um, die 257.202 x 173.880 um | place-3 |
 | scan chains of at most about 1,000 flops, one domain each | 31 on clk (longest 885), 1 on ring_clk (334) | place-3 |
-| bench, coverage | 12 runs pass; coverage 90% lines and branches met | CI |
-| mutants 26 of 30 and 14 of 20 | 24 of 30 (pending), 18 of 20 | CI |
-| static IR drop at most 2% | not run yet | |
-| DRC, LVS, routed timing at every corner | not run yet | |
+| bench, coverage | 12 runs pass; 98.1% of lines, 97.7% of branches | sign-off of final-2 |
+| mutants 26 of 30 and 14 of 20 | 25 of 30 (pending), 20 of 20 | sign-off of final-2 |
+
+The design is flat, so there is no flat-timing script across a hierarchy: the sign-off's own
+timing of the whole layout is the only timing.
 
 The lane count was set from the first synthesis: 90,003 cells at four lanes and 71,804 at three,
 and three lanes come nearest the planned 50,000 placed cells (run synth-1). The macro count is
@@ -55,11 +57,18 @@ clean checkout to GDS, runs the full sign-off and our own checks, and `make hand
 hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/flow/handoff/`.
 `make model` runs the Murphi models of the context protocol (outside CI).
 
+The run final-2 was made stage by stage with make in one build folder, where synthesis to
+placement came from the earlier run place-3 at 8 threads. The thread count has since been pinned
+at 6, at which every later stage ran. A `make signoff` from an empty build/ has not been run on this
+revision (it takes about four hours), so its figures may differ from final-2 in the placement
+stages.
+
 | target | what it does |
 |---|---|
 | `make bench`, `make bench-one TEST=name` | the top-level bench under Verilator |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | flow stages through placement |
-| `make cts`, `global-route`, `detail-route`, `finish`, `gds` | flow stages to GDS |
+| `make cts`, `global-route`, `detail-route`, `finish`, `gds` | flow stages to GDS (the tree stage runs `flow/clock_gates.tcl`, then `flow/cts.tcl`) |
+| `make route-repair` | timing repair on the routed design; not yet in the chain to `final.odb`, since its incremental route has not converged |
 | `make own-checks` | four-state reset check, SLVT share, utilization, clock tree, scan shift |
 | `make model` | Murphi models (needs `rumur`) |
 | `make cases` | regenerates the vector sets from the reference model |
