@@ -18,8 +18,7 @@ Detailed routing on 6 threads took 55 min and ended with no violation::
    real    55m6.515s
 
 Fill and extraction followed, and the stream wrote a GDS with 106 cells. The picture in
-``runs/layout.png`` was made from it, with the SRAM outlines drawn from the DEF, since the macros
-are black boxes in the GDS.
+``runs/layout.png`` is now that of final-2.
 
 Sign-off
 --------

@@ -15,5 +15,8 @@ cts-1       (05:28 RTL)  clock tree, hold failed    -37.8     n/a        -70.1  
 cts-2       b3e83eb      clock tree, capped hold    -34.9     -58.3      -60.4     not run     n/a    +3.5% hold buffers
 cts-3       b3e83eb      cloned gates, tree         -9.1      -10.3      -37.1     not run     n/a    +0.6% second pass
 route-1     b3e83eb      global route (of cts-2)    -130.4    -4,036     -141.2    0           n/a    97,627 cells
-route-2     b3e83eb      global route (of cts-3)    -256.0    n/a        -72.0     0           n/a    detail route running
+route-2     b3e83eb      global route (of cts-3)    -256.0    n/a        -72.0     0           n/a    detail route stopped
+final-1     b3e83eb      GDS, sign-off (route-1)    -116.0    -4,221     -151.5    0           0      97,627 cells
+route-3     b3e83eb      detail route, make         -125.1    -97,653    -53.3     0           0      route repair stopped
+final-2     b3e83eb      GDS, sign-off (route-3)    -180.6    -142,030   -71.3     0           0      96,619 cells
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================

@@ -17,12 +17,13 @@ records in `runs/` give the tool's lines. The layout picture is `runs/layout.png
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.06 GHz (943 ps), setup at SS | -180.6 ps WNS, -142.0 ns TNS on the routed design (func); +686.8 ps (shift) | final-2 |
-| hold, 8 ps uncertainty | -53.6 ps at FF (func), -61.9 ps (shift) | final-2 |
+| core clock 1.06 GHz (943 ps), setup at SS | -180.6 ps WNS, 1,503 endpoints missing (func); +686.8 ps (shift) | final-2 |
+| hold, 8 ps uncertainty | -53.6 ps at FF (func), -71.3 ps at SS (shift), in sign-off | final-2 |
 | clock insertion at most 350 ps | 539.4 ps at SS, 371.3 ps at FF (not met) | final-2 |
 | clock skew at most 80 ps | 153.5 ps at SS, 110.5 ps at FF (not met) | final-2 |
 | routing | 0 overflow, 0 DRC after detailed routing; DRC and LVS clean in sign-off | final-2 |
-| static IR drop at most 2% | see `signoff/pending` (not met) | final-2 |
+| clock-pin slew, port skew, signal slew | 125.7 ps on 23 clock pins (limit 60), port skew 62.6 ps (limit 47.15), 1,121 pins over 250 ps (not met) | final-2 |
+| static IR drop at most 2% | 3.26% on VDD, 2.08% on VSS (not met) | final-2 |
 | header rate, LANES bytes per cycle | 3.0000 bytes per cycle with three lanes (locked limit 4.0 assumes four; pending) | bench `test=workload` |
 | SLVT at most 32% of cells | 0% (all LVT) | own check on final-2 |
 | starting utilization 52% | 52.00% with the scan flops swapped in (own check) | place-3 |
