@@ -3,7 +3,7 @@ Run cts-3: clock gates cloned into the register tree
 
 This run splits every large clock gate before the tree and builds a single tree over flops, gates
 and SRAM buffers. ``flow/clock_gates.tcl`` ran on the place.odb of the first build and
-``flow/cts_next.tcl`` on its result, both in ``build/flow_cts`` with 6 threads and the settings of
+``flow/cts_next.tcl`` (now ``flow/cts.tcl``) on its result, both in ``build/flow_cts`` with 6 threads and the settings of
 ``flow/config.mk`` (root ``BUFx16f``, tree buffers ``BUFx4``, ``BUFx8`` and ``BUFx12f``, clock wires
 on M5, hold margin 10 ps). The numbers before repair come from ``cts_tree.odb``, which the tree
 stage writes ahead of repair, and the numbers after it from ``cts.odb``. Both were read in one

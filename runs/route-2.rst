@@ -4,7 +4,7 @@ Run route-2: routing of the cloned clock gates
 This run takes the second pass of cts-3 (clock gates split into ``ICGx4`` clones, a root buffer at
 the port, hold repaired with buffers and then with the HB delay cells) towards routing, in
 ``build/flow2`` with 6 threads. The input is the place.odb of commit ``b3e83eb``, the one that cts-2
-and cts-3 used. ``flow/clock_gates.tcl`` and ``flow/cts_next.tcl`` ran with the settings of
+and cts-3 used. ``flow/clock_gates.tcl`` and ``flow/cts_next.tcl`` (now ``flow/cts.tcl``) ran with the settings of
 ``flow/config.mk`` and a hold margin of 10 ps. Their results are in cts-3.
 
 Global routing
