@@ -129,9 +129,12 @@ module hl_dispatch
   for (genvar i = 0; i < 2; i++) begin : gen_fifo
     logic fifo_clk;
 
+    // The entry that the next push will fill is loaded in every cycle while it is empty, so
+    // the enable comes from registers only and the ingress handshake stays off the gate.
+    // An empty entry's contents are never read.
     hl_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((fifo_push && (fifo_write_pointer == 1'(i))) || rst),
+      .enable    ((!fifo_valid[i] && (fifo_write_pointer == 1'(i))) || rst),
       .scan_en   (scan_en),
       .gated_clk (fifo_clk)
     );
@@ -327,13 +330,33 @@ module hl_dispatch
     end
   end
 
+  // pool write select
+  // The write enable of each pool entry is decoded one cycle ahead and registered, so that
+  // every clock gate of the entry takes its enable straight from a flop. The entry that
+  // free_index will name in the next cycle is loaded in every cycle while it is still free
+  // then: a free entry's contents are never read, and the pop that allocates it writes it in
+  // the same cycle as before. The select is cleared in the cycle after the pop, since the
+  // entry is no longer free, although free_index still names it for that cycle.
+  logic [POOL_ENTRIES-1:0] pool_free_next;
+  logic [POOL_ENTRIES-1:0] pool_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pool_select <= '1;
+    end else if (flush) begin
+      pool_select <= '0;
+    end else begin
+      pool_select <= first_entry(pool_free) & pool_free_next;
+    end
+  end
+
   // pool write
   for (genvar p = 0; p < POOL_ENTRIES; p++) begin : gen_pool
     logic pool_clk;
 
     hl_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((fifo_pop && (free_index == POOL_BITS'(p))) || rst),
+      .enable    (pool_select[p]),
       .scan_en   (scan_en),
       .gated_clk (pool_clk)
     );
@@ -640,16 +663,21 @@ module hl_dispatch
   // pool free mask
   // An entry is freed in the pick stage and read one cycle later. The free search and the
   // placement decision add two cycles before it can be written again, so the read is safe.
+  always_comb begin
+    pool_free_next = pool_free;
+    if (fifo_pop) begin
+      pool_free_next[free_index] = 1'b0;
+    end
+    if (grant_valid) begin
+      pool_free_next[pool_index] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       pool_free <= '1;
     end else begin
-      if (fifo_pop) begin
-        pool_free[free_index] <= 1'b0;
-      end
-      if (grant_valid) begin
-        pool_free[pool_index] <= 1'b1;
-      end
+      pool_free <= pool_free_next;
     end
   end
 
