@@ -21,6 +21,7 @@ MACRO_HALO = 2.0
 MACRO_STACK_GAP = 1.92
 CONTEXT_CHANNEL = 20.0
 LANE_CHANNEL = 34.0
+END_LANE_CHANNEL = 24.0
 PAIR_GAP = 12.0
 CHANNEL_MOUTH_DEPTH = 6.0
 TAP_DISTANCE = 25
@@ -32,9 +33,18 @@ SCAN_PIN_SPAN = 60.0
 # power grid
 PDN_STRAP_PITCH = 5.4
 PDN_MESH_PITCH = 20.0
+# the chip's bumps that feed the block, for the IR-drop check (um)
+BUMP_PITCH = 40.0
+BUMP_PAD = 16.0
 
 # placement
-PLACE_DENSITY = 0.62
+# Mean row utilization was 0.47 placed and 0.54 after the tree and hold
+# buffers (final-2), so the target leaves the whole core in use.
+PLACE_DENSITY = 0.56
+# Signal wire RC per um, weighted by the routed layer split of final-2
+# (M2 15.8%, M3 35.3%, M4 23.9%, M5 11.9%, M6 11.6%, M7 1.6% of the length)
+SIGNAL_WIRE_RES = 2.885E-02
+SIGNAL_WIRE_CAP = 1.720E-01
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 CLOCK_WIRE_LAYER = M5

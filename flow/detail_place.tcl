@@ -28,6 +28,15 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# trial global route
+# Setup is read once on global-route parasitics as well, to show what the
+# placement estimate leaves out. The routes are dropped here and routed again
+# after the tree. Repair at this point stops on EST-0104 in this session.
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

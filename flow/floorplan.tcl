@@ -35,18 +35,26 @@ set aspect $::env(CORE_ASPECT)
 
 # Snap to the site and the row. The flipped SRAMs put their M4 pins on track
 # only when the core top sits 4 rows past a multiple of 8 rows (0.27 um rows
-# against the 0.048 um M4 pitch), so the row count is rounded up to that.
+# against the 0.048 um M4 pitch), so the row count moves in steps of 8 rows.
+# The die is held at the aspect ratio, width over height, and takes the most
+# rows whose die is no larger than the die of the sized core.
 set site_width 0.054
 set row_height 0.27
 set margin_rows $::env(CORE_MARGIN_ROWS)
 set margin [expr {$margin_rows * $row_height}]
 set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
 while {($rows + $margin_rows) % 8 != 4} { incr rows }
+set sized_width [expr {ceil($core_area / ($rows * $row_height) / $site_width) * $site_width}]
+set sized_die [expr {($sized_width + 2 * $margin) * ($rows * $row_height + 2 * $margin)}]
+while 1 {
+  set die_height [expr {($rows + 2 * $margin_rows) * $row_height}]
+  set sites [expr {int(round(($aspect * $die_height - 2 * $margin) / $site_width))}]
+  set die_width [expr {$sites * $site_width + 2 * $margin}]
+  if {$die_width * $die_height <= $sized_die} break
+  incr rows -8
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -54,11 +62,15 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # macros
-# Transition tables and context banks line the north edge west to east:
-# bank 0, bank 1, then the lanes in face-to-face pairs. An even lane's macros
-# face east and an odd lane's face west, and every macro is flipped north to
-# south so that a state table's read data meets its transition table's address.
+# Context banks and transition tables line the north edge of the east part of
+# the core, west to east: bank 0, bank 1, then the lanes in face-to-face
+# pairs, with the last lane flush with the east edge. The west part is left to
+# the dispatcher beside the ingress pins. An even lane's macros face east and
+# an odd lane's face west; with an odd lane count the last lane faces west
+# into a channel of its own. Every macro is flipped north to south so that a
+# state table's read data meets its transition table's address.
 set core_left [expr {round($margin * $dbu)}]
+set core_right [expr {round(($margin + $core_width) * $dbu)}]
 set core_top [expr {round(($margin + $core_height) * $dbu)}]
 set facing_east R180
 set facing_west MX
@@ -103,41 +115,60 @@ set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set stack_gap [expr {round($::env(MACRO_STACK_GAP) * $dbu)}]
 set context_channel [expr {round($::env(CONTEXT_CHANNEL) * $dbu)}]
 set lane_channel [expr {round($::env(LANE_CHANNEL) * $dbu)}]
+set end_channel [expr {round($::env(END_LANE_CHANNEL) * $dbu)}]
 set pair_gap [expr {round($::env(PAIR_GAP) * $dbu)}]
 set mouth_depth [expr {round($::env(CHANNEL_MOUTH_DEPTH) * $dbu)}]
+set lanes [dict size $transition]
 
 set bank [dict get $banks 0]
 set big_width [[$bank getMaster] getWidth]
 set big_height [[$bank getMaster] getHeight]
-set x $core_left
+set small_width [[[dict get $state 0] getMaster] getWidth]
+set small_height [[[dict get $state 0] getMaster] getHeight]
+set stack_bottom [expr {$core_top - $big_height - $stack_gap - $small_height}]
+
+# row width from the east edge
+set row_width [expr {(2 + $lanes) * $big_width + $context_channel + $pair_gap
+                     + ($lanes / 2) * $lane_channel + (($lanes / 2) - 1 + ($lanes % 2)) * $pair_gap}]
+if {$lanes % 2} {
+  set row_width [expr {$row_width - $pair_gap + $end_channel}]
+}
+set pitch [expr {round($site_width * $dbu)}]
+set x [expr {$core_left + (($core_right - $row_width - $core_left) / $pitch) * $pitch}]
+if {$x < $core_left} { error "floorplan: the macro row is wider than the core" }
+set row_left $x
+
 place_at $bank $x [expr {$core_top - $big_height}] $facing_east
 set x [snap_site [expr {$x + $big_width + $context_channel}]]
 place_at [dict get $banks 1] $x [expr {$core_top - $big_height}] $facing_west
 set x [snap_site [expr {$x + $big_width + $pair_gap}]]
 
 # Channels as {left right bottom} for the mouth blockages
-set channels [list [list [expr {$core_left + $big_width}] [[[dict get $banks 1] getBBox] xMin] [expr {$core_top - $big_height}]]]
+set channels [list [list [expr {$row_left + $big_width}] [[[dict get $banks 1] getBBox] xMin] [expr {$core_top - $big_height}]]]
 lappend channels [list [[[dict get $banks 1] getBBox] xMax] $x [expr {$core_top - $big_height}]]
 
 foreach lane [lsort -integer [dict keys $transition]] {
   set table [dict get $transition $lane]
   set small [dict get $state $lane]
-  set small_width [[$small getMaster] getWidth]
-  set small_height [[$small getMaster] getHeight]
-  set stack_bottom [expr {$core_top - $big_height - $stack_gap - $small_height}]
-  if {$lane % 2 == 0} {
+  if {$lane % 2 == 0 && $lane < $lanes - 1} {
     place_at $table $x [expr {$core_top - $big_height}] $facing_east
     place_at $small [expr {$x + $big_width - $small_width}] $stack_bottom $facing_east
     set next [snap_site [expr {$x + $big_width + $lane_channel}]]
-    # With an odd lane count the last table faces open core and has no channel.
-    if {$lane < [dict size $transition] - 1} {
-      lappend channels [list [expr {$x + $big_width}] $next $stack_bottom]
-    }
+    lappend channels [list [expr {$x + $big_width}] $next $stack_bottom]
+  } elseif {$lane % 2 == 0} {
+    # the last lane of an odd count, flush with the east edge
+    set left [expr {$core_right - $big_width}]
+    place_at $table $left [expr {$core_top - $big_height}] $facing_west
+    place_at $small $left $stack_bottom $facing_west
+    lappend channels [list $x $left $stack_bottom]
+    set next $core_right
   } else {
     place_at $table $x [expr {$core_top - $big_height}] $facing_west
     place_at $small $x $stack_bottom $facing_west
-    set next [snap_site [expr {$x + $big_width + $pair_gap}]]
-    if {$lane < [dict size $transition] - 1} {
+    # A pair gap follows unless the last lane of an odd count comes next.
+    set next [expr {$x + $big_width}]
+    if {$lanes - 1 - $lane > 1} {
+      set next [snap_site [expr {$next + $pair_gap}]]
       lappend channels [list [expr {$x + $big_width}] $next [expr {$core_top - $big_height}]]
     }
   }
@@ -159,7 +190,10 @@ set south_start [expr {$margin + 1.0}]
 set ring_end [expr {$south_start + $ring_span}]
 set scan_end [expr {$ring_end + $scan_span}]
 set_io_pin_constraint -region left:* -pin_names [get_ports ingress_*]
-set_io_pin_constraint -region right:* -pin_names [get_ports egress_*]
+# The last lane's macros are flush with the east edge, so the egress pins
+# keep to the edge below them.
+set egress_top [expr {double($stack_bottom - $halo) / $dbu - 1.0}]
+set_io_pin_constraint -region right:$south_start-$egress_top -pin_names [get_ports egress_*]
 set_io_pin_constraint -region bottom:$south_start-$ring_end \
   -pin_names [get_ports {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_*}]
 set_io_pin_constraint -region bottom:$ring_end-$scan_end -pin_names [get_ports scan_*]

@@ -17,10 +17,10 @@ SDC_FILES := constraints/handloom_func.sdc constraints/handloom_shift.sdc constr
 export PLATFORM_DIR FLOW_BUILD FLOW_THREADS RTL_FILES
 export SYNTH_VT SYNTH_CORNER SYNTH_PERIOD_PS SYNTH_DONT_USE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_ROWS SCAN_FLOP_FROM SCAN_FLOP_TO
-export MACRO_HALO MACRO_STACK_GAP CONTEXT_CHANNEL LANE_CHANNEL PAIR_GAP CHANNEL_MOUTH_DEPTH
+export MACRO_HALO MACRO_STACK_GAP CONTEXT_CHANNEL LANE_CHANNEL END_LANE_CHANNEL PAIR_GAP CHANNEL_MOUTH_DEPTH
 export TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL RING_PIN_SPAN SCAN_PIN_SPAN
-export PDN_STRAP_PITCH PDN_MESH_PITCH
-export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER
+export PDN_STRAP_PITCH PDN_MESH_PITCH BUMP_PITCH BUMP_PAD
+export PLACE_DENSITY SIGNAL_WIRE_RES SIGNAL_WIRE_CAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER
 export SCAN_CHAINS SCAN_MAX_CHAIN SCAN_SYNC_FIRST_STAGE
 export UTIL_BELOW UTIL_ABOVE
 export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS
@@ -61,7 +61,7 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.sum
 
 # floorplan
 $(FLOW_BUILD)/floorplan.sum: FORCE
-	$(call digest,flow/floorplan.tcl flow/platform.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_ROWS) $(SCAN_FLOP_FROM) $(SCAN_FLOP_TO) $(MACRO_HALO) $(MACRO_STACK_GAP) $(CONTEXT_CHANNEL) $(LANE_CHANNEL) $(PAIR_GAP) $(CHANNEL_MOUTH_DEPTH) $(TAP_DISTANCE) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL) $(RING_PIN_SPAN) $(SCAN_PIN_SPAN))
+	$(call digest,flow/floorplan.tcl flow/platform.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_ROWS) $(SCAN_FLOP_FROM) $(SCAN_FLOP_TO) $(MACRO_HALO) $(MACRO_STACK_GAP) $(CONTEXT_CHANNEL) $(LANE_CHANNEL) $(END_LANE_CHANNEL) $(PAIR_GAP) $(CHANNEL_MOUTH_DEPTH) $(TAP_DISTANCE) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL) $(RING_PIN_SPAN) $(SCAN_PIN_SPAN))
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.sum $(FLOW_BUILD)/synth.v
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/floorplan.log flow/floorplan.tcl
 
@@ -79,7 +79,7 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.sum $(FLOW_BUILD)/pdn.odb
 
 # global placement
 $(FLOW_BUILD)/global_place.sum: FORCE
-	$(call digest,flow/global_place.tcl flow/platform.tcl $(SDC_FILES),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER))
+	$(call digest,flow/global_place.tcl flow/platform.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER))
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.sum $(FLOW_BUILD)/scan.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/global_place.log flow/global_place.tcl
 
@@ -107,7 +107,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum $(FLOW_BUILD)/clock_gates.odb
 
 # global routing and repair
 $(FLOW_BUILD)/global_route.sum: FORCE
-	$(call digest,flow/global_route.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call digest,flow/global_route.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN_PS))
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.sum $(FLOW_BUILD)/cts.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/global_route.log flow/global_route.tcl
 
@@ -117,12 +117,13 @@ $(FLOW_BUILD)/detail_route.sum: FORCE
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.sum $(FLOW_BUILD)/global_route.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/detail_route.log flow/detail_route.tcl
 
-# Timing repair on the routed design. This stage is not in the chain to the
-# final database yet: its incremental detailed route had not converged.
+# Timing repair on the routed design and an incremental route, a session for
+# each mode: shift hold first, then everything in func, which also routes.
 $(FLOW_BUILD)/route_repair.sum: FORCE
-	$(call digest,flow/route_repair.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN_PS) $(DETAIL_ROUTE_ITERATIONS))
+	$(call digest,flow/route_repair.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(HOLD_MARGIN_PS) $(DETAIL_ROUTE_ITERATIONS))
 $(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/route_repair.sum $(FLOW_BUILD)/detail_route.odb
-	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair.log flow/route_repair.tcl
+	REPAIR_MODE=shift $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair_shift.log flow/route_repair.tcl
+	REPAIR_MODE=func $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair.log flow/route_repair.tcl
 
 # fill, final views and extraction
 $(FLOW_BUILD)/final.sum: FORCE
@@ -139,7 +140,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/stream_gds.py
 
 # feed points on the M9 straps, for the [power] table of the sign-off configuration
 power-sources: $(FLOW_BUILD)/power_sources.toml
-$(FLOW_BUILD)/power_sources.toml: $(FLOW_BUILD)/pdn.odb flow/power_sources.tcl
+$(FLOW_BUILD)/power_sources.toml: $(FLOW_BUILD)/pdn.odb flow/power_sources.tcl flow/config.mk
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/power_sources.log flow/power_sources.tcl
 
 # The layout picture in runs/ is generated by flow/layout_image.py.

@@ -32,6 +32,7 @@ proc read_views {{with_lef 1}} {
 proc set_flow_limits {} {
   global platform
   source $platform/setRC.tcl
+  set_wire_rc -signal -resistance $::env(SIGNAL_WIRE_RES) -capacitance $::env(SIGNAL_WIRE_CAP)
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   set_dont_use [list *_ASAP7_75t_R DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*]
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)

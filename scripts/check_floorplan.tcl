@@ -105,8 +105,16 @@ foreach index {0 1} {
   if {![dict exists $banks $index]} continue
   lappend north [list bank$index [dict get $banks $index] [expr {$index == 0 ? "R180" : "MX"}]]
 }
+# An even lane faces east, an odd lane west, and the last lane of an odd
+# count faces west from the east edge.
+proc lane_orient {lane} {
+  global lanes
+  set last [lindex $lanes end]
+  if {$lane % 2 == 0 && !($lane == $last && [llength $lanes] % 2)} { return R180 }
+  return MX
+}
 foreach lane $lanes {
-  lappend north [list transition$lane [dict get $transition $lane] [expr {$lane % 2 == 0 ? "R180" : "MX"}]]
+  lappend north [list transition$lane [dict get $transition $lane] [lane_orient $lane]]
 }
 foreach entry $north {
   lassign $entry role inst orient
@@ -118,8 +126,9 @@ foreach entry $north {
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "$role is not fixed" }
 }
-if {[dict exists $banks 0] && abs([[[dict get $banks 0] getBBox] xMin] - [$core xMin]) > $near} {
-  lappend problems "bank0 is not flush with the west edge"
+set last [lindex $lanes end]
+if {[dict exists $transition $last] && abs([[[dict get $transition $last] getBBox] xMax] - [$core xMax]) > $near} {
+  lappend problems "transition$last is not flush with the east edge"
 }
 set gap [to_dbu [setting MACRO_STACK_GAP]]
 foreach lane $lanes {
@@ -127,10 +136,10 @@ foreach lane $lanes {
   set table [[dict get $transition $lane] getBBox]
   set small [dict get $state $lane]
   set box [$small getBBox]
-  set orient [expr {$lane % 2 == 0 ? "R180" : "MX"}]
+  set orient [lane_orient $lane]
   if {[$small getOrient] ne $orient} { lappend problems "state$lane is [$small getOrient], planned $orient" }
   if {abs([$table yMin] - $gap - [$box yMax]) > $near} { lappend problems "state$lane is not under its transition table" }
-  set face [expr {$lane % 2 == 0 ? abs([$table xMax] - [$box xMax]) : abs([$table xMin] - [$box xMin])}]
+  set face [expr {$orient eq "R180" ? abs([$table xMax] - [$box xMax]) : abs([$table xMin] - [$box xMin])}]
   if {$face > $near} { lappend problems "state$lane pins are not on its transition table's face" }
 }
 
@@ -138,7 +147,11 @@ foreach lane $lanes {
 set widths [list [setting CONTEXT_CHANNEL] [setting PAIR_GAP]]
 foreach lane $lanes {
   if {$lane == [lindex $lanes end]} break
-  lappend widths [expr {$lane % 2 == 0 ? [setting LANE_CHANNEL] : [setting PAIR_GAP]}]
+  if {$lane == [lindex $lanes end-1] && [llength $lanes] % 2} {
+    lappend widths [setting END_LANE_CHANNEL]
+  } else {
+    lappend widths [expr {$lane % 2 == 0 ? [setting LANE_CHANNEL] : [setting PAIR_GAP]}]
+  }
 }
 set channels {}
 for {set i 0} {$i + 1 < [llength $north]} {incr i} {

@@ -38,6 +38,9 @@ if {$core_area <= 0 || $cells == 0} {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set ratio [expr {$width / $height}]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
 
 puts "database          $path"
 puts [format "standard cells    %d, %.1f um2 (taps, fillers and decaps left out: %.1f um2)" $cells $cell_area $physical_area]
@@ -45,6 +48,7 @@ puts [format "macros            %d, %.1f um2" $macros $macro_area]
 puts [format "core              %.3f um east-west by %.3f um north-south, %.1f um2" $width $height $core_area]
 puts [format "utilization       %.2f%%" $utilization]
 puts [format "width to height   %.4f" $ratio]
+puts [format "die               %.3f um east-west by %.3f um north-south, width to height %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
 
 # verdict
 set target $::env(OWN_UTILIZATION)
@@ -57,6 +61,11 @@ if {abs($utilization - $target) > $margin} {
 }
 if {abs($ratio / $aspect - 1.0) > $tolerance} {
   lappend misses [format "core width to height %.4f is not %g within %g%%" $ratio $aspect [expr {100.0 * $tolerance}]]
+}
+# The die's height moves in rows and its width in sites, so its width may
+# miss the ratio by one site at most.
+if {abs($die_width - $aspect * $die_height) > 0.054 + 1e-6} {
+  lappend misses [format "die %.3f x %.3f um is not %g to 1 within one site" $die_width $die_height $aspect]
 }
 if {$role ne "decide"} {
   puts "utilization: REPORT ONLY, [expr {[llength $misses] ? [join $misses {; }] : {within the targets}}]"
