@@ -4,7 +4,7 @@ handloom design review
 
 The plan was reviewed before any design work by working concrete cases through it (ordinary operation, limits and mode changes, budgets) with small calculations and no flow run. The first twelve findings (DR) were fixed in the plan. The five further cases (R2) were raised against the plan afterwards, and each is fixed by the micro-architecture that the handloom specification now describes. The faults in section Later findings were found while the RTL, the benches and the flow were built. The rules that the Murphi models added are in the specification, section Rules from the models.
 
-The last column names where each case is exercised. Bench runs are named by their ``+test=`` plusarg in ``design.json``, unit benches by their script and run, and flow runs by their record under ``runs/``. Only the flow runs have records so far (synth-1, place-1, place-2). The bench, unit-bench and model results are not yet recorded there, so the column says where a case is checked, not that a recorded run passed. Where a run reaches only part of a case, the row says so.
+The last column names where each case is exercised. Bench runs are named by their ``+test=`` plusarg in ``design.json``, unit benches by their script and run, and flow runs by their record under ``runs/``. The flow runs have records there, and bench-1 records the bench work on DR-2, DR-4 and R2-1. Other bench, unit-bench and model results are not recorded, so the column says where a case is checked, not that a recorded run passed. Where a run reaches only part of a case, the row says so.
 
 First review
 ============
@@ -27,7 +27,7 @@ First review
      - A prefetch reads the bank copy while the flow's write-back is still queued
      - Serious
      - Beats of a resident flow go to its slot, a prefetch is forwarded from the queued write-back, one arbiter per bank port
-     - Model ``context_pipeline``, context unit bench. ``race_forward_twice`` in ``test=race`` aims at the case, but the top-level bench never reached a forward
+     - Model ``context_pipeline``, context unit bench (counts forwards), dispatcher unit bench run ``writeback_burst`` (fails without a swap held for room). The ports cannot reach a forward or a full write-back queue. Swaps of one lane are at least three cycles apart and the round robin writes every entry within three cycles of its push, so a queue never holds two entries, and a new prefetch of the flow is served five cycles after the push at the earliest. ``test=race`` reaches both limits (run record bench-1), so the forwarding path and the room gate are exercised only by the unit benches
    * - DR-3
      - A reused flow ID inherits the old connection's context, for example a body count
      - Serious
@@ -37,7 +37,7 @@ First review
      - A beat accepted right after reset prefetches a row before the clear walk reaches it
      - Serious
      - ``ingress_tready`` stays low until the walk ends, the walk counter is reset and SRAM chip enables are low during reset
-     - ``test=core_reset``, ``test=reset_min``, ``own-xcheck`` on the synthesized netlist, both models (rows hold garbage until the walk)
+     - ``test=core_reset``, ``test=reset_min`` (a read decided at the walk's last edge is BUSY and one at the next edge is performed, after power-on, a core reset alone and minimum core resets), ``own-xcheck`` on the synthesized netlist, both models (rows hold garbage until the walk)
    * - DR-5
      - No legal window to load tables, since a core reset also cuts the ring off from the core
      - Serious
@@ -97,7 +97,7 @@ Further cases
      - With two beat buffers per slot and no pool, a beat for a slot whose buffers are full stops all ingress, the other lanes run dry, and the peak is out of reach (2.56 of 4.0 bytes per cycle in a four-lane cycle model under random flow choice)
      - Serious
      - Fixed. A shared pool with binding at arrival, and the throughput is stated for shuffled rounds
-     - ``test=workload`` (3.0000 bytes per cycle at three lanes), dispatcher unit bench run ``workload``
+     - ``test=workload`` (3.0000 bytes per cycle at three lanes), ``test=backpressure`` (exactly 58 beats held with egress stopped), dispatcher unit bench run ``workload``
    * - R2-2
      - Flows saved under an old table image continue under a new one after a restart
      - Serious
@@ -177,4 +177,4 @@ Later findings
      - None yet
      - Open
 
-The top-level bench never reached write-back forwarding or a full write-back queue, so P3 and P5 are covered by the Murphi models and the dispatcher and context unit benches, not by the top-level bench. The state that P4 guards cannot be reached from the ports, because the ring frames between a stop, a table write and the restart take far longer than the queues need to drain, so ``test=tables`` checks only the outcome and the context unit bench checks the state itself.
+The top-level bench cannot reach write-back forwarding or a full write-back queue (DR-2), so P3 and the room check of P5 are covered by the Murphi models and the dispatcher and context unit benches, not by the top-level bench. The state that P4 guards cannot be reached from the ports, because the ring frames between a stop, a table write and the restart take far longer than the queues need to drain, so ``test=tables`` checks only the outcome and the context unit bench checks the state itself.

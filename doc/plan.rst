@@ -408,11 +408,13 @@ While a domain is in reset, and the core also while clearing, its ports accept n
 Minimum reset lengths
 ---------------------
 
-``rst_n`` must be low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. The clear walk then takes 256 ``clk`` cycles after ``rst_n`` is released.
+``rst_n`` must be low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. The clear walk then takes 256 ``clk`` cycles after the core's reset is released. Counting the ``clk`` edges after ``rst_n`` rises, the synchronizer releases the reset at edge 2 and the walk writes row ``r`` in the cycle after edge ``r`` + 2, so edge 258 is the last edge inside the walk. From edge 259 on the loader performs ring accesses, and ``ingress_tready`` can rise at that edge once ``run_enable`` is set.
 
 Each reset synchronizer asserts its reset as soon as the pin falls and releases it on the second clock edge after the pin rises. With the pin low for 4 cycles, every register of the domain sees at least 5 edges with its synchronous reset asserted. A gated register with a reset needs two of them, one for its clock gate to latch an enable that includes the reset and one for the register itself, so the rest is margin. The lanes, the pool and the FIFOs clear on the first such edge because their valid bits carry the reset, and SRAM chip enables are low from that edge on. The ring node takes words from the third ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 The CDC handshake is covered as follows. During a core reset the ring side sees ``core_in_reset`` because its synchronizer also asserts at once and holds for two ring edges after release. A request that has not yet been acknowledged is then abandoned: the node answers BUSY, drops its request and sets its guard. A request that reaches the core after release meets the clear walk, whose 256 cycles (241 ns, about 48 ring cycles) outlast the ring side's reaction by far, so it is answered BUSY and nothing is performed.
+
+The request path has a fixed latency. Once its guard has run out, the node raises its request at the ``ring_clk`` edge after the one that takes a read's header (for a write, its last data word). The request passes two ``clk`` flops, and the loader decides at the third ``clk`` edge after the request rises. A read decided at edge 258 after ``rst_n`` rises is therefore answered BUSY, and one decided at edge 259 is performed. ``test=core_reset`` and ``test=reset_min`` time a core reset so that a read is decided at one of these two edges, and keep the ``clk`` edge after the request at least 100 ps away from it.
 
 After an abandoned handshake or a ring reset, the node raises no new request until the acknowledge has stayed low for 15 ring cycles with the core out of reset. The core may still answer the old request after its reset ends, and this late acknowledge must not be taken for the next request. When the request falls before its answer, the loader stops at once, because the ring node may soon load a new frame into the request payload. Without this, a ring reset in the middle of a table read could let the core pick up the next frame's payload and perform the read as a table write. The response payload in the core is not reset, so a ring side that saw the acknowledge before a core reset still reads a valid response.
 
@@ -488,13 +490,13 @@ The Python reference model in ``model/`` compiles the grammar into the table ima
    * - ``test=workload``
      - 64 flows in 32 shuffled rounds of full header beats, the throughput figure of section Throughput (window of at least 10,000 cycles, no lost turn), and PARSED_BYTES against the set's bytes
    * - ``test=core_reset``
-     - A core reset in mid-traffic with tokens held at egress and a STATUS read in its handshake, forwarding and BUSY during the reset, a beat offered from the first cycle after release, BUSY through the clear walk, then zero counters and a stopped engine
+     - A power-on release timed so that a read is decided at the walk's last edge (BUSY), a core reset in mid-traffic with tokens held at egress and a STATUS read in its handshake, forwarding and BUSY during the reset, a beat offered from the first cycle after release, BUSY through the clear walk, zero counters and a stopped engine, then a core reset alone with a read decided at the first edge after the walk (OK)
    * - ``test=ring_reset``
      - A ring reset inside a frame, words without a start ignored after it, a ring reset during a read handshake and one while idle, each followed by an access at once, while traffic runs
    * - ``test=reset_min``
-     - Both resets at their minimum lengths from the random start, then the core reset, the ring reset and both together at every ring cycle of a transfer, and a core reset between the header and the data word of a frame
+     - Both resets at their minimum lengths from the random start, then the core reset, the ring reset and both together at every ring cycle of a transfer, a core reset between the header and the data word of a frame, and two minimum core resets with a read decided at the walk's last edge and at the edge after it
    * - ``test=backpressure +seed=3``
-     - Egress stalls in a changing pattern with short beats, gaps and reordered ingress, at least one flow moving between lanes, and ``writeback_burst``
+     - ``pool_fill`` twice with egress held, where the engine must take exactly 58 beats (32 pool entries, 24 active beats, 2 skid entries) before ``ingress_tready`` stays low, then egress stalls in a changing pattern with short beats, gaps and reordered ingress, at least one flow moving between lanes, and ``writeback_burst``
    * - ``test=tables``
      - Register values after reset, loading and full readback of every lane, refused table accesses while running (REFUSED, STATUS), a stop in mid-traffic, a second image with readback, restart with flush and BUSY during the walk, ``flush_with_queued_writeback``, a restart while new flows are still being bound (``stop_binds``), and readback of a lane that does not exist
    * - ``test=flows512``

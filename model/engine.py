@@ -10,6 +10,11 @@ COUNT_LIMIT = 0xFFFFFFFF
 OFFSET_MASK = 0x7FF
 TOKEN_OFFSET_MASK = 0x7FF
 
+# revisions: the frozen base, and the ECO with the stricter framing rule
+BASE = "base"
+ECO = "eco"
+REVISIONS = (BASE, ECO)
+
 HEX_VALUES = {ord(character): int(character, 16) for character in "0123456789abcdefABCDEF"}
 
 Beat = collections.namedtuple("Beat", "flow data tuser tlast")
@@ -48,9 +53,11 @@ class Context:
 
 
 class Flow:
-    def __init__(self, image, flow):
+    def __init__(self, image, flow, revision=BASE):
+        assert revision in REVISIONS, revision
         self.image = image
         self.flow = flow
+        self.revision = revision
         self.context = Context()
         self.parsed = 0
         self.skipped = 0
@@ -92,9 +99,13 @@ class Flow:
             following = entry & 0xFF if entry >> 8 == old else default
 
         # A framing or chunk commit picks the next state even where the
-        # tables say ERROR. Only overflow forces ERROR over a commit.
+        # tables say ERROR. Only overflow forces ERROR over a commit, and a
+        # flow flagged by the stricter framing rule goes to ERROR on its next
+        # byte, whatever the tables and the length unit say.
         token = None
-        if old != ERROR:
+        if old != ERROR and context.smuggle:
+            following = ERROR
+        elif old != ERROR:
             token, following = self.length_unit(op, arg, value, following)
 
         context.state = following
@@ -124,7 +135,10 @@ class Flow:
             context.chunked = 1
 
         elif op == grammar.OP_HEADER_END and value == grammar.LF:
-            if context.chunked:
+            cause = 0
+            if self.revision == ECO:
+                cause = (context.chunked & context.cl_seen) | context.cl_conflict << 1
+            if context.chunked or cause:
                 framing = 2
                 following = grammar.CHUNK_SIZE
             elif context.cl_seen and context.length != 0:
@@ -135,6 +149,9 @@ class Flow:
                 framing = 0
                 following = grammar.START
             token = (grammar.TOKEN_HEADERS_END, framing)
+            if cause:
+                token = (grammar.TOKEN_SMUGGLE, cause)
+                context.smuggle = 1
             context.cl_seen = 0
             context.chunked = 0
             context.cl_conflict = 0
@@ -174,13 +191,14 @@ class Flow:
 
 
 class Engine:
-    def __init__(self, image):
+    def __init__(self, image, revision=BASE):
         self.image = image
+        self.revision = revision
         self.flows = {}
 
     def flow(self, flow):
         if flow not in self.flows:
-            self.flows[flow] = Flow(self.image, flow)
+            self.flows[flow] = Flow(self.image, flow, self.revision)
         return self.flows[flow]
 
     def beat(self, beat):
@@ -193,5 +211,5 @@ class Engine:
         return tokens
 
 
-def tokens_for(image, beats):
-    return Engine(image).run(beats)
+def tokens_for(image, beats, revision=BASE):
+    return Engine(image, revision).run(beats)

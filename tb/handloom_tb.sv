@@ -7,7 +7,10 @@ module handloom_tb;
   localparam int MAX_LANES = 5;
   localparam int EGRESS_WORDS = 4;
   localparam int FLOWS = 512;
-  localparam int CLEAR_CYCLES = 256;
+  localparam int WALK_LAST_EDGE = 258;
+  localparam int POOL_ENTRIES = 32;
+  localparam int SLOTS_PER_LANE = 8;
+  localparam int SKID_ENTRIES = 2;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int RING_RESET_CYCLES = 4;
   localparam real RING_PERIOD_NS = 5.0;
@@ -200,7 +203,7 @@ module handloom_tb;
   function automatic bit core_quiet();
     if (!rst_n)
       return core_reset_edges >= 1;
-    return core_cycle - core_release_cycle < CLEAR_CYCLES;
+    return core_cycle - core_release_cycle <= WALK_LAST_EDGE;
   endfunction
 
   task automatic assert_core_reset();
@@ -261,6 +264,73 @@ module handloom_tb;
   task automatic ring_wait_node_ready();
     while (ring_cycle - ring_release_cycle < 2)
       @(posedge ring_clk);
+  endtask
+
+  // clear walk end
+  // The synchronizer releases the core reset at the second clk edge after rst_n rises and
+  // the walk takes the next 256 cycles, so edge 258 is the last one inside it. A read's
+  // request rises at the ring_clk edge after the one that takes its header, and the loader
+  // decides at the third clk edge after that. The release is placed so that the decision
+  // falls on the given edge, with the clk edge after the request kept 100 ps clear of it.
+
+  realtime core_edge_ns = 0.0;
+  realtime ring_edge_ns = 0.0;
+
+  always @(posedge clk) core_edge_ns = $realtime;
+  always @(posedge ring_clk) ring_edge_ns = $realtime;
+
+  task automatic check_walk_end(int decision_edge, bit in_reset, string label);
+    real period = core_high_ns + core_low_ns;
+    real header_edge;
+    real request_edge;
+    real first_clk_edge;
+    real release_time;
+    real margin;
+    logic [31:0] header;
+    logic [127:0] data;
+    bit responded;
+    logic [2:0] expected;
+
+    header_edge = ring_edge_ns
+                  + RING_PERIOD_NS * $ceil((decision_edge + 12) * period / RING_PERIOD_NS);
+    forever begin
+      request_edge = header_edge + RING_PERIOD_NS;
+      first_clk_edge = core_edge_ns + period * ($floor((request_edge - core_edge_ns) / period) + 1.0);
+      margin = first_clk_edge - request_edge;
+      if (margin >= 0.1 && margin <= period - 0.1)
+        break;
+      header_edge += RING_PERIOD_NS;
+    end
+    release_time = first_clk_edge + 2.0 * period - (decision_edge - 0.5) * period;
+
+    if (!in_reset) begin
+      #(release_time - CORE_RESET_CYCLES * period - $realtime);
+      assert_core_reset();
+    end
+    #(release_time - $realtime);
+    release_core_reset();
+
+    // the job server drives the header at the ring_clk fall before header_edge
+    #(header_edge - 0.75 * RING_PERIOD_NS - $realtime);
+    ring_flush_rx();
+    ring_tx_words.delete();
+    ring_tx_words.push_back({1'b1, ring_header(4'd0, OP_READ, 8'd1, ADDRESS_ID)});
+    ring_send();
+    if (ring_edge_ns < header_edge - 0.001 || ring_edge_ns > header_edge + 0.001)
+      fail($sformatf("%s: header taken at %0.3f ns, planned for %0.3f ns", label, ring_edge_ns,
+                     header_edge));
+    ring_receive(header, data, responded, RING_TIMEOUT);
+
+    expected = (decision_edge <= WALK_LAST_EDGE) ? RESPONSE_BUSY : RESPONSE_OK;
+    if (!responded)
+      fail($sformatf("%s: no response to a read decided at clk edge %0d", label, decision_edge));
+    else if (header[2:0] != expected || (expected == RESPONSE_OK && data[31:0] != id_value))
+      fail($sformatf("%s: read decided at clk edge %0d after rst_n rose answered %s %08h, expected %s",
+                     label, decision_edge, status_text(header[2:0]), data[31:0],
+                     status_text(expected)));
+    else
+      note($sformatf("%s: read decided at clk edge %0d answered %s", label, decision_edge,
+                     status_text(expected)));
   endtask
 
   // vectors
@@ -1110,7 +1180,14 @@ module handloom_tb;
     logic [31:0] value;
     int busy_count = 0;
 
-    standard_start();
+    // power-on with the walk's last edge timed, then the usual start
+    #(8 * RING_PERIOD_NS);
+    release_ring_reset();
+    ring_wait_node_ready();
+    check_walk_end(WALK_LAST_EDGE, 1'b1, "power-on");
+    check_id();
+    load_tables("tables");
+    start_engine();
     clear_expectations();
     load_beats("basic_a");
     load_tokens("basic_a", 1'b0);
@@ -1164,7 +1241,7 @@ module handloom_tb;
         busy_count++;
       else if (status != RESPONSE_OK)
         fail($sformatf("read after core reset answered %s", status_text(status)));
-      else if (core_cycle - core_release_cycle < CLEAR_CYCLES)
+      else if (core_cycle - core_release_cycle <= WALK_LAST_EDGE)
         fail($sformatf("read answered OK %0d cycles after core reset release",
                        core_cycle - core_release_cycle));
       else if (data[63:0] != '0)
@@ -1181,6 +1258,9 @@ module handloom_tb;
 
     wait_ingress(20000);
     wait_tokens(20000);
+
+    // core reset alone, first access at the walk's end
+    check_walk_end(WALK_LAST_EDGE + 1, 1'b0, "core reset");
   endtask
 
   // Send a frame with a hop count, expect it forwarded with hop - 1 one ring cycle later
@@ -1440,6 +1520,11 @@ module handloom_tb;
     check_cut_access(1'b1, ADDRESS_CONTROL, 32'h30, status, data, responded, 1'b1,
                      "core reset inside a frame");
 
+    // minimum core resets with the walk's end timed from either side
+    ring_read_when_ready(ADDRESS_ID, value);
+    check_walk_end(WALK_LAST_EDGE, 1'b0, "minimum core reset");
+    check_walk_end(WALK_LAST_EDGE + 1, 1'b0, "minimum core reset");
+
     // the engine still parses after all of this
     ring_read_when_ready(ADDRESS_ID, value);
     load_tables("tables");
@@ -1658,9 +1743,44 @@ module handloom_tb;
     ring_expect(ADDRESS_STATUS, 32'h0000_0008, 32'h0000_000F);
   endtask
 
+  // With egress held, the engine must take exactly as many beats as its buffers hold: the pool,
+  // one active beat per slot and the skid FIFO. pool_fill binds one flow to every slot and
+  // stops every lane for credits inside its first beats, so no beat is used up meanwhile.
+  task automatic check_beat_capacity();
+    int held = POOL_ENTRIES + SLOTS_PER_LANE * lane_count + SKID_ENTRIES;
+    int taken = 0;
+    longint moved;
+    clear_expectations();
+    load_beats("pool_fill");
+    load_tokens("pool_fill", 1'b0);
+    egress_ready_percent = 0;
+    start_ingress(0);
+    moved = core_cycle;
+    while (core_cycle - moved < 400) begin
+      @(negedge clk);
+      if (ingress_next != taken) begin
+        taken = ingress_next;
+        moved = core_cycle;
+      end
+    end
+    if (!ingress_active)
+      fail($sformatf("all %0d pool_fill beats taken with egress held", beat_count));
+    else if (taken != held)
+      fail($sformatf("%0d beats taken with egress held, the buffers hold %0d", taken, held));
+    else
+      note($sformatf("%0d beats taken with egress held", taken));
+    egress_ready_percent = 100;
+    wait_ingress(20000);
+    wait_tokens(20000);
+  endtask
+
   task automatic test_backpressure();
     bit pattern_done = 1'b0;
     standard_start();
+
+    // twice, so that the second fill finds every entry that the first one used free again
+    check_beat_capacity();
+    check_beat_capacity();
 
     // A plain flag ends the egress pattern, because disable fork would also stop the clocks
     fork

@@ -484,6 +484,19 @@ def stop_binds_set(rng):
     return [Beat(flow, b"GET /%d HTTP/1.1\r\n\r\n" % flow, 1, 1) for flow in flows]
 
 
+def pool_fill_set(rng):
+    # One flow for every slot, five beats each, and a FIELD token every nine bytes. With
+    # egress held, every lane runs out of credits inside its first beats, so the engine
+    # stops taking beats once its buffers are full.
+    flows = rng.sample(range(FLOWS), 24)
+    queues = []
+    for flow in flows:
+        stream = request(b"GET", b"/%d" % flow, [(b"Host", b"a")] * 14)
+        pieces = [stream[index:index + BEAT_BYTES] for index in range(0, len(stream), BEAT_BYTES)]
+        queues.append(flow_beats(rng, flow, pieces, segment=(1, 1)))
+    return shuffled_rounds(rng, queues)
+
+
 def writeback_burst_set(rng):
     # Waves of 24 even flows and 24 odd flows take turns, one equal beat each, so a wave
     # swaps out the other bank's flows in every slot of a rotation. Write-backs then go
@@ -543,6 +556,7 @@ SETS = {
     "race_return_bank": (race_return_bank_set, 1017),
     "race_return_mixed": (race_return_mixed_set, 1018),
     "stop_binds": (stop_binds_set, 1019),
+    "pool_fill": (pool_fill_set, 1020),
 }
 
 # sets that the bench may send several times over, so each flow restarts at its first beat
@@ -575,7 +589,7 @@ def check_set(name, beats, tokens):
     if name in ("workload", "basic_a", "basic_b", "backpressure", "framing", "race",
                 "race_bind_during_swap", "race_place_during_swap", "race_forward_twice",
                 "writeback_burst", "flush_before", "flush_after", "race_return_bank",
-                "race_return_mixed", "stop_binds"):
+                "race_return_mixed", "stop_binds", "pool_fill"):
         assert grammar.TOKEN_ERROR not in kinds, "%s: unexpected ERROR token" % name
     if name in REPLAYED_SETS:
         first = {}
@@ -608,13 +622,246 @@ def generate():
     return images, files, summary
 
 
+# sets for the stricter framing rule of the ECO revision
+
+# Base sets whose tokens the rule changes. Each is written again as eco_NAME with the
+# tokens of the ECO revision, and every other base set must come out unchanged.
+ECO_CHANGED_SETS = ("framing",)
+
+CL = b"Content-Length"
+TE = b"Transfer-Encoding"
+
+
+def post(headers, body=b""):
+    return request(b"POST", b"/p", headers, body)
+
+
+def follow(number):
+    return request(b"GET", b"/next/%d" % number, [(b"Host", b"n")])
+
+
+def cut(rng, stream, positions, low=8, high=32):
+    # beats end at each given position, and are split at random in between
+    edges = [0] + list(positions) + [len(stream)]
+    pieces = []
+    for start, end in zip(edges, edges[1:]):
+        pieces += split(rng, stream[start:end], low, high)
+    return pieces
+
+
+def header_block_end(stream):
+    return stream.index(b"\r\n\r\n") + 4
+
+
+# Streams with the number of SMUGGLE tokens that each must make
+ECO_TRIGGERS = (
+    (post([(TE, b"chunked"), (CL, b"5")], chunked([b"hello"])) + follow(1), 1),
+    (post([(CL, b"9"), (b"transfer-encoding", b"  CHUNKED \t")], chunked([b"worlds"])) + follow(2), 1),
+    (post([(CL, b"5"), (CL, b"12")], b"a" * 12) + follow(3), 1),
+    (post([(CL, b"12"), (CL, b"5")], b"b" * 5) + follow(4), 1),
+    (post([(CL, b"0"), (TE, b"chunked")], chunked([])) + follow(5), 1),
+    (post([(CL, b"5"), (CL, b"5"), (CL, b"7")]) + follow(6), 1),
+    (post([(TE, b"chunked"), (CL, b"4"), (CL, b"9")], chunked([b"wxyz"])) + follow(7), 1),
+    (response(200, b"OK", [(CL, b"4"), (TE, b"chunked")], chunked([b"resp"])) + follow(8), 1),
+    # the forced byte would commit the last chunk, or would be a CR
+    (post([(CL, b"3"), (TE, b"chunked")]) + b"\n" + follow(9), 1),
+    (post([(CL, b"3"), (TE, b"chunked")]) + b"\r\n0\r\n\r\n", 1),
+    # a clean message ahead, so the flag comes later in the connection
+    (request(b"GET", b"/first", [(b"Host", b"a")]) + post([(CL, b"2"), (CL, b"3")], b"xyz"), 1),
+)
+
+ECO_NON_TRIGGERS = (
+    (post([(CL, b"6"), (CL, b"6")], b"c" * 6) + follow(11), 0),
+    (post([(CL, b"6"), (CL, b"006")], b"d" * 6) + follow(12), 0),
+    (post([(TE, b"gzip"), (CL, b"3")], b"abc") + follow(13), 0),
+    (post([(TE, b"chunked, gzip"), (CL, b"3")], b"abc") + follow(14), 0),
+    (post([(TE, b"chunkedx"), (CL, b"3")], b"abc") + follow(15), 0),
+    (post([(b"Content-Lengths", b"3"), (TE, b"chunked")], chunked([b"abc"])) + follow(16), 0),
+    (post([(TE, b"chunked"), (TE, b"chunked")], chunked([b"abc"])) + follow(17), 0),
+    # the flags belong to one header block, and trailers are not matched
+    (post([(CL, b"3")], b"abc") + post([(TE, b"chunked")], chunked([b"abc"])) + follow(18), 0),
+    (post([(TE, b"chunked")], chunked([b"abc"], [(CL, b"5")])) + follow(19), 0),
+)
+
+
+def eco_triggers_set(rng):
+    flows = rng.sample(range(FLOWS), 40)
+    queues = []
+    expected = {}
+    for stream, count in ECO_TRIGGERS + ECO_NON_TRIGGERS:
+        flow = flows.pop()
+        queues.append(flow_beats(rng, flow, split(rng, stream, 3, 32)))
+        expected[flow] = count
+
+    # beat edges at the flag: after the blank line, inside it, inside the header names,
+    # and one byte a beat
+    flagged = post([(CL, b"5"), (TE, b"chunked")], chunked([b"edges"])) + follow(20)
+    end = header_block_end(flagged)
+    names = (flagged.index(CL) + 7, flagged.index(TE) + 9)
+    for pieces in (cut(rng, flagged, [end]), cut(rng, flagged, [end - 1]), cut(rng, flagged, names),
+                   split(rng, flagged, 1, 1)):
+        flow = flows.pop()
+        queues.append(flow_beats(rng, flow, pieces))
+        expected[flow] = 1
+
+    # a restart after the flag and after a conflict whose header block is still open
+    good = post([(CL, b"4")], b"good") + follow(21)
+    for head, count in ((post([(CL, b"5"), (TE, b"chunked")]), 1),
+                        (post([(CL, b"5"), (CL, b"8")])[:-2], 0)):
+        flow = flows.pop()
+        queue = flow_beats(rng, flow, split(rng, head, 8, 32))
+        queue += flow_beats(rng, flow, split(rng, good, 8, 32), restart=True)
+        queues.append(queue)
+        expected[flow] = count
+    return interleave(rng, queues), expected
+
+
+def eco_swap_set(rng):
+    # Three flows for every slot and one beat a segment. A flow's next beat mostly comes 40
+    # to 60 beats after its last, so it has left its slot by then. Beats end after the first
+    # framing header and on the LF of the blank line, so the flags and the forced byte
+    # each meet a swap.
+    shapes = (
+        (post([(CL, b"5"), (TE, b"chunked")], chunked([b"hello"])) + follow(31), 1),
+        (post([(TE, b"chunked"), (CL, b"5")], b"hello") + follow(32), 1),
+        (post([(CL, b"5"), (CL, b"7")], b"abcdefg") + follow(33), 1),
+        (post([(CL, b"7"), (CL, b"7")], b"abcdefg") + follow(34), 0),
+    )
+    queues = []
+    expected = {}
+    for index, flow in enumerate(rng.sample(range(FLOWS), 72)):
+        stream, count = shapes[index % len(shapes)]
+        request_line = stream.index(b"\r\n") + 2
+        first_header = stream.index(b"\r\n", request_line) + 2
+        pieces = cut(rng, stream, [first_header, header_block_end(stream)])
+        queues.append(flow_beats(rng, flow, pieces, segment=(1, 1)))
+        expected[flow] = count
+    gap = lambda: rng.choice((rng.randint(40, 60), rng.randint(40, 60), rng.randint(1, 4)))
+    return returning(rng, queues, gap), expected
+
+
+# Heads that the core reset cuts, and the message that each flow sends after the reset.
+# A flag that outlived the reset would change the tokens of that message.
+ECO_RESET_HEADS = (
+    (post([(CL, b"5"), (TE, b"chunked")])[:-2], False),
+    (post([(CL, b"5"), (CL, b"6")])[:-2], False),
+    (post([(TE, b"chunked"), (CL, b"5")]), False),
+    (post([(CL, b"5"), (TE, b"chunked")], b"5"), False),
+    (post([(TE, b"chunked")])[:-2], False),
+    (post([(CL, b"5")])[:-2], True),
+)
+
+ECO_RESET_FLOWS = 36
+
+
+def eco_reset_flows():
+    return random.Random(ECO_SETS["eco_reset_before"][1]).sample(range(FLOWS), ECO_RESET_FLOWS)
+
+
+def eco_fill_flow():
+    return next(flow for flow in range(FLOWS) if flow not in eco_reset_flows())
+
+
+def eco_fill_set(rng):
+    # Full beats of one flagged header block that never ends. With egress held, the lane runs
+    # out of credits within two beats and the rest wait in the pool for the core reset.
+    head = b"POST /fill HTTP/1.1\r\nContent-Length: 5\r\nTransfer-Encoding: chunked\r\n"
+    stream = head + b"X:\r\n" * ((64 * BEAT_BYTES - len(head)) // 4)
+    stream = stream[:len(stream) - len(stream) % BEAT_BYTES]
+    pieces = [stream[index:index + BEAT_BYTES] for index in range(0, len(stream), BEAT_BYTES)]
+    return flow_beats(rng, eco_fill_flow(), pieces, segment=(64, 64)), None
+
+
+def eco_reset_before_set(rng):
+    queues = []
+    for index, flow in enumerate(eco_reset_flows()):
+        head, _ = ECO_RESET_HEADS[index % len(ECO_RESET_HEADS)]
+        queues.append(flow_beats(rng, flow, split(rng, head, 4, 32), segment=(1, 2)))
+    return shuffled_rounds(rng, queues), None
+
+
+def eco_reset_after_set(rng):
+    # no tuser: the clear walk alone must have left every flow at the initial context
+    queues = []
+    for index, flow in enumerate(eco_reset_flows()):
+        _, length_seen = ECO_RESET_HEADS[index % len(ECO_RESET_HEADS)]
+        if length_seen:
+            stream = post([(TE, b"chunked")], chunked([b"abc"])) + follow(41)
+        else:
+            stream = post([(CL, b"3")], b"abc") + follow(42)
+        queues.append(flow_beats(rng, flow, split(rng, stream, 4, 16), restart=False, segment=(1, 1)))
+    stream = post([(CL, b"3")], b"abc") + follow(43)
+    queues.append(flow_beats(rng, eco_fill_flow(), split(rng, stream, 4, 16), restart=False))
+    return shuffled_rounds(rng, queues), {flow: 0 for flow in eco_reset_flows() + [eco_fill_flow()]}
+
+
+ECO_SETS = {
+    "eco_triggers": (eco_triggers_set, 2001),
+    "eco_swap": (eco_swap_set, 2002),
+    "eco_reset_before": (eco_reset_before_set, 2003),
+    "eco_fill": (eco_fill_set, 2005),
+    "eco_reset_after": (eco_reset_after_set, 2004),
+}
+
+
+def check_smuggle_counts(name, tokens, expected):
+    counts = {flow: 0 for flow in expected}
+    for token in tokens:
+        flow, kind, _, _ = engine.split_token(token)
+        if kind == grammar.TOKEN_SMUGGLE:
+            counts[flow] = counts.get(flow, 0) + 1
+    for flow, count in expected.items():
+        assert counts[flow] == count, "%s: flow %d makes %d SMUGGLE, expected %d" % (
+            name, flow, counts[flow], count)
+
+
+def generate_eco():
+    image = compile_tables.main_image()
+    files = {}
+    summary = []
+    sets = []
+
+    # base sets under the rule
+    for name in SETS:
+        beats = build_set(name)
+        set_image = compile_tables.alternate_image() if name in ALTERNATE_SETS else image
+        base = engine.tokens_for(set_image, beats)
+        tokens = engine.tokens_for(set_image, beats, engine.ECO)
+        if name in ECO_CHANGED_SETS:
+            assert tokens != base, "%s: the rule no longer changes this set" % name
+            sets.append(("eco_" + name, beats, tokens))
+        else:
+            assert tokens == base, "%s: the rule changes this set, list it in ECO_CHANGED_SETS" % name
+
+    for name, (function, seed) in ECO_SETS.items():
+        beats, expected = function(random.Random(seed))
+        tokens = engine.tokens_for(image, beats, engine.ECO)
+        if expected is not None:
+            check_smuggle_counts(name, tokens, expected)
+        sets.append((name, beats, tokens))
+
+    for name, beats, tokens in sets:
+        check_set(name, beats, tokens)
+        files[name + "/beats.hex"] = beat_lines(beats)
+        files[name + "/tokens.hex"] = token_lines(tokens)
+        flows = len({beat.flow for beat in beats})
+        size = sum(len(beat.data) for beat in beats)
+        summary.append((name, flows, len(beats), size, len(tokens)))
+    return {}, files, summary
+
+
 def main():
     parser = argparse.ArgumentParser(description="write tests/cases")
     parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--check", action="store_true", help="compare with the files on disk, write nothing")
+    parser.add_argument("--revision", choices=engine.REVISIONS, default=engine.BASE,
+                        help="eco writes the sets of the stricter framing rule, eco_*")
     options = parser.parse_args()
 
-    images, files, summary = generate()
+    if options.revision == engine.ECO:
+        images, files, summary = generate_eco()
+    else:
+        images, files, summary = generate()
     stale = []
     for relative, lines in files.items():
         path = os.path.join(options.output, relative)
