@@ -1,0 +1,266 @@
+===================================
+handloom ECO: stricter framing rule
+===================================
+
+The ECO revision of handloom rejects HTTP messages whose body framing is ambiguous, the pattern that request smuggling between a proxy and a server relies on. A message that carries both ``Transfer-Encoding: chunked`` and ``Content-Length``, or two ``Content-Length`` values that differ, is flagged at the end of its header block. The length unit then selects chunked framing and sends a SMUGGLE token, and the flow's DFA goes to ERROR on its next byte. The base revision still accepts such messages, because some legacy servers send them, so both revisions are delivered.
+
+The change sits in two places of every lane. The length unit decodes the rule at stage 5 and sets the context's ``smuggle`` bit, and the stage 4 next-state select beside the transition macro forces ERROR while that bit is set. Ports, registers, ring frames, tables and every other rule are those of the handloom specification and the handloom interface, and this document gives only what differs from them.
+
+The rule
+========
+
+The rule reads three flags that the base revision already keeps per flow for the header block being parsed (handloom specification, section Flow context). ``cl_seen`` is set by a Content-Length commit, ``chunked`` by a Transfer-Encoding value that the grammar reads as the single coding ``chunked`` (any case, with white space around it), and ``cl_conflict`` by a Content-Length commit whose value differs from one committed earlier in the same block. Values are compared as 32-bit numbers. These flags are set exactly as in the base revision.
+
+At the LF that ends the header block (op HEADER_END), the block is flagged if ``chunked`` and ``cl_seen`` are both set, or if ``cl_conflict`` is set. For a flagged block the length unit does the following:
+
+1. It selects chunked framing. The next state is CHUNK_SIZE, ``body`` is cleared and ``length`` is set to 0, also when only ``cl_conflict`` caused the flag.
+2. The LF makes a SMUGGLE token in place of HEADERS_END.
+3. It sets ``smuggle`` (context bit 12) and clears ``cl_seen``, ``chunked``, ``cl_conflict`` and the accumulator, as at the end of every header block.
+
+The next byte of the flow that the lane parses goes to ERROR, whatever the tables and its op would do. No op acts on that byte, so a hex digit does not reach the accumulator and an LF does not commit a chunk. The byte makes the usual ERROR token with the state before it, CHUNK_SIZE (1), as its argument, and that token ends the message on egress. An unflagged header block ends exactly as in the base revision.
+
+Because the flags are read only at the end of the block, the order of the headers does not matter, and neither do beat boundaries or context swaps between them. The flags and ``smuggle`` are part of the saved context, so they move with the flow through a swap, a write-back and a move to another lane. ``smuggle`` is cleared only with the whole context: by a restart byte (``ingress_tuser``), by the clear walk after a core reset and by a flush. Once the flow is in ERROR nothing reads it.
+
+.. list-table:: Header blocks and their outcome (token arguments in parentheses)
+   :header-rows: 1
+
+   * - Header block
+     - Base revision
+     - ECO revision
+   * - Transfer-Encoding chunked and Content-Length, in either order
+     - HEADERS_END(2), chunked body
+     - SMUGGLE(1), then ERROR(1) on the next byte
+   * - Two differing Content-Length values (5 and 12, or 7 and 0)
+     - HEADERS_END(1) with the last value, HEADERS_END(0) if that is 0
+     - SMUGGLE(2), then ERROR(1)
+   * - Transfer-Encoding chunked and two differing Content-Length values
+     - HEADERS_END(2)
+     - SMUGGLE(3), then ERROR(1)
+   * - Content-Length 0 and Transfer-Encoding chunked
+     - HEADERS_END(2)
+     - SMUGGLE(1), then ERROR(1)
+   * - Two equal Content-Length values (6 and 6, or 6 and 006)
+     - HEADERS_END(1)
+     - Unchanged
+   * - Content-Length with a Transfer-Encoding that is not exactly chunked (``gzip``, ``chunked, gzip``, ``chunkedx``)
+     - HEADERS_END(1)
+     - Unchanged
+   * - Transfer-Encoding chunked twice, or a field named ``Content-Lengths``
+     - HEADERS_END(2)
+     - Unchanged
+   * - Content-Length in one message and Transfer-Encoding in the next message of the connection
+     - Each message framed on its own
+     - Unchanged
+   * - Content-Length as a trailer field of a chunked message
+     - Not matched, the trailer is a plain field
+     - Unchanged
+
+Two equal Content-Length values are not flagged. The rule names only differing values, and HTTP Semantics (RFC 9110, section 8.6 Content-Length) lets a recipient accept a repeated identical value, which is what the base revision already does. A list of codings in one Transfer-Encoding field is not read as chunked by the grammar that the standard tables are compiled from, so such a message takes the Content-Length framing in both revisions.
+
+SMUGGLE token
+=============
+
+The SMUGGLE token (kind 10) is the token of the LF that ends a flagged header block. It takes the place that HEADERS_END holds in the flow's token order, and the next token of the flow is the ERROR of the flow's next parsed byte, unless that byte is a restart byte.
+
+.. list-table:: SMUGGLE token word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Contents
+   * - 31:23
+     - flow
+     - Flow ID
+   * - 22:19
+     - kind
+     - 10
+   * - 18:11
+     - arg
+     - Cause: bit 0 is set for chunked with Content-Length, bit 1 for differing Content-Length values
+   * - 10:0
+     - offset
+     - Offset of the LF that ends the header block
+
+``egress_tlast`` stays low on a beat with a SMUGGLE token, since only HEADERS_END with framing 0, MESSAGE_END and ERROR end a message. The ERROR of the next byte sets it.
+
+As an example, flow 7 opens a connection with ``POST / HTTP/1.1`` CR LF ``Content-Length: 5`` CR LF ``Transfer-Encoding: chunked`` CR LF CR LF ``5`` CR LF ``hello`` CR LF. The first five tokens are the same in both revisions, and the revisions part at offset 65:
+
+.. list-table:: Tokens of flow 7 from offset 65
+   :header-rows: 1
+
+   * - Byte
+     - Offset
+     - Base revision
+     - ECO revision
+   * - Last LF of the header block
+     - 65
+     - HEADERS_END(2), ``0x03B0_1041``
+     - SMUGGLE(1), ``0x03D0_0841``
+   * - ``5``
+     - 66
+     - none
+     - ERROR(1), ``0x03C8_0842``
+   * - LF after ``5``
+     - 68
+     - CHUNK(0), ``0x03B8_0044``
+     - none, the flow is in ERROR
+
+With ``Content-Length: 5`` CR LF ``Content-Length: 12`` in place of the two headers, the blank line's LF at offset 57 gives ``0x03D0_1039`` (SMUGGLE(2)) and the next byte ``0x03C8_083A`` (ERROR(1)).
+
+Timing
+======
+
+Take the flagged LF's turn at stage 0 in cycle s. The length unit decodes the rule at stage 5 in cycle s+5, and the context with ``smuggle`` set enters the stage 6 record at the end of that cycle. It then travels with the slot record as every context field does, or through the write-back queue and a bank if the flow is swapped out.
+
+Let the flow's next parse turn be at stage 0 in cycle t, at least eight cycles after s in the same slot. In cycle t+4 the record is at stage 4, and the select loads ERROR (255) into ``stage4_next_state`` in place of the checked entry or the default. This is the cycle in which the DFA is forced. At stage 5 in cycle t+5 the length unit sees ``smuggle`` in the record, acts on no op and makes the ERROR token, which enters the token register at the end of that cycle. From there the token takes the base path, so the rule adds no cycle to any turn. A restart byte clears the context at stage 1, so it reaches stage 4 with ``smuggle`` clear and is parsed as a new connection.
+
+Implementation
+==============
+
+.. list-table:: Changes per lane
+   :header-rows: 1
+
+   * - Place
+     - Change
+   * - ``hl_length``, stage 5
+     - Cause ``{cl_conflict, chunked && cl_seen}`` decoded at HEADER_END. Chunked framing also for ``cl_conflict``. SMUGGLE ahead of HEADERS_END in the token select. ``smuggle`` written into the new context. Every op gated off while ``smuggle`` is set
+   * - ``hl_lane``, stage 4
+     - ``smuggle`` of the stage 4 record ORed into the ERROR branch of the ``stage4_next_state`` select
+
+The flag needs no new flop. Context bit 12 was reserved for it in the base revision, the stage 7 mask of every lane keeps bits 12:0, and the staging registers, the write-back path, the forwarding path and the banks carry all 128 bits. The base netlist therefore already has a flop for bit 12 in each of the eight stage registers of every lane (``record_context[k][12]``), and the ECO only starts to use them. The budget of one flop per lane is left unused.
+
+The ECO revision is built from a patched copy, because the frozen base sources must keep rebuilding the base database:
+
+.. list-table:: ECO files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``eco/handloom_eco.patch``
+     - The RTL change to ``rtl/hl_length.sv`` and ``rtl/hl_lane.sv``, one include and one run name in ``tb/handloom_tb.sv``, and the new file ``tb/handloom_eco_tests.svh`` with the run ``test=eco_framing``
+   * - ``eco/eco.mk``
+     - Targets ``eco-src`` (copy of the base RTL and testbench under ``build/eco/src``, patched with ``patch -p1 --fuzz=0``), ``eco-design`` (checks that the ECO design names that copy and the base RTL list), ``eco-bench`` (builds and runs every run of the ECO design) and ``eco-cases``
+   * - ``eco/design_eco.json``
+     - The ECO design: the patched files, the patched testbench and its twelve runs
+   * - ``signoff/handloom_eco.toml``
+     - Sign-off of the ECO revision, with the ECO limits and the ECO database under ``build/eco/flow``
+
+A hunk that no longer applies without fuzz stops ``make eco-src``, so the patch must be renewed when a frozen file moves under it. ``make eco-bench ECO_BENCH_DESIGN=design.json`` runs the base run list on the ECO revision.
+
+Verification
+============
+
+The reference model takes the revision as an argument (``engine.Flow``, ``engine.Engine`` and ``engine.tokens_for`` with ``revision=engine.ECO``), and the base revision is the default, so the base vectors do not change. ``python3 tests/gen_cases.py --revision eco`` (``make eco-cases``) writes the ECO vector sets into ``tests/cases/eco_*``. The generator also runs every base set through the ECO model. It fails unless ``framing`` is the only one whose tokens change, and it checks the number of SMUGGLE tokens that every stream of its own sets must make.
+
+.. list-table:: ECO vector sets
+   :header-rows: 1
+
+   * - Set
+     - Contents
+   * - ``eco_framing``
+     - The beats of the base set ``framing`` with the tokens of the ECO revision
+   * - ``eco_triggers``
+     - Every row of the outcome table above, each followed by a request. The byte after the flag is a hex digit, a bare LF, a CR or a new request line. A flagged block cut after its last LF, between its CR and LF, inside both header names, and one byte a beat. A restart after a flag and after an open conflict. A flagged message after a clean one on the same connection
+   * - ``eco_swap``
+     - 72 flows, three for every slot, one beat a segment. Each beat ends after the first framing header or on the last LF of the block, and a flow's next beat mostly comes 40 to 60 beats later, so the flags and the forced byte meet a swap
+   * - ``eco_reset_before``
+     - 36 flows left with an open flagged block, a flag set and the forced byte still to come, a flow already forced to ERROR, or only one of the two headers seen
+   * - ``eco_fill``
+     - Full beats of one flagged header block that never ends, sent with egress held, so that the block is in the pool, the skid FIFO and a slot at the core reset. Its tokens are not compared, because the reset drops them
+   * - ``eco_reset_after``
+     - The 37 flows of ``eco_reset_before`` and ``eco_fill``, without ``ingress_tuser``, each with a message whose tokens would change if a flag had outlived the reset
+
+The ECO run ``test=eco_framing`` loads the standard tables and runs ``eco_framing``, ``eco_triggers`` and ``eco_swap``. It watches egress for the lane word of each header block's first FIELD, its SMUGGLE and the ERROR after it, and fails unless at least one flow's SMUGGLE left in another lane than its first framing header and at least one flow's ERROR left in another lane than its SMUGGLE. It then runs ``eco_reset_before``, holds egress while ``eco_fill`` fills the engine, applies a core reset of 4 to 8 cycles at a random phase, waits out the clear walk, restarts the engine and runs ``eco_reset_after``. Every token is compared by the testbench's own checker, as in the base runs.
+
+The ECO design keeps eleven base runs and replaces ``test=framing`` by ``test=eco_framing``, so the bench stays at twelve runs. The base runs need no ECO vectors, because the rule changes no base set other than ``framing``.
+
+.. list-table:: Base rows whose outcome changes (set ``framing``)
+   :header-rows: 1
+
+   * - Request
+     - Headers
+     - Base revision
+     - ECO revision
+   * - ``POST /te-cl``
+     - Transfer-Encoding chunked, Content-Length 5
+     - HEADERS_END(2), chunk and ``GET /1`` parsed
+     - SMUGGLE(1), ERROR(1) on the chunk size
+   * - ``POST /cl-te``
+     - Content-Length 9, Transfer-Encoding ``  CHUNKED``
+     - HEADERS_END(2), chunk and ``GET /2`` parsed
+     - SMUGGLE(1), ERROR(1)
+   * - ``POST /two``
+     - Content-Length 5, then 12
+     - HEADERS_END(1), 12 bytes skipped, ``GET /3`` parsed
+     - SMUGGLE(2), ERROR(1) on the first body byte
+   * - ``POST /two``
+     - Content-Length 12, then 5
+     - HEADERS_END(1), 5 bytes skipped, ``GET /4`` parsed
+     - SMUGGLE(2), ERROR(1)
+   * - ``POST /zero``
+     - Content-Length 7, then 0
+     - HEADERS_END(0), ``GET /6`` parsed
+     - SMUGGLE(2), ERROR(1) on the G of ``GET /6``
+   * - ``HTTP/1.1 200 OK``
+     - Content-Length 4, Transfer-Encoding chunked
+     - HEADERS_END(2), chunk and the next response parsed
+     - SMUGGLE(1), ERROR(1)
+
+The other six rows of ``framing`` (``/same``, ``/gzip``, ``/list``, ``/near``, ``/comma``, ``/space``) keep their tokens. Run with the base run list on the ECO revision, ``test=framing`` fails on exactly these six flows (13 errors: twelve token mismatches and the wait for the tokens that the forced ERROR removes), and the other eleven base runs pass.
+
+Each check that the ECO adds was seen to fail on a bad input. The ECO testbench on the base RTL fails ``test=eco_framing`` on the first SMUGGLE. With the write-back register clearing bit 12, ``eco_framing`` and ``eco_triggers`` still pass and ``eco_swap`` fails on the flows whose forced byte came after a swap. With ``eco_triggers`` sent in place of ``eco_swap``, the lane watch fails because no ERROR left in another lane than its SMUGGLE. ``make eco-design`` fails on a design that lacks one RTL file or names a missing testbench, and the generator fails when ``framing`` is left out of its list of changed sets or a stream makes another number of SMUGGLE tokens than it states.
+
+Results
+=======
+
+All twelve runs of the ECO design pass under ``make eco-bench``, in 9.5 s of simulation together. The runs that take longest are ``test=tables`` (2.7 s) and ``test=race`` (2.7 s), and ``test=eco_framing`` takes 0.4 s. In ``eco_swap``, 28 of the 54 SMUGGLE tokens left in another lane than their block's first FIELD, and 21 of the 54 ERROR tokens after them left in another lane than their SMUGGLE, so both the flags and the forced byte crossed swaps.
+
+``signoff run signoff/handloom_eco.toml --only bench,coverage,mutants`` gave the figures below on the patched copy.
+
+.. list-table:: Function checks of the ECO revision
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Verdict
+   * - bench
+     - 12 runs, 13.2 s of RTL simulation, header rate 3.0 bytes per cycle
+     - Pass
+   * - coverage
+     - 98.1% of lines, 97.7% of branches
+     - Pass
+   * - mutants
+     - 26 of 30 over all modules (one more proved equivalent and redrawn), 20 of 20 in control logic
+     - Pass
+
+The four surviving mutants are in base logic that the ECO does not touch (``hl_context`` queue head of lane 2, the append guard of slot 13 and the swap spacing in ``hl_dispatch``, the reset term of the loader's broadcast gate). No mutant of that draw falls on a line that the ECO changed, so we planted three by hand in a copy of the ECO RTL. Without the stage 4 force, ``test=eco_framing`` fails on the first flagged flow, whose ERROR comes late and from another state. Without the op gate in the length unit, it fails on the flow whose forced byte is a bare LF, which then commits a chunk. With ``cl_conflict`` left out of the chunked framing, it fails on the first flow flagged for differing values. Gate-level simulation, equivalence and every layout check of the ECO revision wait for the ECO database of the physical stage and were not run.
+
+.. list-table:: Synthesis with ``flow/synth.tcl`` (ABC at 943 ps, LVT, SS)
+   :header-rows: 1
+
+   * - Netlist
+     - Base
+     - ECO
+     - Added
+   * - Whole block, cells
+     - 68,592
+     - 68,708
+     - 116
+   * - Whole block, flops
+     - 27,791
+     - 27,791
+     - 0
+   * - Whole block, area with the macros (um2)
+     - 20,107.9
+     - 20,111.0
+     - 3.0
+   * - ``hl_lane`` with its length unit alone, cells
+     - 5,376
+     - 5,388
+     - 12
+   * - ``hl_length`` alone, cells
+     - 1,174
+     - 1,153
+     - -21
+
+The whole-block figure is the ECO netlist ``build/eco/flow/synth.v`` against the base netlist ``build/flow/synth.v``. ABC maps the flattened block afresh, and the counts of cell types that the change cannot reach moved too, so the 116 cells (about 39 for each of the three lanes) include ABC's reshuffling and are no exact count of the change. The module figures come from the same commands with the module as the top, run from a scratch copy of the script that is not kept. There ABC gives the standalone length unit 21 cells fewer than before, which is noise of the same kind. Mapped to two-input gates instead, the ECO adds 10 gates to ``hl_length`` and 28 to ``hl_lane`` with its length unit. Every figure is well inside the budget of about 120 gates per lane.
