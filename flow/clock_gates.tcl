@@ -136,6 +136,47 @@ while {[llength $queue]} {
 puts $report "placement buffers on clk: [llength $names] ([join $names { }])"
 if {[llength $names]} { remove_buffers {*}$names }
 
+# leaf buffers for ungated flops
+# A gated flop is clocked through its gate, which adds about 38 ps to the
+# tree's arrival at the gate. The flops on the clk net itself are grouped
+# like the gates' sinks and each group is driven by a BUFx4f, whose delay at
+# the same load is that of an ICGx4, so every flop sits two stages below the
+# tree and gated and free branches arrive together.
+set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set clk_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clk_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  lassign [$iterm getAvgXY] found x y
+  lappend sinks [list $iterm $x $y]
+}
+set index 0
+foreach group [split_sinks $sinks] {
+  set buffer [odb::dbInst_create $block $leaf_master "clock_leaf_$index"]
+  set net [odb::dbNet_create $block "clock_leaf_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clk_net
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set x [expr {$sum_x / [llength $group] - [$leaf_master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $group] - [$leaf_master getHeight] / 2}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts $report "leaf buffers $index for [llength $sinks] ungated flops"
+puts "clock_gates: $index leaf buffers for [llength $sinks] ungated flops"
+
 # SRAM clock buffers
 # Each SRAM gets a buffer at its clock pin, so the tree sees one buffer input
 # like any other sink and the long wire into the macro is driven strongly.

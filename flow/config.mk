@@ -53,6 +53,12 @@ CLOCK_WIRE_LAYER = M5
 CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 HOLD_MARGIN_PS = 10
+# one BUFx2 at a clock gate or leaf buffer input, at SS with placement parasitics
+CLOCK_BALANCE_STEP_PS = 17
+# leaf clusters of the tree over the second stage (um); the builder's own search
+# settles on these and takes minutes with two corners loaded
+CLOCK_CLUSTER_SIZE = 32
+CLOCK_CLUSTER_DIAMETER = 50
 
 # routing and finish
 DETAIL_ROUTE_ITERATIONS = 64

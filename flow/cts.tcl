@@ -44,23 +44,88 @@ clock_tree_synthesis \
   -buf_list $::env(CLOCK_BUFFERS) \
   -clk_nets $roots \
   -sink_clustering_enable \
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   -no_insertion_delay \
   -repair_clock_nets \
   -apply_ndr none
 
-# SRAM buffers one level up
-# An SRAM buffer drives about 26 fF and takes as long as a leaf buffer, so it
-# moves to the input net of the leaf that it was given.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set buffer [$block findInst "[$inst getName]_clock_buffer"]
-  if {$buffer eq "NULL"} { error "cts: no clock buffer at [$inst getName]" }
-  set input [$buffer findITerm A]
-  set leaf [[[$input getNet] getFirstOutput] getInst]
-  if {![string match clkbuf* [$leaf getName]]} { error "cts: [$buffer getName] is not on a tree leaf" }
-  $input disconnect
-  $input connect [[$leaf findITerm A] getNet]
+# The SRAM buffers stay on the tree's leaves, where they are a second stage
+# like the gates and the flops' leaf buffers.
+detailed_placement
+check_placement -verbose
+global_connect
+
+# skew balance
+# The second stage (gates, leaf buffers, SRAM buffers) is timed on the built
+# tree, and a driver whose latest clock pin is early against the 98th
+# percentile of those arrivals gets one BUFx2 at its clock input for each
+# 17 ps it is early. The
+# buffers only add delay, so insertion stays what the latest branch gives.
+set ::clock_tree_built 1
+read_mode func 1
+estimate_parasitics -placement
+# Only the clk tree is balanced: the drivers are found by walking down from
+# the root through the builder's buffers.
+set stage_pins {}
+set queue [list $trunk]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match clock_leaf_* $name] || [string match *_clock_buffer $name]} {
+      lappend stage_pins "$name/[[$iterm getMTerm] getName]"
+    } elseif {[string match BUF* $master]} {
+      # dummy loads have no output net
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
 }
+# Each driver is judged by the latest clock pin that it drives.
+set arrivals {}
+foreach name $stage_pins {
+  set inst [$block findInst [lindex [split $name /] 0]]
+  set latest ""
+  foreach sink [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$sink isInputSignal]} continue
+    set arrival [get_property [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  }
+  if {$latest ne ""} { lappend arrivals [list $name $latest] }
+}
+set sorted [lsort -real -index 1 $arrivals]
+set target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}] 1]
+# The buffers are made in the database, because insert_buffer estimates the
+# whole leaf net again after each one.
+set step $::env(CLOCK_BALANCE_STEP_PS)
+set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set added 0
+foreach entry $arrivals {
+  lassign $entry name arrival
+  set count [expr {int(($target - $arrival) / $step + 0.5)}]
+  lassign [split $name /] inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $balance_master clock_balance_$added]
+    set net [odb::dbNet_create $block clock_balance_$added]
+    $net setSigType CLOCK
+    set source [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$x - [$balance_master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+}
+puts "cts: [llength $arrivals] second-stage drivers, target clock pin arrival [format %.1f $target] ps, $added balance buffers"
 
 detailed_placement
 check_placement -verbose

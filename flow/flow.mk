@@ -23,7 +23,7 @@ export PDN_STRAP_PITCH PDN_MESH_PITCH BUMP_PITCH BUMP_PAD
 export PLACE_DENSITY SIGNAL_WIRE_RES SIGNAL_WIRE_CAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER
 export SCAN_CHAINS SCAN_MAX_CHAIN SCAN_SYNC_FIRST_STAGE
 export UTIL_BELOW UTIL_ABOVE
-export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS
+export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS CLOCK_BALANCE_STEP_PS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
 export DETAIL_ROUTE_ITERATIONS FILL_CELLS
 
 # A stage's digest holds the checksums of its inputs and its settings. It is
@@ -101,7 +101,7 @@ $(FLOW_BUILD)/clock_gates.sum: FORCE
 $(FLOW_BUILD)/clock_gates.odb: $(FLOW_BUILD)/clock_gates.sum $(FLOW_BUILD)/place.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/clock_gates.log flow/clock_gates.tcl
 $(FLOW_BUILD)/cts.sum: FORCE
-	$(call digest,flow/cts.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(HOLD_MARGIN_PS) $(CLOCK_WIRE_LAYER))
+	$(call digest,flow/cts.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(HOLD_MARGIN_PS) $(CLOCK_BALANCE_STEP_PS) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_WIRE_LAYER))
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum $(FLOW_BUILD)/clock_gates.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
 
@@ -180,9 +180,22 @@ check-floorplan-bad:
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
-# hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
-handoff: $(FLOW_BUILD)/final.gds
-	HANDOFF_CORNER=slow $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/handoff.tcl > $(FLOW_BUILD)/handoff_slow.log 2>&1
-	HANDOFF_CORNER=fast $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/handoff.tcl > $(FLOW_BUILD)/handoff_fast.log 2>&1
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/handoff/
-	ls -l $(FLOW_BUILD)/handoff
+# Hand-off views of the base and the ECO revision, each under its build's
+# handoff/: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode. The
+# ECO's final database, GDS, netlist and SPEF come from its physical ECO stage.
+HANDOFF_ECO_BUILD ?= build/eco/flow
+HANDOFF_VIEWS := slow fast func shift
+define handoff_views
+	for view in $(HANDOFF_VIEWS); do \
+	  HANDOFF_BUILD=$(1) HANDOFF_VIEW=$$view $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+	    flow/handoff.tcl > $(1)/handoff_$$view.log 2>&1 || { tail -3 $(1)/handoff_$$view.log; exit 1; }; \
+	done
+	cp $(1)/final.gds $(1)/final.v $(1)/final.spef $(1)/handoff/
+	ls -l $(1)/handoff
+endef
+.PHONY: handoff-base handoff-eco
+handoff: handoff-base handoff-eco
+handoff-base: $(FLOW_BUILD)/final.gds
+	$(call handoff_views,$(FLOW_BUILD))
+handoff-eco: $(addprefix $(HANDOFF_ECO_BUILD)/,final.odb final.gds final.v final.spef)
+	$(call handoff_views,$(HANDOFF_ECO_BUILD))
