@@ -32,7 +32,9 @@ SCAN_PIN_SPAN = 60.0
 
 # power grid
 PDN_STRAP_PITCH = 5.4
-PDN_MESH_PITCH = 20.0
+# M7 to M9 straps. At 20 um the drop of final-2 with bump pads read 1.91% on
+# VDD at the clock buffers between the straps (run ir-1), so the pitch is halved.
+PDN_MESH_PITCH = 10.0
 # the chip's bumps that feed the block, for the IR-drop check (um)
 BUMP_PITCH = 40.0
 BUMP_PAD = 16.0
@@ -55,10 +57,10 @@ CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 HOLD_MARGIN_PS = 10
 # one BUFx2 at a clock gate or leaf buffer input, at SS with placement parasitics
 CLOCK_BALANCE_STEP_PS = 17
-# leaf clusters of the tree over the second stage (um); the builder's own search
-# settles on these and takes minutes with two corners loaded
-CLOCK_CLUSTER_SIZE = 32
-CLOCK_CLUSTER_DIAMETER = 50
+# leaf clusters of the tree over the second stage (um). At 32 sinks and 50 um a
+# BUFx8 leaf drove 75 fF with a 130 ps slew and 112 ps of delay (run cts-4).
+CLOCK_CLUSTER_SIZE = 12
+CLOCK_CLUSTER_DIAMETER = 30
 
 # routing and finish
 DETAIL_ROUTE_ITERATIONS = 64
