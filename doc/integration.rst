@@ -2,164 +2,299 @@
 handloom integration notes
 ==========================
 
-handloom is one HTTP/1.x parsing engine, delivered as a flat ASAP7 block with three lanes and eight SRAM macros, and the chip places twelve of them on one clock spine. Payload comes in on the west edge from the reassembly unit that abuts it, tokens go out on the east edge to the classifier across a channel, and the register ring, the clocks and the resets enter at the southwest corner. Ports, registers and ring frames are specified in the handloom interface. This note gives what the chip needs to place and connect the block.
+handloom is one HTTP/1.x parsing engine of the SmartNIC, delivered as a flat ASAP7 block with three lanes and eight SRAM macros. The chip places twelve of them along one clock spine. Payload comes in on the west edge from the reassembly unit that abuts the block, tokens leave on the east edge for the classifier across a channel, and the clocks, the resets and the register ring enter on the south edge at the southwest corner. With three lanes the engine parses 3 bytes per cycle, 25.4 Gb/s at 1.06 GHz, and the bench run ``test=workload`` measures 3.0000 bytes per cycle. Twelve engines carry about 305 Gb/s of inspected traffic.
 
-Outline and rate
-================
+Ports, registers and ring frames are specified in the handloom interface. These notes give what the chip needs to place, clock, power and connect the block. The floorplan was redesigned after run final-2, and the layout of the new floorplan has reached global routing (run route-4). Figures of the final layout are in the table of targets and results in the README, under the final run.
 
-.. list-table::
+Outline
+=======
+
+All coordinates are in block coordinates, with the lower left corner of the die at (0, 0). The core is sized from the synthesized area at 52% utilization. Its row count moves in steps of 8 rows so that the flipped SRAMs keep their M4 pins on track, and the die is held at 3:2 and no larger than the die of the sized core. The die adds a margin of 8 rows (2.16 um) on every side of the core.
+
+.. list-table:: Outline (run place-4)
    :header-rows: 1
 
    * - Figure
      - Value
-     - Source
-   * - Core
-     - 250.776 x 169.560 um
-     - Run place-2
    * - Die
-     - 255.096 x 173.880 um
-     - Run place-2 core with the margin of eight rows (2.16 um) on every side
-   * - Header rate
-     - 3 bytes per cycle, 25.4 Gb/s at 1.06 GHz
-     - Target of three lanes. The bench run ``test=workload`` measures 3.0000
+     - 257.580 x 171.720 um (44,231 um2), long side east to west, aspect 1.500
+   * - Core
+     - 253.260 x 167.400 um, from (2.160, 2.160) to (255.420, 169.560)
+   * - Utilization of the core
+     - 52.59%: 12,196.3 um2 of synthesized cells, 2,025.5 um2 of scan-flop growth and 8,075.8 um2 of macros
+   * - Macros
+     - One row along the north edge, flush with the east edge, from x = 81.810 um to the core's east edge. The handloom floorplan notes give their places
 
-Twelve engines carry about 305 Gb/s of inspected traffic at this rate. The outline is fixed at RTL freeze, and the figures of later runs are recorded under ``runs/``.
+Pins
+====
+
+The pin sides and spans are set by the floorplan script, and the pin placer then orders the pins inside them by the cells that each pin serves. A bus is therefore not in bit order along its edge, and the LEF view is the reference for every pin. Horizontal pins (west and east edges) are on M4 and vertical pins (south edge) on M5, at least 0.096 um apart. There are no signal pins on the north edge, where the macros stand. The table lists the groups in their order along each edge, from south to north on the west and east edges and from west to east on the south edge, as placed in run place-4. No later stage moves a pin, and the ECO revision moves none.
+
+.. list-table:: Pin groups (run place-4, centres in um)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - From
+     - To
+     - Notes
+   * - West
+     - ``ingress_tdata[255:0]``
+     - y 3.084
+     - y 80.268
+     - ``ingress_tuser`` at y 10.668 among them
+   * - West
+     - ``ingress_tid[8:0]``
+     - y 67.500
+     - y 90.156
+     - Among the northern ``ingress_tdata`` pins and the ``ingress_tkeep`` pins
+   * - West
+     - ``ingress_tready``, ``ingress_tvalid``
+     - y 76.140
+     - y 76.428
+     -
+   * - West
+     - ``ingress_tkeep[31:0]``
+     - y 84.972
+     - y 93.132
+     -
+   * - West
+     - ``ingress_tlast``
+     - y 170.892
+     -
+     - At the north end of the edge. The port is accepted and ignored (handloom interface, section Ports), so the placer had no cell to pull it towards
+   * - South
+     - ``clk``
+     - x 3.180
+     -
+     - At the southwest corner
+   * - South
+     - ``ring_in_*``, ``rst_n``, ``ring_rst_n``, ``ring_out_*``, ``ring_clk``
+     - x 36.396
+     - x 43.116
+     - ``rst_n`` at 36.492, ``ring_rst_n`` at 36.588, ``ring_out_*`` from 36.684 to 39.852, ``ring_clk`` at 41.580 between ``ring_in_data`` bits
+   * - South
+     - ``scan_en``, ``scan_in[31:0]``
+     - x 43.212
+     - x 46.284
+     -
+   * - South
+     - ``scan_out[31:0]``
+     - x 83.532
+     - x 86.508
+     -
+   * - East
+     - ``egress_tdata[127:0]``, ``egress_tkeep[15:0]``, ``egress_tvalid``, ``egress_tready``, ``egress_tlast``
+     - y 24.588
+     - y 38.604
+     - Below the macros of lane 2, which stand flush with the east edge from y 41.640 up
+
+The south pins are held to two spans: the clocks, resets and ring in the 40 um from x = 3.16 um, and scan in the 60 um east of that. The east edge keeps egress below y = 38.64 um, under the lane 2 macros and their halo.
 
 Clocks
 ======
 
-.. list-table::
+.. list-table:: Clocks
    :header-rows: 1
 
    * - Clock
-     - Frequency
-     - Entry
+     - Period
+     - Pin
      - Notes
    * - ``clk``
-     - 1.06 GHz (943 ps)
-     - South edge at the southwest corner, from the chip spine
-     - Insertion delay inside the block at most 350 ps and skew at most 80 ps, to balance with the sibling engines
+     - 943 ps (1.06 GHz) in ``func``, 10 ns in ``shift``
+     - South edge, x = 3.180 um
+     - Setup at SS (0.63 V, 100 C), hold at SS and FF
    * - ``ring_clk``
-     - 200 MHz
-     - South edge by the southwest corner
-     - Asynchronous to ``clk``. The block crosses between them with its own synchronizers
-   * - Both, scan shift
-     - 100 MHz
-     - As above
-     - Mode ``shift``, ``scan_en`` high
+     - 5 ns (200 MHz) in ``func``, 10 ns in ``shift``
+     - South edge, x = 41.580 um
+     - Asynchronous to ``clk``. The block crosses between the two with its own synchronizers
 
-The clock ports expect a ``BUFx4_ASAP7_75t_R`` driver. The insertion delay and skew of each corner will be recorded under ``runs/`` once the block has a clock tree.
+Both clock pins are timed with a ``BUFx4_ASAP7_75t_R`` driver. Uncertainty is 28 ps for setup and 8 ps for hold, with 5% derates on cells and nets and 10% on the SRAM macros. In ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
 
-Resets
-======
+The chip balances the spine against the block's clock insertion, from the ``clk`` pin to the register clock pins. The specification limits it to 350 ps, with a skew of at most 80 ps, at every corner. The final figure is not known yet. The clock-tree stage of run cts-4 on the new floorplan read the following with placement parasitics and the clock wires estimated on M5, over 27,461 ``clk`` sinks including the eight SRAM clock pins:
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously. Each is synchronized inside the block and may be applied alone.
-
-.. list-table::
+.. list-table:: Clock insertion of ``clk`` at the tree stage (run cts-4, ``func``)
    :header-rows: 1
 
-   * - Reset
-     - Minimum low time
-     - After release
-   * - ``rst_n``
-     - 4 ``clk`` cycles
-     - The clear walk takes 256 ``clk`` cycles. ``ingress_tready`` stays low and ring accesses to core registers get BUSY until it ends, then the engine waits stopped for a CONTROL write
-   * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
-     - The ring node takes words from the third ``ring_clk`` edge and ignores them until the first ``ring_in_start``
+   * - Corner
+     - Insertion, largest
+     - Insertion, mean
+     - Skew
+   * - SS
+     - 442.7 ps
+     - 401.0 ps
+     - 71.9 ps
+   * - FF
+     - 281.1 ps
+     - 250.4 ps
+     - 50.2 ps
 
-The table image survives a core reset, so a core reset needs only a CONTROL write to restart. A ring reset drops the response of an access in progress, and the access may have been performed in full or in part. Note that ``ingress_tready`` falls only at the first ``clk`` edge that sees ``rst_n`` low, so the reassembly unit should stop offering beats when it is reset together with the engine.
-
-Register ring
-=============
-
-The engines are chained ``ring_out`` to ``ring_in`` between a ring master's output and input. A frame is addressed by hop count, so the first engine after the master is hop 0 and no engine needs an ID strap. The ring master must have at most one request outstanding and wait for its response, because a node drops every word, frames for other engines included, while it handles its own request. It should also give up after a time-out, because a ring reset can lose a response. After a ring reset, the first access to an engine is answered about 15 ring cycles later than usual. Loading one table image takes 320 four-word write frames per engine.
+The insertion at SS is over the limit. Note that routing adds to these figures. On the earlier floorplan the insertion at SS grew from 398.5 ps at the tree stage to 520.5 ps at global routing (run route-2), and final-2 measured 539.4 ps. The figure of the final layout is in the README's table, and the Liberty models carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
 
 Port budgets
 ============
 
-.. list-table::
+The budgets below are the outside's share of the period: an input arrives that long after the clock edge, and an output must be valid that long before the next one. They count from the mean clock arrival at the block's registers, not from the clock pin, so the chip sees the block's ports one mean insertion after its spine edge at the ``clk`` pin. Sign-off also holds every register on a port path to within 47.15 ps (5% of the period) of that mean. The minimum delay is 0 on every port.
+
+.. list-table:: Port budgets in ``func``
    :header-rows: 1
 
    * - Ports
-     - Edge
      - Clock
-     - Input and output delay (func)
+     - Input and output delay
      - Driver
      - Load
    * - ``ingress_*``
-     - West
      - ``clk``
      - 380 ps
      - ``BUFx2_ASAP7_75t_R``
-     - 2 fF
+     - 2 fF on ``ingress_tready``
    * - ``egress_*``
-     - East
      - ``clk``
      - 470 ps
      - ``BUFx2_ASAP7_75t_R``
      - 8 fF
    * - ``ring_in_*``, ``ring_out_*``
-     - South, in the 40 um span at the southwest corner
      - ``ring_clk``
      - 2.2 ns
      - ``BUFx2_ASAP7_75t_R``
      - 4 fF
-   * - ``scan_*``
-     - South, in the 60 um east of the ring
-     - ``clk``, and ``ring_clk`` for ``scan_in[31]`` and ``scan_out[31]``
-     - 4 ns of 10 ns (shift)
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - At most 943 ps from the pin to the reset synchronizer's clear, no hold check
      - ``BUFx2_ASAP7_75t_R``
+     -
+   * - ``scan_in``
+     - none
+     - At most 943 ps to the first scan flop, no hold check
+     - ``BUFx2_ASAP7_75t_R``
+     -
+   * - ``scan_out``
+     - none
+     - Not timed, nothing reads it in ``func``
+     -
      - 4 fF
+   * - ``scan_en``
+     - none
+     - Held at 0
+     - ``BUFx2_ASAP7_75t_R``
+     -
 
-Every output comes from a flop through one port buffer, and the ingress inputs meet only the skid FIFO's registers and its write enable, so the budgets hold at any abutment that meets them. ``rst_n`` and ``ring_rst_n`` are asynchronous and carry no budget. With three lanes, ``egress_tdata[127:96]`` and ``egress_tkeep[15:12]`` are always 0. The timing reports of both revisions will be recorded under ``runs/``. The latest placement run is place-2.
+In ``shift`` every port is held to 4 ns in and out of the 10 ns period, with 4 fF on every output. The ring ports, ``ring_rst_n``, ``scan_in[31]`` and ``scan_out[31]`` count from ``ring_clk``, because chain 31 is stitched through the ring domain, and every other port counts from ``clk``.
+
+Every output comes from a flop through one port buffer. ``ingress_tvalid`` and ``ingress_tkeep[0]`` pass a few gates into the skid FIFO's write enable, and the other ingress inputs go straight to its registers, so the budgets hold at any abutment that meets them. With three lanes ``egress_tdata[127:96]`` and ``egress_tkeep[15:12]`` are always 0.
+
+Resets
+======
+
+``rst_n`` resets the core domain (``clk``) and ``ring_rst_n`` the ring domain (``ring_clk``). Both are active low, may be asserted asynchronously and may be applied alone. Each passes a two-flop synchronizer that asserts as soon as the pin falls and releases on the second clock edge after the pin rises, and every other register takes a synchronous reset from it. The domain's clock must therefore run while its reset is low.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - While low
+     - After release
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - ``ingress_tready`` and ``egress_tvalid`` low, ring accesses to core registers answered BUSY, the ring node still forwards frames for other engines. Tokens in the event unit are lost
+     - The clear walk writes all 512 flow contexts in 256 ``clk`` cycles. Counting ``clk`` edges after ``rst_n`` rises, edge 258 is the last inside the walk. From edge 259 ring accesses are performed, and the engine waits stopped for a CONTROL write that sets ``run_enable``
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - ``ring_out_*`` at 0, the core goes on parsing
+     - The ring node takes words from the third ``ring_clk`` edge and ignores them until the first ``ring_in_start``. Its first access to the core is answered about 15 ring cycles later than usual
+
+The table image survives a core reset, so a core reset needs only a CONTROL write to restart. A ring reset drops the response of an access in progress, and the access may have been performed in full, in part or not at all. Note that ``ingress_tready`` is a register and falls only at the first ``clk`` edge that sees the reset, so a beat handed over on that edge is accepted and lost (handloom design review, section Later findings). The reassembly unit should stop offering beats when it is reset together with the engine.
+
+Register ring
+=============
+
+The engines are chained ``ring_out`` to ``ring_in`` between a ring master's output and input. A frame is addressed by hop count, so the first engine after the master is hop 0 and no engine needs an ID strap. The ring master must keep at most one request outstanding and wait for its response, because a node drops every word, frames for other engines included, while it handles its own request. It should also give up after a time-out, because a ring reset can lose a response. Loading one table image takes 320 four-word write frames per engine, and the loader writes the same image into every lane.
 
 Power
 =====
 
-Signals use M2 to M7. M8 and M9 carry the block's power mesh together with M7 straps at the same 20 um pitch, and supply comes from the top, from the chip's bumps on a 40 um grid. The static IR drop within the block is at most 2% per rail, with every 256x128 macro at 4 mW and every 256x32 macro at 1.5 mW (24.5 mW for the five large and three small macros). The chip's own drop above the block adds to it, so the chip's budget must leave the block its 2%.
+Signals use M2 to M7. The grid has the M1 and M2 cell rails, M5 and M6 straps at a 5.4 um pitch, and M7, M8 and M9 straps at a 10 um pitch, and the supply comes from the top, from the chip's bumps onto the M9 straps. The static IR drop within the block must stay within 2% per rail. For the IR analysis each 256x128 macro draws the specification's 4 mW and each 256x32 macro its view's own 2.98 mW, which is more than the 1.5 mW that the specification assumes.
 
-The feed points are points on our M9 straps at the crossings nearest the 40 um grid. The power-source script takes their coordinates from the final layout, which does not exist yet.
+The IR figure assumes the following bumps. Each rail's bumps stand on a square grid of 40 um pitch, and the VSS grid is offset by 20 um in x and in y from the VDD grid. A bump is a 16 um square pad on the block's M9 straps. The analysis centres each pad on the M9 strap of its rail nearest the bump and feeds that strap at every micron under the pad.
 
-.. list-table:: Feed points (block coordinates)
+.. list-table:: Bump grid over the block
    :header-rows: 1
 
-   * - Net
-     - Count
-     - Coordinates (um)
+   * - Rail
+     - Centres (um)
+     - Bumps
    * - VDD
-     - see runs/
-     - see runs/
+     - x = 12.16 + 40i (i = 0 to 6), y = 12.16 + 40j (j = 0 to 3)
+     - 28
    * - VSS
-     - see runs/
-     - see runs/
+     - x = 32.16 + 40i (i = 0 to 5), y = 32.16 + 40j (j = 0 to 3)
+     - 24
 
-Views handed over
-=================
+The pad matters. Run ir-1 read the final-2 layout twice with the macro power above:
 
-.. list-table::
+.. list-table:: Static IR drop of final-2 (run ir-1)
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - Layout of the block, base and ECO revisions
-   * - LEF
-     - Abstract of the block with its pins and blockages
-   * - Liberty
-     - Timing model of the block
-   * - Netlist
-     - Verilog netlist with scan stitched
-   * - SPEF
-     - Parasitics of the routed block
-   * - SDC
-     - Constraints of the modes ``func`` and ``shift``
+   * - Feed
+     - VDD
+     - VSS
+   * - One point per bump
+     - 2.75%
+     - 1.76%
+   * - 16 um pads on the M9 straps
+     - 1.91%
+     - 1.34%
 
-The top Makefile builds every view from the block's routed database, for both revisions. The ECO revision adds the stricter framing rule and the SMUGGLE token kind, and its ports are the same.
-
-The SRAM macros have only a typical Liberty view, derated by 10% for timing. Every timing and power figure that passes through them, including the block's Liberty model and the IR-drop results, is therefore an estimate.
+With pads the block uses 95% of the VDD budget and 67% of the VSS budget. The chip's own drop down to the bumps adds to the block's, so the chip's share of the limit is what the block leaves. Final-2 had its M7 to M9 straps at a 20 um pitch. The grid has been built at 10 um since run ir-1, and no layout with it has been measured yet. The final figure is in the README's table. Every power and IR figure rests on the typical-only SRAM views and is an estimate.
 
 Scan
 ====
 
-There are 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, each within one clock domain and at most 1,000 flops long. Chains 0 to 30 are on ``clk`` and chain 31 on ``ring_clk``. In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. In run place-2 the ``clk`` chains held 871 flops each, the last of them 842, and the ``ring_clk`` chain held 334. The six flops of the reset synchronizers have an asynchronous clear and are not on any chain.
+There are 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, each within one clock domain and at most 1,000 flops long. Chains 0 to 30 are on ``clk`` and chain 31 on ``ring_clk``. In run place-4, 27,785 flops were stitched as 30 chains of 886 and one of 871 on ``clk`` and one of 334 on ``ring_clk``. The six flops of the reset synchronizers have an asynchronous clear and are not on any chain.
+
+Lane count
+==========
+
+``LANES`` is a parameter of the top module, and the ID register reports it in bits 7:0. The block is delivered with three lanes. The table states only what has been run at each count.
+
+.. list-table:: Lane counts
+   :header-rows: 1
+
+   * - ``LANES``
+     - What was run
+   * - 3
+     - The delivered configuration: synthesis, placement, routing and GDS (runs synth-1 to final-2, and place-4 onward on the new floorplan), the full sign-off, which has not passed yet, and every bench run
+   * - 4
+     - Synthesis (90,003 cells) and placement on the RTL of commit ``d7f166e`` (runs synth-1 and place-1). The current RTL elaborates at four lanes in Yosys. Nothing else was run
+   * - 5
+     - The current RTL elaborates at five lanes in Yosys without an error, but the egress beat has four token words, so the fifth lane's tokens have no word on egress. Nothing else was run, and five lanes is not a working configuration
+
+Views handed over
+=================
+
+``make handoff`` writes the views of both revisions, those of the base under ``build/flow/handoff/`` and those of the ECO revision under ``build/eco/flow/handoff/``. The ECO revision adds the stricter framing rule and the SMUGGLE token kind (handloom ECO: stricter framing rule). It is a change to the routed base database without macro or pin moves, so its ports, pins and outline are those of the base.
+
+.. list-table:: Views of each revision
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``final.gds``
+     - Layout of the block
+   * - ``handloom.lef``
+     - Abstract with pins and obstructions
+   * - ``handloom_slow.lib``, ``handloom_fast.lib``
+     - Timing model of mode ``func`` at SS and at FF
+   * - ``final.v``
+     - Verilog netlist with the scan chains stitched, without fill and tap cells
+   * - ``final.spef``
+     - Extracted parasitics of the routed block
+   * - ``handloom_func.sdc``, ``handloom_shift.sdc``
+     - Constraints of the two modes as sign-off reads them, written out by the timer so that they need none of our scripts. The port budgets name the register nearest the mean clock arrival as their reference pin
+
+Each timing model is written in a session of its own, because with several corners loaded the fast model took the slow clock-to-output. The models are written from the functional constraints without their port drivers, because the model writer counts the clock pin's driving cell into every arc. The SDC files keep the drivers of the table above. The SRAM macros have only a typical Liberty view, derated by 10% for timing, so every timing figure through them, the models included, is an estimate.
+
+The hand-off rule has been run on the final-2 layout only, as a check of the rule, and its ECO part on the same layout standing in for the ECO database. The views of the new floorplan and of the ECO revision wait for their final databases.

@@ -440,6 +440,8 @@ Floorplan
 
 The outline is a 3:2 rectangle, long side east-west, at 52% starting utilization, fixed at RTL freeze. The floorplan script derives it from the synthesized area: standard cells, the growth of the scan swap and the macros, divided by 0.52. The row count is rounded so that the flipped SRAMs put their M4 pins on track, and the die adds eight rows (2.16 um) on every side of the core.
 
+The macro columns, orientations and channel widths of the current floorplan, with the figures that decided them, are given in the handloom floorplan notes.
+
 The plan's four-lane estimate was 13,000 um2 of cells and 9,830 um2 of macros, 257 x 171 um at 52%. The macros are 8.36 x 42 um (state tables) and 16.72 x 84 um (transition tables and context banks), so three lanes carry 8,075.8 um2 of macros.
 
 .. table:: Floorplan figures

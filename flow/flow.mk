@@ -117,11 +117,12 @@ $(FLOW_BUILD)/detail_route.sum: FORCE
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.sum $(FLOW_BUILD)/global_route.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/detail_route.log flow/detail_route.tcl
 
-# Timing repair on the routed design and an incremental route, a session for
-# each mode: shift hold first, then everything in func, which also routes.
+# Timing repair on the routed design and an incremental route: extraction,
+# shift hold, then everything in func, which also routes, each a session.
 $(FLOW_BUILD)/route_repair.sum: FORCE
 	$(call digest,flow/route_repair.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(HOLD_MARGIN_PS) $(DETAIL_ROUTE_ITERATIONS))
 $(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/route_repair.sum $(FLOW_BUILD)/detail_route.odb
+	REPAIR_MODE=extract $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair_extract.log flow/route_repair.tcl
 	REPAIR_MODE=shift $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair_shift.log flow/route_repair.tcl
 	REPAIR_MODE=func $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair.log flow/route_repair.tcl
 
