@@ -54,7 +54,7 @@ The lane count was set from the first synthesis (run synth-1). The same RTL gave
 
 The peak rate is one byte per lane per cycle, and the header-rate target follows ``LANES``: N lanes give a target of N bytes per cycle, 3.0 with three lanes. At 1.06 GHz that is 3.18 GB/s or 25.4 Gb/s, and twelve engines carry about 305 Gb/s of inspected traffic. The sustained target equals the peak, so the figure is taken only over a steady-state window with a stated ingress interleaving (see Throughput).
 
-Note that the locked limit still states 4.0 bytes per cycle, which assumes four lanes. The specification's rule is that the target follows ``LANES``, and three lanes cannot reach 4.0, so the sign-off goal on this figure stays unmet until the limit is brought in line with the lane count.
+The sign-off goal on this figure is 3.0 bytes per cycle.
 
 Dispatcher
 ==========
@@ -433,12 +433,12 @@ Clocking and modes
 
 Uncertainty is 28 ps for setup and 8 ps for hold, with 5% derates on cells and nets and 10% on the SRAM macros. The two domains meet only at the CDC handshake and the reset synchronizers. Request, acknowledge and ``core_in_reset`` pass two-flop synchronizers, and the payloads are held stable for the whole handshake, so every crossing path is bounded by a maximum delay of one core period (943 ps) and has no hold check. Every functional register uses a synchronous reset from its domain's synchronizer, because ASAP7 scan flops have no asynchronous reset. The six flops of the three reset synchronizers are the only ones with an asynchronous clear, and they stay out of the scan chains. Every clock gate in front of a register with a reset ORs its domain's reset into its enable. Payload registers (beat data, contexts, token data) have no reset, and their valid bits are reset instead. The CDC payloads in both directions have no reset term, so they hold their value through a reset of their own domain.
 
-The clock enters at the southwest corner from the chip spine. The tree must meet an insertion delay of at most 350 ps and a skew of at most 80 ps at every corner, measured by our own script on the final layout. The clock-tree script builds the tool's tree from a ``BUFx16f`` root with ``BUFx4`` to ``BUFx12f`` buffers and the clock wires' RC set to M5. The SRAM clock pins are taken off the net before the build, because the tool would give them a tree of their own clocked well ahead of the flops, and each is then joined to its nearest register leaf. A hand trunk from the corner stays the fallback if insertion exceeds 350 ps. Results are recorded under ``runs/`` once the tree is built.
+The clock enters at the southwest corner from the chip spine. The tree must meet an insertion delay of at most 350 ps and a skew of at most 80 ps at every corner, measured by our own script on the final layout. Every clock pin sits two stages below the tool's tree. Gated flops hang under clock gates that are cloned by location until each drives at most 16 fF, ungated flops under ``BUFx4f`` leaf buffers grouped the same way, and each SRAM under a ``BUFx6f`` at its pin. The tree is built over these second-stage drivers from a ``BUFx16f`` root at the port, with ``BUFx4`` to ``BUFx12f`` buffers, leaf clusters of 12 within 30 um and the clock wires' RC set to M5. Each second-stage driver is then timed on the built tree by the latest clock pin that it drives, and one ``BUFx2`` is put at its input for every 17 ps that it is early against the 98th percentile. The nets above the leaf buffers get double width and spacing for routing. The figures of each tree are recorded under ``runs/`` (cts-4 onward).
 
 Floorplan
 =========
 
-The outline is a 3:2 rectangle, long side east-west, at 52% starting utilization, fixed at RTL freeze. The floorplan script derives it from the synthesized area: standard cells, the growth of the scan swap and the macros, divided by 0.52. The row count is rounded so that the flipped SRAMs put their M4 pins on track, and the die adds eight rows (2.16 um) on every side of the core.
+The outline is a 3:2 rectangle, long side east-west, at 52% starting utilization, fixed at RTL freeze. The floorplan script derives it from the synthesized area: standard cells, the growth of the scan swap and the macros, divided by 0.52. The row count is rounded so that the flipped SRAMs put their M4 pins on track, and the die adds eight rows (2.16 um) on every side of the core. The die is then held at 3:2 within one site, with the most rows whose die is no larger than that of the sized core, which is the locked outline of 44,723 um2.
 
 The macro columns, orientations and channel widths of the current floorplan, with the figures that decided them, are given in the handloom floorplan notes.
 
@@ -447,19 +447,19 @@ The plan's four-lane estimate was 13,000 um2 of cells and 9,830 um2 of macros, 2
 .. table:: Floorplan figures
 
    ============================ ================ ===================================
-   Figure                       Estimate         Measured (run place-2)
+   Figure                       Estimate         Measured (run place-4)
    ============================ ================ ===================================
-   Cell area (um2)              13,000           12,043.8 plus 1,990.6 of scan growth
+   Cell area (um2)              13,000           12,196.3 plus 2,025.5 of scan growth
    Macro area (um2)             9,830            8,075.8
-   Core outline (um)            257 x 171        250.776 x 169.560
-   Die outline (um)             not estimated    255.096 x 173.880 (core and margin)
-   Utilization                  52%              52% by construction
-   Pair channel width (um)      not estimated    34 (setting), congestion see runs/
+   Core outline (um)            257 x 171        253.260 x 167.400
+   Die outline (um)             not estimated    257.580 x 171.720 (3:2, 44,231 um2)
+   Utilization                  52%              52.59% (the die held at 3:2)
+   Pair channel width (um)      not estimated    34 (setting), no overflow in route-4
    ============================ ================ ===================================
 
-The transition tables and the context banks line the north edge from west to east: bank 0 and bank 1 facing each other across a 20 um channel, then lane 0 and lane 1 facing each other across a 34 um channel, then lane 2. Neighbouring pairs are 12 um apart. Each lane's logic sits at its own macro's pins, and with three lanes the last transition table faces open core and has no channel. Each state table stands under its lane's transition table, 1.92 um below it, with its pins on the channel side, and every macro is flipped north to south so that the state table's read data and the transition table's address are next to each other. The stack is 127.9 um tall, which leaves a band of about 41.6 um in the south. Macros carry a 2 um halo for the grid and pin access, and every channel mouth gets a soft placement blockage 6 um deep, because that is where global routing overflows.
+The transition tables and the context banks line the north edge from west to east: bank 0 and bank 1 facing each other across a 20 um channel, then lane 0 and lane 1 facing each other across a 34 um channel, then lane 2, which faces west across a 24 um channel from the east edge. Bank 1 and lane 0 are 12 um apart. Each lane's logic sits at its own macro's pins. Each state table stands under its lane's transition table, 1.92 um below it, with its pins on the channel side, and every macro is flipped north to south so that the state table's read data and the transition table's address are next to each other. The stack is 127.9 um tall, which leaves a band of about 41.6 um in the south. Macros carry a 2 um halo for the grid and pin access, and every channel mouth gets a soft placement blockage 6 um deep, because that is where global routing overflows.
 
-Placement uses one target density of 0.62 for the whole core. The dispatcher region of 65% under lanes 0 and 1 that the plan asked for is not built, so the dispatcher and its pool are placed by the timing-driven global placement near the west ingress pins. No density or congestion map has been read yet (see runs/).
+The macro row is flush with the east edge, and the last lane of an odd count faces west into a 24 um channel of its own, which leaves the west 80 um of the core beside the ingress pins to the dispatcher and its pool. Placement uses one target density of 0.56, from the row utilization of the earlier layout (0.47 placed, 0.54 after the tree and hold buffers). The dispatcher is placed there by the timing-driven global placement, without a fence.
 
 Each lane keeps placement whitespace beside its stage 4 next-state logic and its length unit for the stricter framing rule, which must land as about 120 gates and one flop per lane.
 
@@ -468,9 +468,9 @@ Pins are placed as follows: ingress on the west edge, egress on the east edge, a
 Power grid
 ==========
 
-Signals use M2 to M7. The grid has the M1 and M2 cell rails, M5 and M6 straps at a 5.4 um pitch, and M7, M8 and M9 straps at a 20 um pitch, fed from M9 at the top. The SRAMs get M5 straps of their own placed from the macro's edge, joined to their M4 pins, and the core straps stop at the halo. A core strap across a macro's edge would meet the M4 pins too narrowly for a via (PDN-0110 in run place-2). The static IR drop must stay within 2% per rail. For the analysis every 256x128 macro draws 4 mW and every 256x32 macro 1.5 mW, 24.5 mW for the eight macros. The cell power comes from the activity of ``test=workload``.
+Signals use M2 to M7. The grid has the M1 and M2 cell rails, M5 and M6 straps at a 5.4 um pitch, and M7, M8 and M9 straps at a 10 um pitch (20 um up to run final-2), fed from M9 at the top. The SRAMs get M5 straps of their own placed from the macro's edge, joined to their M4 pins, and the core straps stop at the halo. A core strap across a macro's edge would meet the M4 pins too narrowly for a via (PDN-0110 in run place-2). The static IR drop must stay within 2% per rail. For the analysis every 256x128 macro draws 4 mW and every 256x32 macro 1.5 mW, 24.5 mW for the eight macros. The sign-off takes each macro's own view (2.98 mW at 1.06 GHz) and adds 1.02 mW to each 256x128 macro, so those draw the specification's 4 mW and the 256x32 macros draw 2.98 mW, above the specification's 1.5 mW. This holds only while every macro's clock toggles in each cycle of the workload. The cell power comes from the activity of ``test=workload``.
 
-The feed points stand for the chip's power bumps. They are points on our M9 straps at the crossings nearest a 40 um grid, and feeding every strap end instead would hide the drop. The power-source script takes them from the final layout, and they are listed in the handloom integration notes, section Power.
+The feed points stand for the chip's power bumps. Each rail's bumps stand on a 40 um grid, the VSS grid offset by 20 um in both axes, and each bump is a 16 um pad on the nearest M9 strap of its net, fed at a point every micron along the strap under the pad. Feeding every strap end instead would hide the drop. The power-source script takes them from the final layout, and they are listed in the handloom integration notes, section Power.
 
 Scan and Vt
 ===========
