@@ -14,11 +14,13 @@ set block [ord::get_db_block]
 
 # clock trunk rule
 # The nets above the leaf buffers carry the whole tree's load over up to
-# 200 um, so they get double width and spacing, which halves their
-# resistance on M5 to M7.
+# 200 um, so they get double width and spacing on M6 and M7, which halves
+# their resistance there. On M4 and M5 the wide wires left Rect Only markers
+# that detailed routing could not clear (run final-3), so those layers keep
+# the default rule.
 create_ndr -name clock_trunk \
-  -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+  -width {M6 0.064 M7 0.064} \
+  -spacing {M6 0.064 M7 0.064}
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue

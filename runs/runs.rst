@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run of the flow. Slack is at the slow corner with placement parasitics and ideal clocks
-up to placement, in ps; hold is the worst of both modes. Each run has a record in this folder.
+up to placement, in ps; hold is the worst of both modes. From place-4 on, the tree stage reads placement
+parasitics and global route its own. Each run has a record in this folder.
 
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
 run         RTL commit   stage reached              func WNS  func TNS   hold WNS  overflow    DRC    cell area (um2)
@@ -19,4 +20,9 @@ route-2     b3e83eb      global route (of cts-3)    -256.0    n/a        -72.0  
 final-1     b3e83eb      GDS, sign-off (route-1)    -116.0    -4,221     -151.5    0           0      97,627 cells
 route-3     b3e83eb      detail route, make         -125.1    -97,653    -53.3     0           0      route repair stopped
 final-2     b3e83eb      GDS, sign-off (route-3)    -180.6    -142,030   -71.3     0           0      96,619 cells
+place-4     a37abcf      placement, 3:2 floorplan   +15.1     0          +13.8     n/a         n/a    75,007 cells
+cts-4       a37abcf      leaf buffers, balance      -10.3     -10.3      -43.6     not run     n/a    +16,029 hold buffers
+cts-5       a37abcf      12-sink leaf clusters      +8.8      0          -15.0     not run     n/a    +15,204 hold buffers
+route-4     a37abcf      global route (cts-5 tree)  +1.9      0          -15.4     0           n/a    0 overflow
+final-3     a37abcf      detail route, stopped      n/a       n/a        n/a       0           93     Rect Only markers
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
