@@ -14,9 +14,10 @@ with 22 checks passed, among them DRC, LVS, routing, equivalence, the netlist be
 crossings). Since then the pool's clock-gate enables come from registers (RTL `a37abcf`), the
 floorplan is 3:2 with the dispatcher beside the ingress pins, the tree balances gated and free
 branches, and the grid and the IR feed points changed. That layout (runs place-4, cts-5, route-4)
-is routed globally with no overflow and +1.9 ps of setup slack at SS, but its detailed route had
-not converged when this revision was landed (93 Rect Only markers on the wide clock-trunk wires,
-run final-3), so it has no GDS and no sign-off figures yet. Every miss stands in
+is routed globally with no overflow and +1.9 ps of setup slack at SS. Its detailed route ended
+with 54 Rect Only markers on the wide clock-trunk wires, and the finish stage stopped because
+the flow offers no SLVT fillers for the 9 cells swapped to SLVT (run final-3), so it has no GDS
+and no sign-off figures yet. Every miss stands in
 `signoff/pending` with its figure and cause, and the run records in `runs/` give the tool's
 lines. The layout picture `runs/layout.png` is still that of final-2.
 
@@ -26,7 +27,7 @@ lines. The layout picture `runs/layout.png` is still that of final-2.
 | hold, 8 ps uncertainty | -53.6 ps FF (func), -71.3 ps SS (shift) | -0.03 ps FF (func), -15.4 ps FF (shift) |
 | clock insertion at most 350 ps | 539.4 ps SS, 371.3 ps FF (own check) | 414.6 ps SS, 260.6 ps FF (flow report) |
 | clock skew at most 80 ps | 153.5 ps SS, 110.5 ps FF (own check) | 64.1 ps SS, 43.1 ps FF (flow report) |
-| routing | 0 overflow, DRC and LVS clean | 0 overflow; detailed route not converged (final-3) |
+| routing | 0 overflow, DRC and LVS clean | 0 overflow; 54 Rect Only markers after detailed routing (final-3) |
 | clock-pin slew, port skew, signal slew | 125.7 ps on 23 clock pins (limit 60), port skew 62.6 ps (limit 47.15), 1,121 pins over 250 ps | not read |
 | static IR drop at most 2% | 3.26% VDD, 2.08% VSS; 1.91% / 1.34% with the corrected macro power and bump pads (ir-1) | not read |
 | header rate, 3 bytes per cycle at three lanes | 3.0000 (bench `test=workload`) | same RTL function |
