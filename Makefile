@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/handloom.toml
+SIGNOFF_ECO_CONFIG := signoff/handloom_eco.toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 -include tb/bench.mk
@@ -16,12 +17,15 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 all: signoff handoff
 
-# Full sign-off: every result from a clean checkout to GDS, then the command and our own checks.
-# Both always run, and the target fails if either fails.
+# Full sign-off of both revisions: the base from a clean checkout to GDS, the command and our
+# own checks on it, then the functional ECO on the routed base (eco-signoff, eco/eco_flow.mk)
+# with its move check, the command and our own checks. Every part runs even after a failure,
+# and the target fails if any part fails.
 signoff: gds layout-image
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 signoff-run:

@@ -66,3 +66,4 @@ eco-bench: eco-design $(ECO_BENCH_BIN)
 	    printf '%-28s FAIL  %6.2f s  %s\n' $$name $$seconds "$$last"; failed=1; \
 	  fi; \
 	done < $(ECO_BENCH)/runs.txt; exit $$failed
+include eco/eco_flow.mk

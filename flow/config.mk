@@ -55,6 +55,11 @@ CLOCK_WIRE_LAYER = M5
 CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 HOLD_MARGIN_PS = 10
+# Hold margin of the repair on global-route parasitics. Detailed routing took
+# 18 ps of hold from the functional mode at FF (-0.03 ps at global route in
+# route-4, -17.75 ps on the routed extraction of final-3, 1,960 endpoints), so
+# a margin of 25 ps leaves the post-route stage a small repair.
+ROUTE_HOLD_MARGIN_PS = 25
 # one BUFx2 at a clock gate or leaf buffer input, at SS with placement parasitics
 CLOCK_BALANCE_STEP_PS = 17
 # leaf clusters of the tree over the second stage (um). At 32 sinks and 50 um a
@@ -64,7 +69,7 @@ CLOCK_CLUSTER_DIAMETER = 30
 
 # routing and finish
 DETAIL_ROUTE_ITERATIONS = 64
-FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # scan
 SCAN_CHAINS = 32

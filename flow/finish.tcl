@@ -1,7 +1,22 @@
 # Fill, final database, netlist, DEF and extracted parasitics
 source flow/platform.tcl
 read_views 0
-read_db $build/detail_route.odb
+read_db $build/$::env(FINISH_INPUT).odb
+
+# Verilog has one name space for cells and wires, and the tree's leaf and
+# balance buffers drive nets named as they are, which stops a netlist reader
+# (Yosys: "Cannot add cell ... a signal with the same name", run final-3).
+# Such nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  if {[$block findNet ${name}_net] ne "NULL"} { error "finish: ${name}_net exists already" }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from the cells of the same name"
 
 # fill
 filler_placement $::env(FILL_CELLS)

@@ -23,7 +23,7 @@ export PDN_STRAP_PITCH PDN_MESH_PITCH BUMP_PITCH BUMP_PAD
 export PLACE_DENSITY SIGNAL_WIRE_RES SIGNAL_WIRE_CAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER
 export SCAN_CHAINS SCAN_MAX_CHAIN SCAN_SYNC_FIRST_STAGE
 export UTIL_BELOW UTIL_ABOVE
-export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS CLOCK_BALANCE_STEP_PS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
+export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS ROUTE_HOLD_MARGIN_PS CLOCK_BALANCE_STEP_PS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
 export DETAIL_ROUTE_ITERATIONS FILL_CELLS
 
 # A stage's digest holds the checksums of its inputs and its settings. It is
@@ -107,7 +107,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum $(FLOW_BUILD)/clock_gates.odb
 
 # global routing and repair
 $(FLOW_BUILD)/global_route.sum: FORCE
-	$(call digest,flow/global_route.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN_PS))
+	$(call digest,flow/global_route.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_HOLD_MARGIN_PS))
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.sum $(FLOW_BUILD)/cts.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/global_route.log flow/global_route.tcl
 
@@ -118,19 +118,23 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.sum $(FLOW_BUILD)/glo
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/detail_route.log flow/detail_route.tcl
 
 # Timing repair on the routed design and an incremental route: extraction,
-# shift hold, then everything in func, which also routes, each a session.
+# shift hold, func repair with legalization and guides, and the detailed
+# route, each a session.
 $(FLOW_BUILD)/route_repair.sum: FORCE
 	$(call digest,flow/route_repair.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(HOLD_MARGIN_PS) $(DETAIL_ROUTE_ITERATIONS))
 $(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/route_repair.sum $(FLOW_BUILD)/detail_route.odb
 	REPAIR_MODE=extract $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair_extract.log flow/route_repair.tcl
 	REPAIR_MODE=shift $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair_shift.log flow/route_repair.tcl
 	REPAIR_MODE=func $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair.log flow/route_repair.tcl
+	REPAIR_MODE=route $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair_route.log flow/route_repair.tcl
 
-# fill, final views and extraction
+# fill, final views and extraction, on the routed database named by
+# FINISH_INPUT (the ECO's finish reads its eco.odb)
+FINISH_INPUT ?= detail_route
 $(FLOW_BUILD)/final.sum: FORCE
-	$(call digest,flow/finish.tcl flow/platform.tcl,$(FILL_CELLS))
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum $(FLOW_BUILD)/detail_route.odb
-	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/finish.log flow/finish.tcl
+	$(call digest,flow/finish.tcl flow/platform.tcl,$(FILL_CELLS) $(FINISH_INPUT))
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum $(FLOW_BUILD)/$(FINISH_INPUT).odb
+	FINISH_INPUT=$(FINISH_INPUT) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/finish.log flow/finish.tcl
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 
 # GDS stream
@@ -198,5 +202,5 @@ endef
 handoff: handoff-base handoff-eco
 handoff-base: $(FLOW_BUILD)/final.gds
 	$(call handoff_views,$(FLOW_BUILD))
-handoff-eco: $(addprefix $(HANDOFF_ECO_BUILD)/,final.odb final.gds final.v final.spef)
+handoff-eco: eco-finish
 	$(call handoff_views,$(HANDOFF_ECO_BUILD))

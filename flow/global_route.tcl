@@ -50,12 +50,13 @@ report_tns
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 6
 
-# Hold is repaired on routed parasitics, so that the routed design is left
-# only a small ECO. With scan_en free the functional constraints time the
+# Hold is repaired on routed parasitics, with the margin that detailed
+# routing was seen to take (ROUTE_HOLD_MARGIN_PS), so that the routed design
+# is left only a small ECO. With scan_en free the functional constraints time the
 # scan paths as well. The shift mode's own port budgets are left to the
 # post-route stage, since reading its constraints over these in one session
 # kept repair from finishing in 10 minutes.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose
 global_connect

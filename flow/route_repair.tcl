@@ -1,27 +1,79 @@
 # Timing repair on the routed design, with an incremental route of what changed
-# The stage runs as two sessions, shift and then func, because one session
-# holds one mode: a second set of constraints read over the first keeps its
-# exceptions, and OpenSTA modes crash on the port budgets' reference pins.
+# The stage runs as four sessions. Extraction has one of its own, because it
+# rewrites the wires that it reads and drops the router's patches, and a
+# route over such wires sees violations all over the block. Shift and func
+# each have one because a session holds one mode: constraints read over
+# others keep their exceptions, and OpenSTA modes crash on the port budgets'
+# reference pins. The detailed route has the last, so that it can run again
+# on its own.
 source flow/platform.tcl
 source flow/corners.tcl
 source flow/slvt.tcl
 set mode $::env(REPAIR_MODE)
+
+# extraction session
+# ASAP7 has one rule set, so both corners read the same extraction.
+if {$mode eq "extract"} {
+  read_views 0
+  read_db $build/detail_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/detail_route.spef
+  exit
+}
+
+# route session
+# The changed nets are routed on the guides of the func session.
+# An incremental route can stop on DRT-1231 (a pin without access point) at a
+# net that was not touched. Such a net loses its wires as well, and the route
+# starts again.
+if {$mode eq "route"} {
+  read_views 0
+  read_db $build/route_repair_placed.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  for {set attempt 1} {1} {incr attempt} {
+    set route [list detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+      -output_drc $build/reports/route_repair_drc.rpt -verbose 1]
+    set failed [catch { tee -file $build/reports/route_repair_drt.txt $route } message]
+    if {!$failed} break
+    set file [open $build/reports/route_repair_drt.txt]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} { error $message }
+    foreach {line pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "route_repair: wires of [$net getName] removed after DRT-1231 at $pin"
+    }
+  }
+
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr open }
+  }
+  if {$open} { error "route_repair: $open nets have no wire" }
+  write_db $build/route_repair.odb
+  exit
+}
+
 read_corner_views {slow fast}
 read_db [expr {$mode eq "shift" ? "$build/detail_route.odb" : "$build/route_repair_shift.odb"}]
 read_slvt_views {slow fast}
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
-# Each cell's master, place, status and connections, as the key that tells
-# which cells and nets the repair changed.
+# Keys that tell which cells and nets the repair changed: a cell's master,
+# place and orientation, and a net's pins.
 proc cell_key {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName]=[$net getName] }
-  }
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-    [$inst getPlacementStatus] [lsort $pins]]
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_key {net} {
+  set pins [lmap iterm [$net getITerms] { concat [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
 }
 
 # shift session
@@ -32,11 +84,9 @@ if {$mode eq "shift"} {
   set routed [open $build/route_repair_cells.txt w]
   foreach inst [$block getInsts] { puts $routed [list [$inst getName] {*}[cell_key $inst]] }
   close $routed
-
-  # ASAP7 has one rule set, so both corners read the same extraction.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/detail_route.spef
+  set routed [open $build/route_repair_nets.txt w]
+  foreach net [$block getNets] { puts $routed [list [$net getName] [net_key $net]] }
+  close $routed
 
   # The parasitics go in ahead of the constraints, as at sign-off, so that the
   # port budgets count from the routed clock arrival.
@@ -62,16 +112,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-set routed [dict create]
+set routed_cells [dict create]
 set file [open $build/route_repair_cells.txt]
-while {[gets $file line] >= 0} { dict set routed [lindex $line 0] [lrange $line 1 end] }
+while {[gets $file line] >= 0} { dict set routed_cells [lindex $line 0] [lrange $line 1 end] }
+close $file
+set routed_nets [dict create]
+set file [open $build/route_repair_nets.txt]
+while {[gets $file line] >= 0} { dict set routed_nets [lindex $line 0] [lindex $line 1] }
 close $file
 
 # repair
-# The router tracks the nets of every edit from here on. Setup goes first,
+# The incremental router watches every edit from here on. Setup goes first,
 # since its Vt swaps make paths faster at the fast corner too. Slew and
-# capacitance are repaired with a margin, because a new net is timed with
-# no wire until it is routed.
+# capacitance are repaired with a margin, because a new net is timed with no
+# wire until it is routed.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 6
@@ -79,95 +133,122 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 # legalization of new and resized cells
 # Every cell that is as routed is locked, so the placer moves only the new and
-# resized ones; moving the rest would move their pins under kept wires.
+# resized ones, and the kept wires still end on their pins.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lrange [dict get $routed $name] 0 2] ne [lrange [cell_key $inst] 0 2]} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed_cells $name]} continue
+  if {[dict get $routed_cells $name] ne [cell_key $inst]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-global_connect
 
 # changed cells and nets
-# A cell whose master, place or connections differ from the routed design
-# loses the wires of all its nets. The shift session's edits happened before
-# the router was watching, so each changed cell is set in place again, which
-# marks its nets for the incremental router.
+# A net is routed again when its pins changed or one of its cells is new,
+# resized or moved. The others keep their wires and guides.
 set changed 0
 set moved 0
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set key [cell_key $inst]
-  if {[dict exists $routed $name]} {
-    set was [dict get $routed $name]
-    if {$was eq $key} continue
-    if {[lrange $was 1 3] ne [lrange $key 1 3]} { incr moved }
+  if {[dict exists $routed_cells $name]} {
+    set was [dict get $routed_cells $name]
+    if {$was eq [cell_key $inst]} continue
+    if {[lrange $was 1 end] ne [lrange [cell_key $inst] 1 end]} { incr moved }
   }
   incr changed
-  $inst setLocation {*}[$inst getLocation]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+    if {$net ne "NULL"} { dict set touched [$net getName] $net }
   }
 }
-set wired 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_key $net]} {
+    dict set touched $name $net
+  }
+}
+
+# cells beside the change
+# The router picks one access pattern for all pins of a cell, with its
+# neighbours in view. A kept cell with one changed pin, or one that abuts a
+# changed cell, can get a pattern that its kept wires do not end on, and the
+# router stops on DRT-1231 when it meets such a wire. All nets of those cells
+# are routed again as well.
+set rewired [dict create]
 dict for {name net} $touched {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [cell_key $inst]} { dict set rewired $name $inst }
+  }
+}
+dict for {name inst} $rewired {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set touched [$net getName] $net }
+  }
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set gap [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
+set neighbours 0
+dict for {y cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  for {set i 1} {$i < [llength $cells]} {incr i} {
+    lassign [lindex $cells [expr {$i - 1}]] left_min left_max left
+    lassign [lindex $cells $i] right_min right_max right
+    if {$right_min - $left_max > $gap} continue
+    foreach {inst other} [list $left $right $right $left] {
+      set name [$inst getName]
+      if {![dict exists $routed_cells $name] || [dict get $routed_cells $name] ne [cell_key $inst]} continue
+      set other_name [$other getName]
+      if {[dict exists $routed_cells $other_name] && [dict get $routed_cells $other_name] eq [cell_key $other]} continue
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set touched [$net getName] $net }
+      }
+    }
+  }
+}
+
+set wired 0
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr wired
   }
-}
-puts "route_repair: [llength $locked] cells locked, $changed changed ($moved of them moved), [dict size $touched] nets touched, $wired wires removed"
-global_route -end_incremental -verbose -congestion_report_file $build/reports/congestion_route_repair.rpt
-
-# routing of the changed nets
-# An incremental route can stop on DRT-1231 (a pin without access point) at a
-# net that was not touched. Such a net loses its wires as well, and the route
-# starts again.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -file $build/reports/route_repair_drt.txt {
-      detailed_route \
-        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-        -output_drc $build/reports/route_repair_drc.rpt \
-        -verbose 1
-    }
-  } message]
-  if {!$failed} break
-  set file [open $build/reports/route_repair_drt.txt]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} { error $message }
-  foreach {line pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "route_repair: wires of [$net getName] removed after DRT-1231 at $pin"
+  if {[llength [$net getITerms]] > 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr rerouted
   }
 }
+puts "route_repair: [llength $locked] cells locked, $changed changed ($moved of them moved), [dict size $rewired] kept cells on changed nets, $neighbours beside changed cells, $rerouted nets to route, $wired wires removed"
 
-set open 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+# guides for the changed nets
+# The shift session's edits were made before the router was watching, so one
+# pin of every changed net is connected again, which marks the net for the
+# incremental router. The other nets keep the guides of the routed design.
+global_route -end_incremental -verbose -congestion_report_file $build/reports/congestion_route_repair.rpt
+set unguided 0
+dict for {name net} $touched {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr open }
+  if {![llength [$net getGuides]]} { incr unguided }
 }
-if {$open} { error "route_repair: $open nets have no wire" }
-
-# extracted again, for the figures
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route_repair.spef
-read_spef -corner slow $build/route_repair.spef
-read_spef -corner fast $build/route_repair.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-write_db $build/route_repair.odb
+if {$unguided} { error "route_repair: $unguided changed nets have no guide" }
+global_connect
+write_db $build/route_repair_placed.odb

@@ -45,11 +45,17 @@ floorplan_rules() {
   make check-floorplan
 }
 
+# each own check, and the ECO move check, seen to miss on its bad input
+own_bad_inputs() {
+  make own-bad eco-moves-bad
+}
+
 step "model self-test" model_self_test
 step "sign-off function checks" signoff_function
 step "flow through placement" flow_place
 step "early sign-off" signoff_early
 step "floorplan and scan rules" floorplan_rules
+step "own checks on bad inputs" own_bad_inputs
 
 echo "CI: ${failures[*]:-no step} failed"
 echo "$passed passed, $failed failed"

@@ -12,16 +12,34 @@ synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
-# ---- [frozen]: filled in with the physical ECO stage ----
-# It names the routed base database as its start, keeps what the ECO must leave alone
-# (macros, clock tree, pins, outline) and lists under except what the change may alter,
-# with the reason.
+# What the ECO leaves as it was on the routed base. The stage (flow/eco.tcl)
+# moves no macro, pin or tree cell and adds no flop, so the ports, pins, pin
+# order, outline and clock tree are kept whole. Not kept, with the reason:
+# - netlist and logic: the change is a functional one, so cells and
+#   connections differ from the base; equiv proves the result against the
+#   resynthesised ECO RTL instead.
+# - placement: the patch removes the logic that it replaces, and legalization
+#   may move a few standard cells next to the new ones; the moves are bounded
+#   by the cells_moved goal below and by the own move check (at most 1%).
+# - base_layers: the nets of new and moved cells are routed again.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+reason = "a functional ECO on the routed base: the tree, the pins and the outline stay; the logic, a bounded share of placement and the changed nets' wires may change"
 
 # ECO disturbance: at most 1% of the routed base's standard-cell instances are moved.
 [[goal]]
 figure = "cells_moved_pct"
 value = "100.0 * cells_moved / placed_cells"
 max = 1.0
+
+# ECO size: about 120 gates a lane in the specification (Functional ECO),
+# so at most 360 cells added net of those removed, hold and repair buffers
+# included.
+[[goal]]
+figure = "cells_net_added"
+value = "cells_added - cells_removed"
+max = 360
 
 [[macro]]
 name = "fakeram7_256x32"

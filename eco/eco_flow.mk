@@ -1,0 +1,62 @@
+# Physical ECO on the routed base: the patch and its incremental route in
+# flow/eco.tcl, then the base flow's finish, GDS and reports on the result
+
+ECO_FLOW ?= build/eco/flow
+ECO_BASE ?= build/flow
+ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_eco.json'))['files']))")
+
+.PHONY: eco-synth eco-route eco-finish eco-moves eco-moves-bad eco-scan eco-signoff eco-own-checks
+
+# synthesis of the ECO revision, by the base flow's script
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)"
+
+# The base's layout is read into the digest rather than named as a
+# prerequisite, so that the ECO never rebuilds the base.
+$(ECO_FLOW)/eco.sum: FLOW_BUILD := $(ECO_FLOW)
+$(ECO_FLOW)/eco.sum: FORCE
+	@test -f $(ECO_BASE)/final.odb -a -f $(ECO_BASE)/final.spef || { echo "eco: no routed base in $(ECO_BASE)"; exit 1; }
+	$(call digest,flow/eco.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES) $(ECO_BASE)/final.odb,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(HOLD_MARGIN_PS) $(DETAIL_ROUTE_ITERATIONS))
+$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.sum $(ECO_FLOW)/synth.v
+	FLOW_BUILD=$(ECO_FLOW) ECO_NETLIST=$(ECO_FLOW)/synth.v \
+	  ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_BASE_SPEF=$(ECO_BASE)/final.spef \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_FLOW)/eco.log flow/eco.tcl
+
+eco-route: eco-synth
+	$(MAKE) --no-print-directory $(ECO_FLOW)/eco.odb
+
+# Finish reads eco.odb here; -o keeps make from going back to synthesis
+# through the base flow's rules for this folder.
+eco-finish: eco-route
+	$(MAKE) --no-print-directory finish gds FLOW_BUILD=$(ECO_FLOW) FINISH_INPUT=eco -o $(ECO_FLOW)/eco.odb
+
+# disturbance against the base, and once on a bad case that must fail
+eco-moves: eco-moves-bad
+	python3 scripts/own/eco_moves.py $(ECO_BASE)/final.def $(ECO_FLOW)/final.def --limit 1.0
+
+eco-moves-bad:
+	@status=0; python3 scripts/own/eco_moves.py tests/cases/eco_moves_bad/base.def \
+	  tests/cases/eco_moves_bad/eco.def || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eco_moves gave exit $$status on the bad case, not a miss"; exit 1; fi; \
+	echo "eco_moves rejected the bad case, as it must"
+
+# scan shift through every chain of the ECO netlist
+eco-scan:
+	python3 scripts/own/scan_shift.py $(ECO_FLOW)/final.v --top handloom --chains $(OWN_SCAN_CHAINS) \
+	  --period $(OWN_SHIFT_PERIOD_NS) --out build/eco/own/scan
+
+# own checks of the ECO revision that apply to it: the floorplan and its
+# utilization are the base's, so that check stays with the base
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks FLOW_BUILD=$(ECO_FLOW) OWN_BUILD=build/own_eco \
+	  OWN_SIGNOFF_PARASITICS=build/signoff/handloom_eco/parasitics \
+	  OWN_CHECKS="own-xcheck own-slvt own-clock-tree own-scan"
+
+# sign-off of the ECO revision: the move check, the command and the own checks,
+# each run even after a failure
+eco-signoff: eco-finish
+	@status=0; \
+	$(MAKE) --no-print-directory eco-moves || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
