@@ -24,5 +24,5 @@ place-4     a37abcf      placement, 3:2 floorplan   +15.1     0          +13.8  
 cts-4       a37abcf      leaf buffers, balance      -10.3     -10.3      -43.6     not run     n/a    +16,029 hold buffers
 cts-5       a37abcf      12-sink leaf clusters      +8.8      0          -15.0     not run     n/a    +15,204 hold buffers
 route-4     a37abcf      global route (cts-5 tree)  +1.9      0          -15.4     0           n/a    0 overflow
-final-3     a37abcf      detail route, no fill      n/a       n/a        n/a       0           54     Rect Only markers
+final-3     a37abcf      detail route, sign-off     +7.6      0          -52.9     0           77     54 Rect Only markers
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
