@@ -762,32 +762,6 @@ dict for {name net} $touched {
 if {$unguided} { error "eco: $unguided changed nets have no guide" }
 global_connect
 
-# routing of the changed nets
-# An incremental route can stop on DRT-1231 (a pin without access point) at a
-# net that was not touched. Such a net loses its wires as well, and the route
-# starts again.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-for {set attempt 1} {1} {incr attempt} {
-  set route [list detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-    -output_drc $build/reports/eco_drc.rpt -verbose 1]
-  set failed [catch { tee -file $build/reports/eco_drt.txt $route } message]
-  if {!$failed} break
-  set file [open $build/reports/eco_drt.txt]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} { error $message }
-  foreach {line pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "eco: wires of [$net getName] removed after DRT-1231 at $pin"
-  }
-}
-
-set open 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr open }
-}
-if {$open} { error "eco: $open nets have no wire" }
-write_db $build/eco.odb
+# The patched and placed database, with guides for every net, for the route
+# session (flow/eco_route.tcl)
+write_db $build/eco_placed.odb

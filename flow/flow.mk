@@ -105,10 +105,16 @@ $(FLOW_BUILD)/cts.sum: FORCE
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum $(FLOW_BUILD)/clock_gates.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
 
+# shift-mode hold and reset removal on the built tree
+$(FLOW_BUILD)/shift_hold.sum: FORCE
+	$(call digest,flow/shift_hold.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(ROUTE_HOLD_MARGIN_PS) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP))
+$(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/shift_hold.sum $(FLOW_BUILD)/cts.odb
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/shift_hold.log flow/shift_hold.tcl
+
 # global routing and repair
 $(FLOW_BUILD)/global_route.sum: FORCE
 	$(call digest,flow/global_route.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_HOLD_MARGIN_PS))
-$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.sum $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.sum $(FLOW_BUILD)/shift_hold.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/global_route.log flow/global_route.tcl
 
 # detailed routing

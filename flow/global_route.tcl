@@ -3,7 +3,7 @@ source flow/platform.tcl
 source flow/corners.tcl
 source flow/slvt.tcl
 read_corner_views {slow fast}
-read_db $build/cts.odb
+read_db $build/shift_hold.odb
 read_slvt_views {slow fast}
 set ::clock_tree_built 1
 read_mode func 1
@@ -14,12 +14,15 @@ set block [ord::get_db_block]
 
 # clock trunk rule
 # The nets above the leaf buffers carry the whole tree's load over up to
-# 200 um, so they get double width and spacing on M6 and M7, which halves
-# their resistance there. On M4 and M5 the wide wires left Rect Only markers
-# that detailed routing could not clear (run final-3), so those layers keep
-# the default rule.
+# 200 um, so on M6 and M7 they get three times the minimum width, which
+# cuts their resistance there to a third, and double spacing. The deck bars
+# widths that are even multiples of the minimum (M6.W.3, M7.W.3; run final-3
+# broke M4.W.3 and M5.W.3 with a double-width rule), so the width is an odd
+# multiple. On M4 and M5 the wide wires also left Rect Only markers that
+# detailed routing could not clear (run final-3), so those layers keep the
+# default rule.
 create_ndr -name clock_trunk \
-  -width {M6 0.064 M7 0.064} \
+  -width {M6 0.096 M7 0.096} \
   -spacing {M6 0.064 M7 0.064}
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -47,15 +50,16 @@ report_tns
 # edge usage of 65535) after the cloned clock gates. The changed nets keep
 # their old guides until the second routing below replaces them all. Setup
 # may swap cells to SLVT here, which the own check holds to 32% of cells.
-repair_design
+# Slew and capacitance are repaired with a margin: detailed routing left 165
+# pins over the 250 ps slew limit at SS that this repair had passed (final-3).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 6
 
 # Hold is repaired on routed parasitics, with the margin that detailed
 # routing was seen to take (ROUTE_HOLD_MARGIN_PS), so that the routed design
 # is left only a small ECO. With scan_en free the functional constraints time the
-# scan paths as well. The shift mode's own port budgets are left to the
-# post-route stage, since reading its constraints over these in one session
-# kept repair from finishing in 10 minutes.
+# scan paths as well. The shift mode's own port budgets were repaired by the
+# stage before (flow/shift_hold.tcl), in a session of their own.
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose
