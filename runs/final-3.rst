@@ -71,3 +71,11 @@ input timed from the mean clock arrival, while the reset synchronizers' first st
 later than the mean by more than the short path from the pin; the post-route stage repairs the
 shift mode's hold and removal (its shift session brought this database's shift hold from -27.4
 to +10.0 ps on its own extraction, with 196 buffers).
+
+A second sign-off run of the same database after the rename (``--only power,ir,parasitics,
+structure,crossings,gatesim``) read the netlist: parasitics, structure, gate-level simulation
+and power passed (53.9 mW on the workload), and the static drop on the bump pads was 0.81% on
+VDD (5.67 mV at clkbuf_leaf_95_clk_trunk) and 0.75% on VSS (5.23 mV at a transition macro's
+clock buffer), against 2%. The pending row for IR drop is removed. ``crossings`` failed on one
+unlisted path: the ring_clk chain now ends on ``node_out_data[30]``, not on
+``node_out_data[26]`` as when the entry was written, and the entry now names it.

@@ -51,7 +51,7 @@ reason = "held stable while the request (or acknowledge) is high and taken only 
 # The last scan chain runs through the ring_clk flops and ends on scan_out[31].
 [[crossing]]
 scheme = "other"
-from = ["node_out_data[26]"]
+from = ["node_out_data[30]"]
 to = ["scan_out[31]"]
 modes = ["func"]
 reason = "scan_out[31] ends the ring_clk scan chain; in functional mode nothing reads it and it has a false path, and the shift mode times it against ring_clk"
