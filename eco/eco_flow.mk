@@ -58,6 +58,6 @@ eco-own-checks:
 eco-signoff: eco-finish
 	@status=0; \
 	$(MAKE) --no-print-directory eco-moves || status=1; \
-	signoff run $(SIGNOFF_ECO_CONFIG) --record || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -D base=$(ECO_BASE) --record || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status

@@ -57,9 +57,16 @@ CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 HOLD_MARGIN_PS = 10
 # Hold margin of the repair on global-route parasitics. Detailed routing took
 # 18 ps of hold from the functional mode at FF (-0.03 ps at global route in
-# route-4, -17.75 ps on the routed extraction of final-3, 1,960 endpoints), so
-# a margin of 25 ps leaves the post-route stage a small repair.
-ROUTE_HOLD_MARGIN_PS = 25
+# route-4, -17.8 ps at sign-off of final-3, 265 endpoints). A margin of 25 ps
+# put 22,314 endpoints under repair, and since the repair routes the changed
+# nets globally again after every buffer it had not ended after 45 minutes
+# (run route-5), so the margin stays at 10 ps and the misses that routing
+# leaves are listed.
+ROUTE_HOLD_MARGIN_PS = 10
+# Hold margin of the shift mode's repair on placement parasitics
+# (flow/shift_hold.tcl): scan_in into the first SI missed by 52.9 ps and the
+# chains by less after routing (final-3); 25 ps put 6,614 buffers in (+1.9%).
+SHIFT_HOLD_MARGIN_PS = 25
 # one BUFx2 at a clock gate or leaf buffer input, at SS with placement parasitics
 CLOCK_BALANCE_STEP_PS = 17
 # leaf clusters of the tree over the second stage (um). At 32 sinks and 50 um a

@@ -23,7 +23,7 @@ export PDN_STRAP_PITCH PDN_MESH_PITCH BUMP_PITCH BUMP_PAD
 export PLACE_DENSITY SIGNAL_WIRE_RES SIGNAL_WIRE_CAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER
 export SCAN_CHAINS SCAN_MAX_CHAIN SCAN_SYNC_FIRST_STAGE
 export UTIL_BELOW UTIL_ABOVE
-export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS ROUTE_HOLD_MARGIN_PS CLOCK_BALANCE_STEP_PS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
+export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS ROUTE_HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS CLOCK_BALANCE_STEP_PS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
 export DETAIL_ROUTE_ITERATIONS FILL_CELLS
 
 # A stage's digest holds the checksums of its inputs and its settings. It is
@@ -107,7 +107,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum $(FLOW_BUILD)/clock_gates.odb
 
 # shift-mode hold and reset removal on the built tree
 $(FLOW_BUILD)/shift_hold.sum: FORCE
-	$(call digest,flow/shift_hold.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(ROUTE_HOLD_MARGIN_PS) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP))
+	$(call digest,flow/shift_hold.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(SHIFT_HOLD_MARGIN_PS) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP))
 $(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/shift_hold.sum $(FLOW_BUILD)/cts.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/shift_hold.log flow/shift_hold.tcl
 

@@ -5,9 +5,8 @@
 # the reset synchronizers' first stages (removal), both timed from the mean
 # clock arrival. Run final-3 missed them by 52.9 ps and 22.9 ps after routing.
 # The shift constraints are read alone in this session, since reading them over
-# the functional ones kept repair from finishing (route-4). Placement
-# parasitics give less wire delay than routing, so the margin is that of the
-# repair on global-route parasitics.
+# the functional ones kept repair from finishing (route-4). The margin
+# (SHIFT_HOLD_MARGIN_PS) covers what routing takes from hold after placement.
 source flow/platform.tcl
 source flow/corners.tcl
 read_corner_views {slow fast}
@@ -17,7 +16,7 @@ read_mode shift
 set_flow_limits
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -5,6 +5,8 @@ patience = 4
 
 [vars]
 flow = "build/eco/flow"
+# the routed base that the ECO starts from
+base = "build/flow"
 
 # The physical ECO stage writes these from the routed base.
 [files]
@@ -21,9 +23,10 @@ gds = "$flow/final.gds"
 # - placement: the patch removes the logic that it replaces, and legalization
 #   may move a few standard cells next to the new ones; the moves are bounded
 #   by the cells_moved goal below and by the own move check (at most 1%).
-# - base_layers: the nets of new and moved cells are routed again.
+# - base_layers: the stage routes every net again on its guides (flow/eco_route.tcl),
+#   since the incremental route stopped on DRT-1231 at untouched pins.
 [frozen]
-start = "build/flow/final.odb"
+start = "$base/final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 reason = "a functional ECO on the routed base: the tree, the pins and the outline stay; the logic, a bounded share of placement and the changed nets' wires may change"
 
