@@ -264,3 +264,17 @@ The four surviving mutants are in base logic that the ECO does not touch (``hl_c
      - -21
 
 The whole-block figure is the ECO netlist ``build/eco/flow/synth.v`` against the base netlist ``build/flow/synth.v``. ABC maps the flattened block afresh, and the counts of cell types that the change cannot reach moved too, so the 116 cells (about 39 for each of the three lanes) include ABC's reshuffling and are no exact count of the change. The module figures come from the same commands with the module as the top, run from a scratch copy of the script that is not kept. There ABC gives the standalone length unit 21 cells fewer than before, which is noise of the same kind. Mapped to two-input gates instead, the ECO adds 10 gates to ``hl_length`` and 28 to ``hl_lane`` with its length unit. Every figure is well inside the budget of about 120 gates per lane.
+
+Physical ECO stage
+------------------
+
+The ECO revision's layout is made from the routed base database, not by a new run of the flow. ``make eco-finish`` synthesises the patched RTL with the base flow's script (``make eco-synth``) and runs two sessions:
+
+* ``flow/eco.tcl`` reads the base database ``build/flow/final.odb`` and its extraction. No tool computes a functional patch, so the stage simulates both netlists on the same 16 random 64-bit words at every register output, macro output and input port, pairs the ECO netlist's registers with the layout's by name and then by the words at their D pins, and finds the endpoints (register D pins, clock-gate enables, macro inputs) whose words differ. It first tries each earliest new net of the ECO netlist in place of a layout net behind the changed endpoints, keeping a substitution that mends endpoints and breaks none; what is left is copied cell by cell from the ECO netlist, reusing every layout net that has the same words or their inverse. Logic left without loads is swept. The patched layout is then simulated once more and must meet every endpoint, or the stage stops. New cells start at the centre of their pins, which puts them beside each lane's next-state select and in its length unit. Repair of slew, capacitance, setup and hold follows on the base extraction; then legalization with every unchanged cell locked, so only new and resized cells move. The stage marks each net whose pins changed or whose cells are new, resized or moved, gives those nets guides by an incremental global route, and writes ``eco_placed.odb``.
+* ``flow/eco_route.tcl`` routes the result. The ECO was to route only the marked nets, but the incremental detailed route on this block's routed database stops on DRT-1231 at pins of untouched nets, the same pins in the same order whatever the change (runs repair-1 and eco-1), and ``detailed_route -no_pin_access`` crashes. So the session removes every signal wire and routes the whole block on its guides: the changed nets on their new guides, the others on the base's. Placement, the tree's cells and the pins stay those of the base.
+
+The finish stage of the base flow then fills the ECO database and writes its views (``FINISH_INPUT = eco``). ``make eco-moves`` compares every instance's place and orientation in the ECO's DEF with the base's: it fails when more than 1% of the base's standard cells moved or any macro moved, and ``make eco-moves-bad`` shows it failing on the small bad case in ``tests/cases/eco_moves_bad/`` (10% moved and a macro moved), which CI runs. ``signoff/handloom_eco.toml`` keeps the ports, pins, pin order, outline and clock tree of the base under [frozen], and its goals bound the moved share (1%) and the added cells net of those removed (360, the specification's budget of about 120 gates a lane).
+
+No flop is added: the smuggling flag is context bit 12, which the base already carries, so the flop budget of one per lane, the clock leaf it would need and the scan chain change are not used, and the scan chains and their shift simulation are those of the base.
+
+Run eco-1 tried the stage on the routed database of final-3: the patch added 479 cells and removed 361, every endpoint then matched, and legalization moved 29 of 98,796 cells (0.03%). Repair there also added 2,332 hold buffers, mostly for hold that final-3 itself misses, which would break the size goal; on a base that meets hold the repair is expected to be small, but that has not been run. The full route of eco-1 was stopped after its pin access, so the ECO revision has no routed layout, no GDS and no sign-off yet.

@@ -23,30 +23,45 @@ if {$mode eq "extract"} {
 }
 
 # route session
-# The changed nets are routed on the guides of the func session.
-# An incremental route can stop on DRT-1231 (a pin without access point) at a
-# net that was not touched. Such a net loses its wires as well, and the route
-# starts again.
+# The changed nets got guides in the func session. An incremental detailed
+# route on the routed database does not converge here: it stopped three times
+# on DRT-1231 (a pin without access point) at pins of untouched nets, each
+# retry costing a full pin-access pass (run repair-1), and -no_pin_access
+# crashes in the guide processing. So every signal wire is removed and the
+# whole block is routed again on its guides, the changed nets on their new
+# ones and the others on those of the routed design.
+# A database whose clock trunk still carries the earlier rule with double
+# width on M4 to M7 (final-3) breaks the deck's even-width rules and left
+# Rect Only markers; those nets get the rule of flow/global_route.tcl.
 if {$mode eq "route"} {
   read_views 0
   read_db $build/route_repair_placed.odb
   set block [ord::get_db_block]
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  for {set attempt 1} {1} {incr attempt} {
-    set route [list detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-      -output_drc $build/reports/route_repair_drc.rpt -verbose 1]
-    set failed [catch { tee -file $build/reports/route_repair_drt.txt $route } message]
-    if {!$failed} break
-    set file [open $build/reports/route_repair_drt.txt]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} { error $message }
-    foreach {line pin} $pins {
-      set net [[$block findITerm $pin] getNet]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      puts "route_repair: wires of [$net getName] removed after DRT-1231 at $pin"
+  set tech [[ord::get_db] getTech]
+  set renamed 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    if {[$rule getLayerRule [$tech findLayer M4]] eq "NULL" && [$rule getLayerRule [$tech findLayer M5]] eq "NULL"} continue
+    if {[$block findNonDefaultRule clock_trunk_m6m7] eq "NULL"} {
+      create_ndr -name clock_trunk_m6m7 -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.064}
+    }
+    assign_ndr -ndr clock_trunk_m6m7 -net [$net getName]
+    incr renamed
+  }
+  puts "route_repair: $renamed trunk nets moved to the M6 and M7 rule"
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
     }
   }
+  puts "route_repair: wires of $removed nets removed; every net is routed on its guides"
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -output_drc $build/reports/route_repair_drc.rpt -drc_report_iter_step 5 -verbose 1
 
   set open 0
   foreach net [$block getNets] {
