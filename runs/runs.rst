@@ -25,4 +25,8 @@ cts-4       a37abcf      leaf buffers, balance      -10.3     -10.3      -43.6  
 cts-5       a37abcf      12-sink leaf clusters      +8.8      0          -15.0     not run     n/a    +15,204 hold buffers
 route-4     a37abcf      global route (cts-5 tree)  +1.9      0          -15.4     0           n/a    0 overflow
 final-3     a37abcf      detail route, sign-off     +7.6      0          -52.9     0           77     54 Rect Only markers
+repair-1    a37abcf      post-route, incremental    -4.85     n/a        -17.75    0           n/a    stopped on DRT-1231
+eco-1       a37abcf      ECO patch on final-3       +10.7     n/a        -30.6     0           n/a    +479 / -361 cells
+route-5     a37abcf      global route, shift stage  -13.3     -39.3      -9.3      0           n/a    +6,614 shift buffers
+final-4     a37abcf      post-route, full reroute   +7.0      0          -46.7     0           0      101,904 cells
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================

@@ -9,42 +9,59 @@ SRAM macros.
 
 ## Targets and results
 
-Status: not signed off. The last complete sign-off is run final-2 (RTL `b3e83eb`, SIGNOFF FAIL
-with 22 checks passed, among them DRC, LVS, routing, equivalence, the netlist benches and
-crossings). Since then the pool's clock-gate enables come from registers (RTL `a37abcf`), the
-floorplan is 3:2 with the dispatcher beside the ingress pins, the tree balances gated and free
-branches, and the grid and the IR feed points changed. That layout (runs place-4, cts-5, route-4)
-is routed globally with no overflow and +1.9 ps of setup slack at SS. Its detailed route ended
-with 54 Rect Only markers on the wide clock-trunk wires, and the finish stage stopped because
-the flow offers no SLVT fillers for the 9 cells swapped to SLVT (run final-3), so it has no GDS
-and no sign-off figures yet. Every miss stands in
-`signoff/pending` with its figure and cause, and the run records in `runs/` give the tool's
-lines. The layout picture `runs/layout.png` is still that of final-2.
+![layout of run final-4](runs/layout.png)
 
-| target (the specification's) | last sign-off (final-2) | new layout, global route (route-4) |
+Status: **not signed off.** The last sign-off is run final-4 (RTL `a37abcf`, flow scripts at
+commit `7bad78c`, figures in `runs/signoff.csv`): SIGNOFF FAIL with 25 checks passed, among
+them DRC, LVS, routing, equivalence, rtl, crossings, the netlist benches, power and IR. What is
+left is hold at 11 functional endpoints at FF and at 9 to 22 shift-mode scan_in ports, one clock
+pin 1.8 ps over its slew limit, and clock insertion in our own check; each stands in
+`signoff/pending` with its figure, cause and attempts. (The `electrical` check failed there only
+because its pending row had nothing left to cover; the row is removed.) Run final-4 is the
+post-route repair stage applied to the routed database of final-3, whose global route came from
+the scripts of commit `64da36e`; the current scripts were run by make up to global route (run
+route-5), and a `make signoff` from an empty build/ has not been run.
+
+| target (the specification's) | final-2 (sign-off) | final-4 (sign-off) |
 |---|---|---|
-| core clock 1.06 GHz (943 ps), setup at SS | -180.6 ps, 1,503 endpoints (func) | +1.9 ps (func) |
-| hold, 8 ps uncertainty | -53.6 ps FF (func), -71.3 ps SS (shift) | -0.03 ps FF (func), -15.4 ps FF (shift) |
-| clock insertion at most 350 ps | 539.4 ps SS, 371.3 ps FF (own check) | 414.6 ps SS, 260.6 ps FF (flow report) |
-| clock skew at most 80 ps | 153.5 ps SS, 110.5 ps FF (own check) | 64.1 ps SS, 43.1 ps FF (flow report) |
-| routing | 0 overflow, DRC and LVS clean | 0 overflow; 54 Rect Only markers after detailed routing (final-3) |
-| clock-pin slew, port skew, signal slew | 125.7 ps on 23 clock pins (limit 60), port skew 62.6 ps (limit 47.15), 1,121 pins over 250 ps | not read |
-| static IR drop at most 2% | 3.26% VDD, 2.08% VSS; 1.91% / 1.34% with the corrected macro power and bump pads (ir-1) | not read |
-| header rate, 3 bytes per cycle at three lanes | 3.0000 (bench `test=workload`) | same RTL function |
+| core clock 1.06 GHz (943 ps), setup at SS | -180.6 ps, 1,503 endpoints | +7.0 ps, met |
+| hold, 8 ps uncertainty, SS to FF | -53.6 ps FF (func), -71.3 ps SS (shift) | -17.8 ps FF, 11 endpoints (func); -46.7 ps SS, 9 endpoints (shift, scan_in to first SI) |
+| reset removal (shift) | -23 ps | met |
+| clock insertion at most 350 ps (own check) | 539.4 ps SS, 371.3 ps FF | 440.5 ps SS, 294.0 ps FF |
+| clock skew at most 80 ps (own check) | 153.5 ps SS, 110.5 ps FF | 79.9 ps SS, 60.0 ps FF |
+| clock-pin slew at most 60 ps at TT | 125.7 ps, 23 pins | 61.8 ps, 1 pin |
+| port-register skew at most 47.15 ps | 62.6 ps | 20.9 ps |
+| slew, capacitance, fanout | 1,121 pins over 250 ps | none over |
+| routing, DRC, LVS | clean | clean (0 markers) |
+| static IR drop at most 2% (bump pads) | 3.26% VDD, 2.08% VSS | 0.83% VDD (0.75% VSS in final-3) |
+| header rate, 3 bytes per cycle at three lanes | 3.0000 | 3.0000 (bench `test=workload`) |
 | outline at most 44,723 um2, 3:2 | 257.202 x 173.880 um (1.479) | 257.580 x 171.720 um, 44,231 um2 (1.500) |
-| starting utilization 52% | 52.00% | 52.59% (the die held at 3:2) |
-| SLVT at most 32% of cells | 0% | 9 cells swapped to SLVT at global route (route-4) |
-| scan chains of at most about 1,000 flops | 31 on clk (885), 1 on ring_clk (334) | 32 chains, longest 886 (place-4) |
-| bench, coverage, mutants | 12 runs, 98.1% lines, 97.7% branches; mutants 25 of 30 | 12 runs; mutants 26 of 30, 20 of 20 in control (run bench-1) |
+| starting utilization 52% (own check) | 52.00% | 52.59% |
+| SLVT at most 32% of cells (own check) | 0% | 0.14% (146 cells) |
+| scan chains of at most about 1,000 flops | 32 chains | 32 chains, 334 to 886 flops |
+| bench, coverage, mutants | 12 runs; mutants 25 of 30 | 12 runs, 98.1% lines, 97.7% branches; mutants 26 of 30 |
+| power on the workload | 48.4 mW | 53.9 mW |
 
 The design is flat, so there is no flat-timing script across a hierarchy: the sign-off's own
 timing of the whole layout is the only timing.
 
-The functional ECO (the stricter framing rule) is specified in "handloom ECO: stricter framing rule" and lives
-as a patch in `eco/` that make applies to a copy under `build/eco/src`. Its bench (12 runs) and
-mutants (26 of 30) pass under `signoff/handloom_eco.toml`. The physical ECO stage on the routed
-base has not landed, so the ECO revision has no layout, its [frozen] table is not written yet,
-and `make handoff` stops at the ECO half. Release 1.0 has not been made.
+The post-route repair stage (`make route-repair`) converges as run in final-4: it repairs the
+shift mode's hold, slew, setup and functional hold on the routed extraction, then routes the whole
+block again on its guides (0 markers after 6 iterations, 43 minutes), because the incremental
+detailed route stopped on DRT-1231 at untouched pins (run repair-1). It is not yet in the chain
+to `final.odb` (FINISH_INPUT = detail_route), and its full new route moves the tree's arrivals,
+which is where final-4's functional hold misses come from.
+
+The functional ECO (the stricter framing rule) is specified in "handloom ECO: stricter framing
+rule" and lives as a patch in `eco/` that make applies to a copy under `build/eco/src`. Its
+bench (12 runs) and mutants (26 of 30) pass under `signoff/handloom_eco.toml`, which now holds a
+[frozen] table (ports, pins, pin order, outline, clock tree) and goals on the moved share and
+the added cells. The physical ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`, `make
+eco-finish`) patched final-3 with 479 cells added and 361 removed, every changed endpoint then
+matching the ECO netlist, and 29 cells (0.03%) moved (run eco-1); it was started on final-4 as
+well. The ECO revision has no signed-off layout, `make handoff` has not been run for it, and
+release 1.0 has not been made (`signoff run --release` was not run, since both revisions have
+open items).
 
 The lane count was set from the first synthesis: 90,003 cells at four lanes and 71,804 at three,
 and three lanes come nearest the planned 50,000 placed cells (run synth-1). The macro count is
@@ -71,17 +88,20 @@ clean checkout to GDS, runs the full sign-off and our own checks, and `make hand
 hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) under `build/flow/handoff/` and, for the ECO revision, under `build/eco/flow/handoff/`.
 `make model` runs the Murphi models of the context protocol (outside CI).
 
-The runs since place-4 were made stage by stage with make at the pinned 6 threads, the tree
-stage once in a second build folder. A `make signoff` from an empty build/ has not been run on
-this revision. `make signoff` needs the detailed route to converge, which final-3 did not, with
-the trunk rule on M4 and M5 that has since been taken off those layers.
+The runs since place-4 were made stage by stage with make at the pinned 6 threads; runs final-3,
+repair-1, eco-1 and final-4 ran the stage scripts directly on copies of the routed database with
+the settings that make exports. A `make signoff` from an empty build/ has not been run on this
+revision. `make signoff` now builds the base to GDS, signs it off with our own checks, then runs
+the ECO stage on the routed base (`make eco-signoff`: move check, sign-off of the ECO revision,
+our own checks on it).
 
 | target | what it does |
 |---|---|
 | `make bench`, `make bench-one TEST=name` | the top-level bench under Verilator |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | flow stages through placement |
-| `make cts`, `global-route`, `detail-route`, `finish`, `gds` | flow stages to GDS (the tree stage runs `flow/clock_gates.tcl`, then `flow/cts.tcl`) |
-| `make route-repair` | timing repair on the routed design; not in the chain to `final.odb` |
+| `make cts`, `global-route`, `detail-route`, `finish`, `gds` | flow stages to GDS (the tree stage runs `flow/clock_gates.tcl`, then `flow/cts.tcl`; global route reads the shift-hold stage, `flow/shift_hold.tcl`) |
+| `make route-repair` | post-route repair on the routed design and a full new route on the guides; not in the chain to `final.odb` yet |
+| `make eco-finish`, `eco-moves`, `eco-signoff` | the physical ECO on the routed base, its move check, its sign-off |
 | `make own-checks` | four-state reset check, SLVT share, utilization, clock tree, scan shift |
 | `make model` | Murphi models (needs `rumur`) |
 | `make cases` | regenerates the vector sets from the reference model |
