@@ -52,7 +52,9 @@ placed cells                          96,619              99,222              10
 Own checks on the same database (``make own-checks FLOW_BUILD=<copy>``): the four-state reset
 check passed, SLVT is 0.14% of cells (146), utilization 52.59% as decided after scan (54.16% at
 placement, reported only), clock tree at SS 440.5 ps of insertion (limit 350) and 79.9 ps of
-skew (limit 80), at FF 294.0 and 60.0 ps.
+skew (limit 80), at FF 294.0 and 60.0 ps, and the scan shift simulation flushed all 32 chains
+(27,785 scan flops, 334 to 886 a chain) over 950 cycles of 10 ns. Only the clock-tree check
+failed, on insertion.
 
 What is left and why:
 
