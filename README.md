@@ -59,8 +59,10 @@ bench (12 runs) and mutants (26 of 30) pass under `signoff/handloom_eco.toml`, w
 the added cells. The physical ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`, `make
 eco-finish`) patched final-3 with 479 cells added and 361 removed, every changed endpoint then
 matching the ECO netlist, and 29 cells (0.03%) moved (run eco-1); on final-4 it added 479 and
-removed 367 cells and moved none, with 568 repair buffers on top, over the size goal of 360 net
-cells (run eco-2, whose full route was under way at this landing). The ECO revision has no signed-off layout, `make handoff` has not been run for it, and
+removed 367 cells, moved none (own move check: PASS), routed clean, and kept the frozen ports,
+pins, outline and clock tree, but equivalence fails: 353 of 27,799 registers' next states differ
+from the ECO netlist, so the patch found by random simulation is wrong, and the 568 repair
+buffers put the added cells over the size goal (680 against 360; run eco-2, partial sign-off). The ECO revision has no signed-off layout, `make handoff` has not been run for it, and
 release 1.0 has not been made (`signoff run --release` was not run, since both revisions have
 open items).
 
