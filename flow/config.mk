@@ -63,6 +63,15 @@ HOLD_MARGIN_PS = 10
 # (run route-5), so the margin stays at 10 ps and the misses that routing
 # leaves are listed.
 ROUTE_HOLD_MARGIN_PS = 10
+# Hold margin of the post-route stage (flow/route_repair.tcl), both modes. Its
+# route session routes every net again, which took up to 28 ps of hold from
+# func endpoints repaired to 10 ps (final-4, with the trunk's rule changed
+# in the same route), so the margin is 20 ps.
+ROUTE_REPAIR_HOLD_MARGIN_PS = 20
+# Clock-pin slew at SS above which the post-route stage makes the driving
+# leaf buffer one size larger: sign-off's limit is 60 ps at TT, and 61.8 ps
+# at TT was 73.9 ps at SS (final-4).
+CLOCK_PIN_SLEW_PS = 62
 # Hold margin of the shift mode's repair on placement parasitics
 # (flow/shift_hold.tcl): scan_in into the first SI missed by 52.9 ps and the
 # chains by less after routing (final-3); 25 ps put 6,614 buffers in (+1.9%).

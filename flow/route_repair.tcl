@@ -1,11 +1,15 @@
 # Timing repair on the routed design, with an incremental route of what changed
-# The stage runs as four sessions. Extraction has one of its own, because it
+# The stage runs as five sessions. Extraction has one of its own, because it
 # rewrites the wires that it reads and drops the router's patches, and a
 # route over such wires sees violations all over the block. Shift and func
-# each have one because a session holds one mode: constraints read over
+# have their own because a session holds one mode: constraints read over
 # others keep their exceptions, and OpenSTA modes crash on the port budgets'
-# reference pins. The detailed route has the last, so that it can run again
-# on its own.
+# reference pins. Shift takes one session a corner: its port budgets count
+# from the register nearest the mean clock arrival, and with both corners
+# loaded that register is chosen for both at once, so the shift session of
+# run final-4 read scan_in into the first SI 25 ps kinder than sign-off, which
+# loads one corner at a time. The detailed route has the last, so that it can
+# run again on its own.
 source flow/platform.tcl
 source flow/corners.tcl
 source flow/slvt.tcl
@@ -74,11 +78,25 @@ if {$mode eq "route"} {
   exit
 }
 
-read_corner_views {slow fast}
-read_db [expr {$mode eq "shift" ? "$build/detail_route.odb" : "$build/route_repair_shift.odb"}]
-read_slvt_views {slow fast}
+# Each shift session holds one corner, the func session both.
+set corners [dict get {shift_slow slow shift_fast fast func {slow fast}} $mode]
+set input [dict get {shift_slow detail_route shift_fast route_repair_shift_slow func route_repair_shift} $mode]
+read_corner_views $corners
+read_db $build/$input.odb
+read_slvt_views $corners
 set ::clock_tree_built 1
 set block [ord::get_db_block]
+set margin $::env(ROUTE_REPAIR_HOLD_MARGIN_PS)
+
+# The routed extraction at every loaded corner
+proc read_routed_parasitics {corners} {
+  global build
+  if {[llength $corners] == 1} {
+    read_spef $build/detail_route.spef
+  } else {
+    foreach corner $corners { read_spef -corner $corner $build/detail_route.spef }
+  }
+}
 
 # Keys that tell which cells and nets the repair changed: a cell's master,
 # place and orientation, and a net's pins.
@@ -91,35 +109,37 @@ proc net_key {net} {
   return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
 }
 
-# shift session
-# Shift hold is repaired first, on the extraction of the routed design: scan_in
-# into the first SI, the chains and the reset synchronizers' removal. The case
-# analysis on scan_en stays, so only shift paths get buffers.
-if {$mode eq "shift"} {
-  set routed [open $build/route_repair_cells.txt w]
-  foreach inst [$block getInsts] { puts $routed [list [$inst getName] {*}[cell_key $inst]] }
-  close $routed
-  set routed [open $build/route_repair_nets.txt w]
-  foreach net [$block getNets] { puts $routed [list [$net getName] [net_key $net]] }
-  close $routed
+# shift sessions
+# Shift hold is repaired first, on the extraction of the routed design, at the
+# slow corner and then at the fast one: scan_in into the first SI, the chains
+# and the reset synchronizers' removal. The case analysis on scan_en stays, so
+# only shift paths get buffers. The margin covers what the route session at
+# the end takes from hold, since it routes every net again.
+if {$mode in {shift_slow shift_fast}} {
+  if {$mode eq "shift_slow"} {
+    set routed [open $build/route_repair_cells.txt w]
+    foreach inst [$block getInsts] { puts $routed [list [$inst getName] {*}[cell_key $inst]] }
+    close $routed
+    set routed [open $build/route_repair_nets.txt w]
+    foreach net [$block getNets] { puts $routed [list [$net getName] [net_key $net]] }
+    close $routed
+  }
 
   # The parasitics go in ahead of the constraints, as at sign-off, so that the
   # port budgets count from the routed clock arrival.
-  read_spef -corner slow $build/detail_route.spef
-  read_spef -corner fast $build/detail_route.spef
+  read_routed_parasitics $corners
   read_mode shift
   set_flow_limits
   set_slvt_limits
   report_worst_slack -min
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  repair_timing -hold -hold_margin $margin
   report_worst_slack -min
-  write_db $build/route_repair_shift.odb
+  write_db $build/[expr {$mode eq "shift_slow" ? "route_repair_shift_slow" : "route_repair_shift"}].odb
   exit
 }
 
 # func session
-read_spef -corner slow $build/detail_route.spef
-read_spef -corner fast $build/detail_route.spef
+read_routed_parasitics $corners
 read_mode func 1
 set_flow_limits
 set_slvt_limits
@@ -142,9 +162,78 @@ close $file
 # capacitance are repaired with a margin, because a new net is timed with no
 # wire until it is routed.
 global_route -start_incremental
+
+# clock pins
+# Sign-off holds every clock pin to 60 ps of slew at TT, which is about 72 ps
+# at SS here (61.8 ps at TT was 73.9 ps at SS on one pin of final-4). A leaf
+# buffer whose sinks see more than CLOCK_PIN_SLEW_PS at SS is made one size
+# larger, before timing repair, so that hold and setup are repaired with the
+# new arrivals. On final-4 all five such drivers were clock gates at the
+# largest size (ICGx4) that drive their registers without a leaf buffer.
+set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+            BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set drivers [dict create]
+set slews [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $::env(CLOCK_PIN_SLEW_PS)} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  dict set drivers [$inst getName] $inst
+  if {![dict exists $slews [$inst getName]] || [dict get $slews [$inst getName]] < $slew} { dict set slews [$inst getName] $slew }
+}
+# A clock gate at its largest size (ICGx4) that drives its registers itself
+# gets a clone with the same clock, enable and test enable, placed among the
+# farther half of its sinks, which it takes over: the arrival stays, and the
+# long wire to those sinks goes.
+set cloned 0
+dict for {name inst} $drivers {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $larger $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+    puts "route_repair: clock driver $name from $master to [dict get $larger $master], [format %.1f [dict get $slews $name]] ps at a sink"
+    continue
+  }
+  if {![string match ICG* $master]} {
+    puts "route_repair: clock driver $name ($master) is at the largest size"
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  lassign [$inst getLocation] gate_x gate_y
+  set sinks [lsort -integer -index 0 [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $iterm
+  }]]
+  set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set clone [odb::dbInst_create $block [$inst getMaster] ${name}_slew]
+  set clone_net [odb::dbNet_create $block ${name}_slew_net]
+  $clone_net setSigType CLOCK
+  foreach pin {CLK ENA SE} { [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+  [$clone findITerm GCLK] connect $clone_net
+  set xs {}
+  set ys {}
+  foreach pair $moved {
+    set iterm [lindex $pair 1]
+    $iterm disconnect
+    $iterm connect $clone_net
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $clone setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $clone setPlacementStatus PLACED
+  incr cloned
+  puts "route_repair: clock gate $name cloned, [llength $moved] of [llength $sinks] sinks moved, [format %.1f [dict get $slews $name]] ps at a sink"
+}
+puts "route_repair: [dict size $drivers] clock drivers over the clock-pin slew bound, $cloned clock gates cloned"
+
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 6
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $margin
 
 # legalization of new and resized cells
 # Every cell that is as routed is locked, so the placer moves only the new and
