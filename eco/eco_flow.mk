@@ -5,7 +5,7 @@ ECO_FLOW ?= build/eco/flow
 ECO_BASE ?= build/flow
 ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_eco.json'))['files']))")
 
-.PHONY: eco-synth eco-route eco-finish eco-moves eco-moves-bad eco-scan eco-signoff eco-own-checks
+.PHONY: eco-synth eco-route eco-finish eco-moves eco-moves-bad eco-proof-cases eco-scan eco-signoff eco-own-checks
 
 # synthesis of the ECO revision, by the base flow's script
 eco-synth: eco-src
@@ -16,7 +16,7 @@ eco-synth: eco-src
 $(ECO_FLOW)/eco.sum: FLOW_BUILD := $(ECO_FLOW)
 $(ECO_FLOW)/eco.sum: FORCE
 	@test -f $(ECO_BASE)/final.odb -a -f $(ECO_BASE)/final.spef || { echo "eco: no routed base in $(ECO_BASE)"; exit 1; }
-	$(call digest,flow/eco.tcl flow/eco_route.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES) $(ECO_BASE)/final.odb,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(HOLD_MARGIN_PS) $(DETAIL_ROUTE_ITERATIONS))
+	$(call digest,flow/eco.tcl flow/eco_proof.tcl flow/eco_route.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES) $(ECO_BASE)/final.odb,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(HOLD_MARGIN_PS) $(DETAIL_ROUTE_ITERATIONS))
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.sum $(ECO_FLOW)/synth.v
 	FLOW_BUILD=$(ECO_FLOW) ECO_NETLIST=$(ECO_FLOW)/synth.v \
 	  ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_BASE_SPEF=$(ECO_BASE)/final.spef \
@@ -40,6 +40,10 @@ eco-moves-bad:
 	  tests/cases/eco_moves_bad/eco.def || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "eco_moves gave exit $$status on the bad case, not a miss"; exit 1; fi; \
 	echo "eco_moves rejected the bad case, as it must"
+
+# The patch's proof (flow/eco_proof.tcl) on a good and a bad case
+eco-proof-cases:
+	tclsh tests/eco_proof_cases.tcl build/eco_proof_cases
 
 # scan shift through every chain of the ECO netlist
 eco-scan:

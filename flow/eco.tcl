@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/corners.tcl
 source flow/slvt.tcl
+source flow/eco_proof.tcl
 read_corner_views {slow fast}
 read_db $::env(ECO_BASE_DB)
 read_slvt_views {slow fast}
@@ -35,6 +36,10 @@ global_route -start_incremental
 # endpoint (a register's D, a clock gate's enable, an SRAM input) whose words
 # differ has changed. Its logic is copied from the ECO netlist back to nets
 # whose words some net of the layout already has; those are reused.
+# Half of the words are even: each bit is 1 at even odds. In the other half
+# each source has a bias of its own, nearly always 0, nearly always 1 or even,
+# so that wide conditions (a field all 0, a state code with most bits set) also
+# occur. Simulation only finds the patch: the patch is proved at the end.
 set words 16
 expr {srand(1009)}
 
@@ -64,6 +69,11 @@ proc cell_outputs {master} {
       if {$function ne ""} {
         set procedure ::eco::${master}_[get_property $pin name]
         proc $procedure $inputs "expr {$body}"
+        set template [string map {! ~ * & + |} $function]
+        regsub -all {[A-Za-z_][A-Za-z0-9_]*} $template {@&@} template
+        regsub -all {\m1\M} $template {1'b1} template
+        regsub -all {\m0\M} $template {1'b0} template
+        set ::verilog($procedure) $template
       }
       lappend outputs [get_property $pin name] $procedure $inputs
     }
@@ -72,12 +82,24 @@ proc cell_outputs {master} {
   return $outputs
 }
 
+proc random_word {} {
+  expr {(int(rand() * 2147483648) << 32) ^ int(rand() * 4294967296)}
+}
 proc source_words {key} {
   global source_words words
   if {![dict exists $source_words $key]} {
     set values {}
     for {set i 0} {$i < $words} {incr i} {
-      lappend values [expr {(int(rand() * 2147483648) << 32) ^ int(rand() * 4294967296)}]
+      set value [random_word]
+      if {$i >= $words / 2} {
+        # three words ANDed give a bit that is 1 one time in eight, six one
+        # time in 64
+        switch [expr {int(rand() * 3)}] {
+          0 { for {set k 0} {$k < 6} {incr k} { set value [expr {$value & [random_word]}] } }
+          1 { for {set k 0} {$k < 6} {incr k} { set value [expr {$value | [random_word]}] } }
+        }
+      }
+      lappend values $value
     }
     dict set source_words $key $values
   }
@@ -173,13 +195,18 @@ foreach cell [array names eco_master] {
 proc simulate {side} {
   upvar #0 ${side}_master master ${side}_pins pins ${side}_inputs inputs ${side}_words known
   global words pairs
+  upvar #0 ${side}_source source
   array unset known
+  array unset source
   set fixed [lrepeat $words 0]
   foreach {net port} $inputs {
     set known($net) [expr {$port in {clk ring_clk scan_en} ? $fixed : [source_words port:$port]}]
+    set source($net) [expr {$port in {clk ring_clk scan_en} ? "const0" : "port:$port"}]
   }
   set known(1'h0) $fixed
   set known(1'h1) [lrepeat $words -1]
+  set source(1'h0) const0
+  set source(1'h1) const1
   set gates {}
   set driver [dict create]
   foreach cell [array names master] {
@@ -191,9 +218,16 @@ proc simulate {side} {
         register {
           set name [expr {$side eq "eco" ? $cell : [dict get [set ::db_names] $cell]}]
           set known($net) [source_words register:$name/$pin]
+          set source($net) register:$name/$pin
         }
-        macro { set known($net) [source_words macro:$cell/$pin] }
-        gate_clock { set known($net) $fixed }
+        macro {
+          set known($net) [source_words macro:$cell/$pin]
+          set source($net) macro:$cell/$pin
+        }
+        gate_clock {
+          set known($net) $fixed
+          set source($net) const0
+        }
         logic { dict set driver $net [list $cell $procedure $arguments] }
       }
     }
@@ -206,6 +240,7 @@ proc simulate {side} {
       if {[info exists known($current)]} { set stack [lrange $stack 0 end-1]; continue }
       if {![dict exists $driver $current]} {
         set known($current) $fixed
+        set source($current) const0
         set stack [lrange $stack 0 end-1]
         continue
       }
@@ -313,6 +348,7 @@ proc input_pins {master} {
 proc changed_endpoints {} {
   global eco_master eco_pins eco_words eco_outputs eco_driver db_master db_pins db_words pairs clones block wanted
   set wanted [dict create]
+  set ::wanted_eco [dict create]
   set endpoints {}
   foreach cell [lsort [array names eco_master]] {
     switch [cell_kind $eco_master($cell)] {
@@ -330,6 +366,7 @@ proc changed_endpoints {} {
       if {![dict exists $eco_pins($cell) $pin]} continue
       foreach other $layout {
         dict set wanted "$other $pin" $eco_words([dict get $eco_pins($cell) $pin])
+        dict set ::wanted_eco "$other $pin" [dict get $eco_pins($cell) $pin]
         if {$db_words([dict get $db_pins($other) $pin]) ne [dict get $wanted "$other $pin"]} {
           lappend endpoints [list $cell $pin $other]
         }
@@ -345,11 +382,13 @@ proc changed_endpoints {} {
     if {$bterm eq "NULL"} { error "eco: no port $port in the layout" }
     set net [canonical [[$bterm getNet] getName]]
     dict set wanted "port $net" $eco_words($port)
+    dict set ::wanted_eco "port $net" $port
     if {$db_words($net) ne $eco_words($port)} { error "eco: output $port changed; this stage changes no port" }
   }
   return $endpoints
 }
 set endpoints [changed_endpoints]
+set first_endpoints $endpoints
 set changed_at_start [llength $endpoints]
 puts $report "endpoints changed: $changed_at_start"
 foreach endpoint $endpoints { puts $report "  [lindex $endpoint 2]/[lindex $endpoint 1]" }
@@ -387,19 +426,30 @@ index_layout_words
 # that drives it.
 set added {}
 set reused 0
+set exact_only 0
+set cell_count -1
+set rewired {}
 set excluded [dict create]
 array set mapped {}
 proc layout_net {net} {
   global mapped eco_master eco_pins eco_words eco_driver by_words db_net db_pins pairs block added reused excluded
   if {[info exists mapped($net)]} { return $mapped($net) }
   set values $eco_words($net)
-  if {[changing $values] && [dict exists $by_words $values] && ![dict exists $excluded [dict get $by_words $values]]} {
+  if {$::exact_only && [info exists ::eco_source($net)] && $::eco_source($net) ni {const0 const1}} {
+    # a register, SRAM or port: the layout net of the same source
+    if {![dict exists $::db_by_source $::eco_source($net)]} { error "eco: the layout has no net for $::eco_source($net)" }
+    return [set mapped($net) $db_net([dict get $::db_by_source $::eco_source($net)])]
+  }
+  if {$::exact_only && [info exists ::eco_source($net)] && ![dict exists $eco_driver $net]} {
+    set net [expr {$::eco_source($net) eq "const1" ? "1'h1" : "1'h0"}]
+  }
+  if {!$::exact_only && [changing $values] && [dict exists $by_words $values] && ![dict exists $excluded [dict get $by_words $values]]} {
     incr reused
     return [set mapped($net) $db_net([dict get $by_words $values])]
   }
   set inverse [lmap value $values { expr {~$value} }]
-  if {[changing $values] && [dict exists $by_words $inverse] && ![dict exists $excluded [dict get $by_words $inverse]]} {
-    set index [llength $added]
+  if {!$::exact_only && [changing $values] && [dict exists $by_words $inverse] && ![dict exists $excluded [dict get $by_words $inverse]]} {
+    set index [incr ::cell_count]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] eco_cell_$index]
     set output [odb::dbNet_create $block eco_net_$index]
     [$inst findITerm Y] connect $output
@@ -419,7 +469,7 @@ proc layout_net {net} {
   } else {
     error "eco: $net of the ECO netlist has no match and no driver"
   }
-  set index [llength $added]
+  set index [incr ::cell_count]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_cell_$index]
   set output [odb::dbNet_create $block eco_net_$index]
   [$inst findITerm $pin] connect $output
@@ -585,6 +635,7 @@ while {[llength $endpoints]} {
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $replacement
+    lappend rewired [list [canonical [[$iterm getInst] getName]] [[$iterm getMTerm] getName]]
   }
   incr substitutions
   puts $report "substitution $substitutions: $target by the words of $net, $best_mended endpoints mended"
@@ -608,6 +659,7 @@ foreach endpoint $endpoints {
   if {$old eq $net} continue
   $iterm disconnect
   $iterm connect $net
+  lappend rewired [list $other $pin]
   dict set released [$old getName] $old
 }
 puts $report "cells added: [llength $added], nets of the layout reused: $reused"
@@ -615,43 +667,213 @@ puts $report "cells added: [llength $added], nets of the layout reused: $reused"
 # sweep
 # Logic left without loads goes, back to the registers. Nets are destroyed
 # only at the end, once nothing refers to them.
-set removed 0
-set candidates $released
-while {[dict size $released]} {
-  set name [lindex [dict keys $released] 0]
-  set net [dict get $released $name]
-  dict unset released $name
-  if {[llength [$net getBTerms]]} continue
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
-  }
-  if {$loads} continue
-  foreach inst $drivers {
-    if {[cell_kind [[$inst getMaster] getName]] ne "logic" || [$inst getPlacementStatus] in {FIRM LOCKED}} continue
-    set busy 0
-    foreach other [$inst getITerms] {
-      if {![$other isOutputSignal] || [$other getNet] eq "NULL"} continue
-      if {[llength [[$other getNet] getBTerms]]} { set busy 1 }
-      foreach load [[$other getNet] getITerms] { if {[$load isInputSignal]} { set busy 1 } }
+proc sweep {released} {
+  set removed 0
+  set candidates $released
+  while {[dict size $released]} {
+    set name [lindex [dict keys $released] 0]
+    set net [dict get $released $name]
+    dict unset released $name
+    if {[llength [$net getBTerms]]} continue
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
     }
-    if {$busy} continue
-    foreach other [$inst getITerms] {
-      set input [$other getNet]
-      if {[$other isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
-        dict set released [$input getName] $input
-        dict set candidates [$input getName] $input
+    if {$loads} continue
+    foreach inst $drivers {
+      if {[cell_kind [[$inst getMaster] getName]] ne "logic" || [$inst getPlacementStatus] in {FIRM LOCKED}} continue
+      set busy 0
+      foreach other [$inst getITerms] {
+        if {![$other isOutputSignal] || [$other getNet] eq "NULL"} continue
+        if {[llength [[$other getNet] getBTerms]]} { set busy 1 }
+        foreach load [[$other getNet] getITerms] { if {[$load isInputSignal]} { set busy 1 } }
+      }
+      if {$busy} continue
+      foreach other [$inst getITerms] {
+        set input [$other getNet]
+        if {[$other isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
+          dict set released [$input getName] $input
+          dict set candidates [$input getName] $input
+        }
+      }
+      set at [lsearch -exact $::added $inst]
+      if {$at >= 0} { set ::added [lreplace $::added $at $at] }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  dict for {name net} $candidates {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+  }
+  return $removed
+}
+set removed [sweep $released]
+puts $report "cells removed: $removed"
+
+# proof
+# Random words find the patch but do not prove it: in run eco-2 a patch that
+# met every endpoint on the words left 353 registers whose next state differs
+# from the ECO netlist, since rare conditions never occurred. So every
+# endpoint that the patch can reach is proved against the ECO netlist by SAT
+# (Yosys equiv_simple), each side written as a combinational module over the
+# common sources: register outputs (registers named as paired), SRAM outputs
+# and input ports. The endpoints are the changed ones and all that a rewired
+# pin reaches.
+proc proof_wire {side net} {
+  upvar #0 proof_ids_$side ids
+  if {![dict exists $ids $net]} { dict set ids $net "[expr {$side eq "eco" ? "g" : "l"}][dict size $ids]" }
+  return [dict get $ids $net]
+}
+proc source_port {key} {
+  if {$key eq "const0"} { return "1'b0" }
+  if {$key eq "const1"} { return "1'b1" }
+  if {![dict exists $::proof_sources $key]} { dict set ::proof_sources $key "s[dict size $::proof_sources]" }
+  return [dict get $::proof_sources $key]
+}
+# The assign statements of one side's cones, back from the endpoint nets
+proc cone_body {side nets} {
+  upvar #0 ${side}_source source ${side}_pins pins
+  upvar #0 proof_ids_$side ids
+  set ids [dict create]
+  set driver [set ::${side}_driver]
+  set lines {}
+  set done [dict create]
+  set queue $nets
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $done $net]} continue
+    dict set done $net 1
+    set wire [proof_wire $side $net]
+    if {[info exists source($net)]} {
+      lappend lines "  assign $wire = [source_port $source($net)];"
+    } elseif {[dict exists $driver $net]} {
+      lassign [dict get $driver $net] cell procedure arguments
+      set map {}
+      foreach argument $arguments {
+        set input [dict get $pins($cell) $argument]
+        lappend map "@$argument@" [proof_wire $side $input]
+        lappend queue $input
+      }
+      lappend lines "  assign $wire = [string map $map $::verilog($procedure)];"
+    } else {
+      lappend lines "  assign $wire = 1'b0;"
+    }
+  }
+  set index 0
+  foreach net $nets { lappend lines "  assign e$index = [proof_wire $side $net];"; incr index }
+  return $lines
+}
+# The unproved endpoints of keys, a list of "cell pin" and "port net"
+proc prove {keys tag} {
+  global db_pins build
+  set ::proof_sources [dict create]
+  set eco_nets {}
+  set db_nets {}
+  foreach key $keys {
+    lassign $key cell pin
+    lappend eco_nets [dict get $::wanted_eco $key]
+    lappend db_nets [expr {$cell eq "port" ? $pin : [dict get $db_pins($cell) $pin]}]
+  }
+  set bodies [list gold [cone_body eco $eco_nets] gate [cone_body db $db_nets]]
+  set outputs {}
+  for {set i 0} {$i < [llength $keys]} {incr i} { lappend outputs "output e$i" }
+  set inputs [lmap port [dict values $::proof_sources] { set _ "input $port" }]
+  foreach {module body} $bodies {
+    set file [open $build/eco_proof_$module.v w]
+    puts $file "// written by flow/eco.tcl: the cones of [llength $keys] endpoints ($tag)"
+    puts $file "module $module ([join [concat $inputs $outputs] {, }]);"
+    foreach wire [dict values [set ::proof_ids_[expr {$module eq "gold" ? "eco" : "db"}]]] { puts $file "  wire $wire;" }
+    puts $file [join $body \n]
+    puts $file "endmodule"
+    close $file
+  }
+  return [run_proof $build/eco_proof_gold.v $build/eco_proof_gate.v $build/eco_proof_$tag.log [llength $keys]]
+}
+
+# The endpoints that the patch can reach: the changed ones and those behind
+# every rewired pin, through logic.
+proc reached_endpoints {start} {
+  global db_loads db_master db_pins wanted
+  set keys [dict create]
+  foreach key $start { dict set keys $key 1 }
+  set queue {}
+  foreach load $::rewired {
+    lassign $load cell pin
+    if {![info exists db_master($cell)]} continue
+    if {[dict exists $wanted "$cell $pin"]} { dict set keys "$cell $pin" 1 }
+    if {[cell_kind $db_master($cell)] eq "logic"} { lappend queue $cell }
+  }
+  foreach inst $::added { lappend queue [canonical [$inst getName]] }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue cell]
+    if {[dict exists $seen $cell] || ![info exists db_master($cell)]} continue
+    dict set seen $cell 1
+    foreach {output procedure arguments} [cell_outputs $db_master($cell)] {
+      if {![dict exists $db_pins($cell) $output]} continue
+      set net [dict get $db_pins($cell) $output]
+      if {[dict exists $wanted "port $net"]} { dict set keys "port $net" 1 }
+      if {![dict exists $db_loads $net]} continue
+      foreach load [dict get $db_loads $net] {
+        lassign $load next pin
+        if {[dict exists $wanted "$next $pin"]} { dict set keys "$next $pin" 1 }
+        if {[cell_kind $db_master($next)] eq "logic"} { lappend queue $next }
       }
     }
-    odb::dbInst_destroy $inst
-    incr removed
   }
+  return [dict keys $keys]
 }
-dict for {name net} $candidates {
-  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+
+# Every endpoint that differs before the patch, in the layout's terms
+set first_keys [lmap endpoint $first_endpoints { string cat [lindex $endpoint 2] " " [lindex $endpoint 1] }]
+read_layout
+name_layout_registers
+set db_driver [simulate db]
+changed_endpoints
+set keys [reached_endpoints $first_keys]
+set failed [prove $keys patch]
+puts $report "proof: [llength $keys] endpoints reached by the patch, [llength $failed] not proved"
+flush $report
+
+# Endpoints that the proof rejects get a copy of their whole cone from the
+# ECO netlist, down to registers, SRAMs and ports, which is right by
+# construction, and the proof is run again.
+if {[llength $failed]} {
+  set db_by_source [dict create]
+  foreach net [array names db_source] { dict set db_by_source $db_source($net) $net }
+  set exact_only 1
+  array unset mapped
+  set released [dict create]
+  foreach index $failed {
+    set key [lindex $keys $index]
+    lassign $key cell pin
+    puts $report "  not proved: $cell/$pin, copied whole"
+    if {$cell eq "port"} { error "eco: output $pin is not proved, and this stage changes no port" }
+    set net [layout_net [dict get $::wanted_eco $key]]
+    set iterm [[set db_inst($cell)] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old eq $net} continue
+    $iterm disconnect
+    $iterm connect $net
+    lappend rewired [list $cell $pin]
+    dict set released [$old getName] $old
+  }
+  set exact_only 0
+  array unset mapped
+  set removed_again [sweep $released]
+  incr removed $removed_again
+  puts $report "cone copies: [llength $failed] endpoints, cells added now [llength $added], $removed_again more removed"
+  read_layout
+  name_layout_registers
+  set db_driver [simulate db]
+  changed_endpoints
+  set keys [reached_endpoints $keys]
+  set failed [prove $keys copies]
+  puts $report "proof after the copies: [llength $keys] endpoints, [llength $failed] not proved"
+  flush $report
+  if {[llength $failed]} { error "eco: [llength $failed] endpoints are not proved equal to the ECO netlist (first [lindex $keys [lindex $failed 0]])" }
 }
-puts $report "cells removed: $removed"
 
 # The patched layout is simulated once more and must meet every endpoint.
 read_layout
@@ -661,6 +883,13 @@ set endpoints [changed_endpoints]
 puts $report "endpoints still changed after the patch: [llength $endpoints]"
 flush $report
 if {[llength $endpoints]} { error "eco: [llength $endpoints] endpoints still differ from the ECO netlist" }
+# ECO_PATCH_ONLY stops here, with the patched netlist unplaced, for a quick
+# look at the patch alone.
+if {[info exists ::env(ECO_PATCH_ONLY)]} {
+  write_db $build/eco_patched.odb
+  close $report
+  exit
+}
 
 # placement of the new cells
 # Each new cell starts at the centre of the pins that it connects to, which

@@ -1,0 +1,8 @@
+// Bad-input case for flow/eco_proof.tcl: a gate side equal to gold
+module gate (input s0, input s1, input s2, output e0, output e1, output e2);
+  wire l0;
+  assign l0 = ~s0 | ~s1;
+  assign e0 = l0 | s2;
+  assign e1 = (s0 & ~s1) | (~s0 & s1);
+  assign e2 = ~s0 & ~s1 & ~s2;
+endmodule
