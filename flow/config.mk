@@ -72,6 +72,12 @@ ROUTE_REPAIR_HOLD_MARGIN_PS = 20
 # leaf buffer one size larger: sign-off's limit is 60 ps at TT, and 61.8 ps
 # at TT was 73.9 ps at SS (final-4).
 CLOCK_PIN_SLEW_PS = 62
+# Hold margin of the functional ECO's repair (flow/eco.tcl). The repair sees
+# the whole block, and at 10 ps it put 539 hold buffers into eco-2, nearly all
+# at endpoints that the patch does not reach, against a budget of 360 cells
+# for the whole ECO. The base leaves the post-route stage with a margin of its
+# own, so the ECO repairs only what is within 5 ps.
+ECO_HOLD_MARGIN_PS = 5
 # Hold margin of the shift mode's repair on placement parasitics
 # (flow/shift_hold.tcl): scan_in into the first SI missed by 52.9 ps and the
 # chains by less after routing (final-3); 25 ps put 6,614 buffers in (+1.9%).

@@ -930,7 +930,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 6
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
 # legalization of new and resized cells
 set locked {}
