@@ -72,6 +72,10 @@ ROUTE_REPAIR_HOLD_MARGIN_PS = 20
 # leaf buffer one size larger: sign-off's limit is 60 ps at TT, and 61.8 ps
 # at TT was 73.9 ps at SS (final-4).
 CLOCK_PIN_SLEW_PS = 62
+# Output slew at SS above which the post-route stage makes a tree buffer one
+# size larger: the two functional hold misses of final-5 at FF were captured
+# behind leaf buffers at 60.2 and 57.2 ps, where most leaves are under 50.
+CLOCK_BUFFER_SLEW_PS = 57
 # Hold margin of the functional ECO's repair (flow/eco.tcl). The repair sees
 # the whole block, and at 10 ps it put 539 hold buffers into eco-2, nearly all
 # at endpoints that the patch does not reach, against a budget of 360 cells

@@ -23,7 +23,7 @@ export PDN_STRAP_PITCH PDN_MESH_PITCH BUMP_PITCH BUMP_PAD
 export PLACE_DENSITY SIGNAL_WIRE_RES SIGNAL_WIRE_CAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER
 export SCAN_CHAINS SCAN_MAX_CHAIN SCAN_SYNC_FIRST_STAGE
 export UTIL_BELOW UTIL_ABOVE
-export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS ROUTE_HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ROUTE_REPAIR_HOLD_MARGIN_PS CLOCK_PIN_SLEW_PS ECO_HOLD_MARGIN_PS CLOCK_BALANCE_STEP_PS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
+export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS ROUTE_HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ROUTE_REPAIR_HOLD_MARGIN_PS CLOCK_PIN_SLEW_PS CLOCK_BUFFER_SLEW_PS ECO_HOLD_MARGIN_PS CLOCK_BALANCE_STEP_PS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
 export DETAIL_ROUTE_ITERATIONS FILL_CELLS
 
 # A stage's digest holds the checksums of its inputs and its settings. It is
@@ -127,7 +127,7 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.sum $(FLOW_BUILD)/glo
 # at the slow and at the fast corner, func repair with legalization and
 # guides, and the detailed route, each a session.
 $(FLOW_BUILD)/route_repair.sum: FORCE
-	$(call digest,flow/route_repair.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(ROUTE_REPAIR_HOLD_MARGIN_PS) $(CLOCK_PIN_SLEW_PS) $(DETAIL_ROUTE_ITERATIONS))
+	$(call digest,flow/route_repair.tcl flow/icg_views.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(ROUTE_REPAIR_HOLD_MARGIN_PS) $(CLOCK_PIN_SLEW_PS) $(CLOCK_BUFFER_SLEW_PS) $(DETAIL_ROUTE_ITERATIONS))
 $(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/route_repair.sum $(FLOW_BUILD)/detail_route.odb
 	REPAIR_MODE=extract $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair_extract.log flow/route_repair.tcl
 	REPAIR_MODE=shift_slow $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair_shift_slow.log flow/route_repair.tcl

@@ -13,6 +13,7 @@
 source flow/platform.tcl
 source flow/corners.tcl
 source flow/slvt.tcl
+source flow/icg_views.tcl
 set mode $::env(REPAIR_MODE)
 
 # extraction session
@@ -230,6 +231,26 @@ dict for {name inst} $drivers {
   puts "route_repair: clock gate $name cloned, [llength $moved] of [llength $sinks] sinks moved, [format %.1f [dict get $slews $name]] ps at a sink"
 }
 puts "route_repair: [dict size $drivers] clock drivers over the clock-pin slew bound, $cloned clock gates cloned"
+
+# leaf buffers of the tree
+# A leaf buffer with a long, heavy net clocks its subtree late: in final-5
+# clkbuf_leaf_80 drove 36.4 fF with 60.2 ps of slew at SS and 67 ps of delay
+# at FF, three times its neighbours, and both functional hold misses at FF
+# were captured behind it or behind clkbuf_leaf_76 (57.2 ps). Each tree
+# buffer over CLOCK_BUFFER_SLEW_PS at its output at SS is made one size larger
+# before timing repair.
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![dict exists $larger $master]} continue
+  set slew [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] slew_max]
+  if {$slew <= $::env(CLOCK_BUFFER_SLEW_PS)} continue
+  $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+  puts "route_repair: tree buffer [$inst getName] from $master to [dict get $larger $master], [format %.1f $slew] ps at its output"
+  incr resized
+}
+puts "route_repair: $resized tree buffers made larger for their output slew"
 
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 6
