@@ -367,12 +367,25 @@ puts "route_repair: [llength $locked] cells locked, $changed changed ($moved of 
 # The shift session's edits were made before the router was watching, so one
 # pin of every changed net is connected again, which marks the net for the
 # incremental router. The other nets keep the guides of the routed design.
+# When the shift sessions add many buffers (18,632 in final-6, once the
+# registers behind clock gates were timed there), the incremental router left
+# 3,119 of their nets without a guide. Since the route session routes every
+# net again anyway, the whole block is then routed globally afresh.
 global_route -end_incremental -verbose -congestion_report_file $build/reports/congestion_route_repair.rpt
-set unguided 0
-dict for {name net} $touched {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} { incr unguided }
+proc unguided_nets {touched} {
+  set unguided 0
+  dict for {name net} $touched {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} { incr unguided }
+  }
+  return $unguided
+}
+set unguided [unguided_nets $touched]
+if {$unguided} {
+  puts "route_repair: $unguided changed nets have no guide after the incremental route; the block is routed globally again"
+  global_route -verbose -congestion_report_file $build/reports/congestion_route_repair_full.rpt
+  set unguided [unguided_nets $touched]
 }
 if {$unguided} { error "route_repair: $unguided changed nets have no guide" }
 global_connect
