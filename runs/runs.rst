@@ -31,4 +31,5 @@ route-5     a37abcf      global route, shift stage  -13.3     -39.3      -9.3   
 final-4     a37abcf      post-route, full reroute   +7.0      0          -46.7     0           0      101,904 cells
 eco-2       a37abcf      ECO on final-4, routed     +7.0      n/a        -34.1     0           n/a    equiv: 353 registers
 eco-3       a37abcf      proved ECO patch, final-4  n/a       n/a        n/a       n/a         n/a    equiv PASS, +256 cells
+final-5     a37abcf      make build, post-route     +1.95     0          -47.5     0           0      124,944 cells
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
