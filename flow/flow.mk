@@ -145,7 +145,10 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum $(FLOW_BUILD)/$(FINISH_INPUT).o
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 
 # GDS stream
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/stream_gds.py
+# final.def is written by the finish stage's recipe and has none of its own,
+# so make keeps its old time stamp within a run: the GDS names final.odb too,
+# or a new finish leaves the old GDS in place (run final-6).
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_BUILD)/final.def \
 	  -rd top_name=handloom -rd out_file=$@ > $(FLOW_BUILD)/stream_gds.log 2>&1 || { tail $(FLOW_BUILD)/stream_gds.log; exit 1; }
 	tail -1 $(FLOW_BUILD)/stream_gds.log
