@@ -919,18 +919,27 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # repair on the base extraction
-# A new net has no parasitics until it is routed, so slew and capacitance
-# are repaired with a margin, as after routing.
-read_spef -corner slow $::env(ECO_BASE_SPEF)
-read_spef -corner fast $::env(ECO_BASE_SPEF)
+# A new net has no parasitics until it is routed. Without an estimate the
+# repair timed the new nets by wire-load models and left 988 pins over the
+# slew limit (up to 609 ps) and setup at -908 ps at SS in the patch's cones
+# (run eco-4). So every net gets the placement estimate first, and the base
+# extraction is then read over it, which leaves the estimate only on the new
+# nets. Slew and capacitance are repaired with a margin, as after routing.
 read_mode func 1
 set_flow_limits
 set_slvt_limits
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_BASE_SPEF)
+read_spef -corner fast $::env(ECO_BASE_SPEF)
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance
 repair_design -slew_margin 20 -cap_margin 10
+report_check_types -max_slew -max_capacitance
 repair_timing -setup -repair_tns 100 -max_passes 6
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+report_worst_slack -max
+report_worst_slack -min
 
 # legalization of new and resized cells
 set locked {}
