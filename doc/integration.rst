@@ -4,7 +4,7 @@ handloom integration notes
 
 handloom is one HTTP/1.x parsing engine of the SmartNIC, delivered as a flat ASAP7 block with three lanes and eight SRAM macros. The chip places twelve of them along one clock spine. Payload comes in on the west edge from the reassembly unit that abuts the block, tokens leave on the east edge for the classifier across a channel, and the clocks, the resets and the register ring enter on the south edge at the southwest corner. With three lanes the engine parses 3 bytes per cycle, 25.4 Gb/s at 1.06 GHz, and the bench run ``test=workload`` measures 3.0000 bytes per cycle. Twelve engines carry about 305 Gb/s of inspected traffic.
 
-Ports, registers and ring frames are specified in the handloom interface. These notes give what the chip needs to place, clock, power and connect the block. The floorplan was redesigned after run final-2, and the layout of the new floorplan has reached global routing (run route-4). Figures of the final layout are in the table of targets and results in the README, under the final run.
+Ports, registers and ring frames are specified in the handloom interface. These notes give what the chip needs to place, clock, power and connect the block. The floorplan was redesigned after run final-2, and the layout of the new floorplan has been routed and run through sign-off (last run final-6, not signed off: one hold path and the clock insertion are open). Figures of the final layout are in the table of targets and results in the README, under the final run.
 
 Outline
 =======
@@ -130,7 +130,7 @@ The chip balances the spine against the block's clock insertion, from the ``clk`
      - 250.4 ps
      - 50.2 ps
 
-The insertion at SS is over the limit. Note that routing adds to these figures. On the earlier floorplan the insertion at SS grew from 398.5 ps at the tree stage to 520.5 ps at global routing (run route-2), and final-2 measured 539.4 ps. The figure of the final layout is in the README's table, and the Liberty models carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
+The routed layout of run final-6 reads 424.8 ps of insertion at SS (skew 77.7 ps) and 280.0 ps at FF (skew 57.5 ps) in our own clock-tree check on sign-off's extraction, and sign-off's mean register clock arrival is 347.7 ps at SS; the chip balances its spine against these. The insertion at SS is over the limit. Note that routing adds to the tree stage's figures. On the earlier floorplan the insertion at SS grew from 398.5 ps at the tree stage to 520.5 ps at global routing (run route-2), and final-2 measured 539.4 ps. The figure of the final layout is in the README's table, and the Liberty models carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
 
 Port budgets
 ============
@@ -248,7 +248,7 @@ The pad matters. Run ir-1 read the final-2 layout twice with the macro power abo
      - 1.91%
      - 1.34%
 
-With pads the block uses 95% of the VDD budget and 67% of the VSS budget. The chip's own drop down to the bumps adds to the block's, so the chip's share of the limit is what the block leaves. Final-2 had its M7 to M9 straps at a 20 um pitch. The grid has been built at 10 um since run ir-1, and no layout with it has been measured yet. The final figure is in the README's table. Every power and IR figure rests on the typical-only SRAM views and is an estimate.
+With pads the block uses 95% of the VDD budget and 67% of the VSS budget. The chip's own drop down to the bumps adds to the block's, so the chip's share of the limit is what the block leaves. Final-2 had its M7 to M9 straps at a 20 um pitch. The grid has been built at 10 um since run ir-1. On it, run final-6 reads 5.9 mV, 0.84% of VDD on the worse rail, so the block uses under half of its 2% budget. The final figure is in the README's table. Every power and IR figure rests on the typical-only SRAM views and is an estimate.
 
 Scan
 ====

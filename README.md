@@ -9,62 +9,69 @@ SRAM macros.
 
 ## Targets and results
 
-![layout of run final-4](runs/layout.png)
+![layout of run final-6](runs/layout.png)
 
-Status: **not signed off.** The last sign-off is run final-4 (RTL `a37abcf`, flow scripts at
-commit `7bad78c`, figures in `runs/signoff.csv`): SIGNOFF FAIL with 25 checks passed, among
-them DRC, LVS, routing, equivalence, rtl, crossings, the netlist benches, power and IR. What is
-left is hold at 11 functional endpoints at FF and at 9 to 22 shift-mode scan_in ports, one clock
-pin 1.8 ps over its slew limit, and clock insertion in our own check; each stands in
-`signoff/pending` with its figure, cause and attempts. (The `electrical` check failed there only
-because its pending row had nothing left to cover; the row is removed.) Run final-4 is the
-post-route repair stage applied to the routed database of final-3, whose global route came from
-the scripts of commit `64da36e`; the current scripts were run by make up to global route (run
-route-5), and a `make signoff` from an empty build/ has not been run.
+Status: **not signed off.** The last sign-off of the base revision is run final-6 (RTL
+`a37abcf`, flow scripts at commit `FINAL6COMMIT`, figures in `runs/signoff.csv`), built by make
+at the pinned 6 threads: SIGNOFF OPEN with 27 checks passed, among them DRC, LVS, routing,
+equivalence, rtl, crossings, the netlist benches, electrical, clocks, power and IR. What is left
+is hold on one functional path at FF (-5.3 ps, `gen_lane[1].u_lane.record_context[720]` to
+`record_context[816]`, 2 endpoints) and clock insertion in our own check; each stands in
+`signoff/pending` with its figure, cause and attempts. Final-6 is not a run from an empty build/:
+synthesis through global route were built earlier by make from the same committed scripts (run
+route-5), and detailed routing, the post-route stage, finish and GDS by make in this revision's
+runs (final-5, final-6). The ECO revision (run eco-4, on final-5's layout) passes 27 checks,
+equivalence and the [frozen] table among them, and fails setup and slew in the patch's cones;
+release 1.0 is not made.
 
-| target (the specification's) | final-2 (sign-off) | final-4 (sign-off) |
+| target (the specification's) | final-2 (sign-off) | final-6 (sign-off) |
 |---|---|---|
-| core clock 1.06 GHz (943 ps), setup at SS | -180.6 ps, 1,503 endpoints | +7.0 ps, met |
-| hold, 8 ps uncertainty, SS to FF | -53.6 ps FF (func), -71.3 ps SS (shift) | -17.8 ps FF, 11 endpoints (func); -46.7 ps SS, 9 endpoints (shift, scan_in to first SI) |
+| core clock 1.06 GHz (943 ps), setup at SS | -180.6 ps, 1,503 endpoints | +27.2 ps, met |
+| hold, 8 ps uncertainty, SS to FF | -53.6 ps FF (func), -71.3 ps SS (shift) | -5.3 ps FF, 2 endpoints (one path into `record_context[816]`); shift met |
 | reset removal (shift) | -23 ps | met |
-| clock insertion at most 350 ps (own check) | 539.4 ps SS, 371.3 ps FF | 440.5 ps SS, 294.0 ps FF |
-| clock skew at most 80 ps (own check) | 153.5 ps SS, 110.5 ps FF | 79.9 ps SS, 60.0 ps FF |
-| clock-pin slew at most 60 ps at TT | 125.7 ps, 23 pins | 61.8 ps, 1 pin |
-| port-register skew at most 47.15 ps | 62.6 ps | 20.9 ps |
+| clock insertion at most 350 ps (own check) | 539.4 ps SS, 371.3 ps FF | 424.8 ps SS, 280.0 ps FF (open) |
+| clock skew at most 80 ps (own check) | 153.5 ps SS, 110.5 ps FF | 77.7 ps SS, 57.5 ps FF |
+| clock-pin slew at most 60 ps at TT | 125.7 ps, 23 pins | 43.1 ps worst, met |
+| port-register skew at most 47.15 ps | 62.6 ps | 37.5 ps |
 | slew, capacitance, fanout | 1,121 pins over 250 ps | none over |
 | routing, DRC, LVS | clean | clean (0 markers) |
-| static IR drop at most 2% (bump pads) | 3.26% VDD, 2.08% VSS | 0.83% VDD (0.75% VSS in final-3) |
+| static IR drop at most 2% (bump pads) | 3.26% VDD, 2.08% VSS | 0.84% (5.9 mV), worst rail |
 | header rate, 3 bytes per cycle at three lanes | 3.0000 | 3.0000 (bench `test=workload`) |
 | outline at most 44,723 um2, 3:2 | 257.202 x 173.880 um (1.479) | 257.580 x 171.720 um, 44,231 um2 (1.500) |
 | starting utilization 52% (own check) | 52.00% | 52.59% |
-| SLVT at most 32% of cells (own check) | 0% | 0.14% (146 cells) |
-| scan chains of at most about 1,000 flops | 32 chains | 32 chains, 334 to 886 flops |
+| SLVT at most 32% of cells (own check) | 0% | 0.05% |
+| scan chains of at most about 1,000 flops | 32 chains | SCAN6 |
 | bench, coverage, mutants | 12 runs; mutants 25 of 30 | 12 runs, 98.1% lines, 97.7% branches; mutants 26 of 30 |
-| power on the workload | 48.4 mW | 53.9 mW |
+| power on the workload | 48.4 mW | 54.2 mW |
+| placed cells | 96,619 | 125,517 |
 
 The design is flat, so there is no flat-timing script across a hierarchy: the sign-off's own
 timing of the whole layout is the only timing.
 
-The post-route repair stage (`make route-repair`) converges as run in final-4: it repairs the
-shift mode's hold, slew, setup and functional hold on the routed extraction, then routes the whole
-block again on its guides (0 markers after 6 iterations, 43 minutes), because the incremental
-detailed route stopped on DRT-1231 at untouched pins (run repair-1). It is not yet in the chain
-to `final.odb` (FINISH_INPUT = detail_route), and its full new route moves the tree's arrivals,
-which is where final-4's functional hold misses come from.
+The post-route stage (`flow/route_repair.tcl`, `make route-repair`) is now in the chain to
+`final.odb`. On the extraction of the routed design it repairs shift hold one corner a session,
+with the clock gates timed as sign-off times them (`flow/icg_views.tcl`: the platform's views
+leave every register behind a clock gate untimed with scan_en at 1, which is why final-4 and
+final-5 missed scan_in hold by 47 ps), then clones clock gates and enlarges tree buffers over
+their slew bounds, repairs slew, setup and functional hold at a 20 ps margin, and routes the
+whole block again on its guides (0 markers, 50 minutes in final-6), because the incremental
+detailed route stopped on DRT-1231 at untouched pins (run repair-1). The hold repair put 18,632
+buffers into the scan chains at FF; that is what the missing shift timing had been hiding.
 
 The functional ECO (the stricter framing rule) is specified in "handloom ECO: stricter framing
 rule" and lives as a patch in `eco/` that make applies to a copy under `build/eco/src`. Its
-bench (12 runs) and mutants (26 of 30) pass under `signoff/handloom_eco.toml`, which now holds a
-[frozen] table (ports, pins, pin order, outline, clock tree) and goals on the moved share and
-the added cells. The physical ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`, `make
-eco-finish`) patched final-3 with 479 cells added and 361 removed, every changed endpoint then
-matching the ECO netlist, and 29 cells (0.03%) moved (run eco-1); on final-4 it added 479 and
-removed 367 cells, moved none (own move check: PASS), routed clean, and kept the frozen ports,
-pins, outline and clock tree, but equivalence fails: 353 of 27,799 registers' next states differ
-from the ECO netlist, so the patch found by random simulation is wrong, and the 568 repair
-buffers put the added cells over the size goal (680 against 360; run eco-2, partial sign-off). The ECO revision has no signed-off layout, `make handoff` has not been run for it, and
-release 1.0 has not been made (`signoff run --release` was not run, since both revisions have
-open items).
+bench (12 runs) and mutants (26 of 30) pass under `signoff/handloom_eco.toml`. The physical ECO
+stage (`flow/eco.tcl`, `flow/eco_route.tcl`, `make eco-finish`) finds its patch by simulation
+and now proves it: every endpoint that the patch reaches is proved against the ECO netlist by
+SAT (Yosys `equiv_simple`), and what the proof rejects is copied whole from the ECO netlist
+(`flow/eco_proof.tcl`, seen to fail on a bad case in CI). Run eco-4 took final-5's layout:
+1,362 cells added and 1,102 removed (net +260, goal at most 360), one cell moved (0.0008%, own
+move check PASS), routed clean, [frozen] and equivalence PASS; but setup misses by 908 ps at SS
+and 988 pins are over the slew limit in the patch's own cones, because the stage's repair timed
+the new nets by wire-load models. The stage now estimates the new nets from placement before its
+repair (commit `ECOFIXCOMMIT`); that version has ECOTEST, and the ECO layout has not been made
+again with it. `make handoff` and release 1.0 (`signoff run --release`) have not been run, since
+both revisions have open items.
 
 The lane count was set from the first synthesis: 90,003 cells at four lanes and 71,804 at three,
 and three lanes come nearest the planned 50,000 placed cells (run synth-1). The macro count is
