@@ -50,12 +50,14 @@ The one miss left is ``gen_lane[1].u_lane.record_context[720]`` to ``record_cont
 FF, -5.3 ps, through one AOI21 with no hold buffer. Its capture is behind ``clkbuf_leaf_80``,
 which now is a BUFx12f and still has 60.7 ps of delay at FF into 37.2 fF of net, against 22.6 ps
 for the launching leaf ``clkbuf_leaf_83``: the leaf buffer stands far from its 13 sub-buffers.
-The post-route stage saw this endpoint at or above its 20 ps margin, so the full new route of
-the clock net took some 25 ps from it. Since it shows up in shift mode at FF too (the functional
+The func session ended with hold at +20.00 ps everywhere at its parasitics (the routed
+extraction before the repair, with the enlarged leaf), so the full new route took some 25 ps
+from this endpoint. Since it shows up in shift mode at FF too (the functional
 D path is timed there), it is the only slack item left.
 
 Own checks (``make own-checks``): four-state reset check PASS, SLVT 0.05% PASS, utilization
 52.59% PASS, clock tree at SS 424.8 ps of insertion (FAIL, limit 350) and 77.7 ps of skew, at FF
-280.0 and 57.5 ps; scan shift SCANRESULT.
+280.0 and 57.5 ps; the scan shift simulation flushed all 32 chains (27,785 scan flops, 334 to 886
+a chain) over 950 cycles of 10 ns. Only the clock-tree check failed, on insertion.
 
 The layout picture ``runs/layout.png`` is this run's GDS.

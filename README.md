@@ -40,7 +40,7 @@ release 1.0 is not made.
 | outline at most 44,723 um2, 3:2 | 257.202 x 173.880 um (1.479) | 257.580 x 171.720 um, 44,231 um2 (1.500) |
 | starting utilization 52% (own check) | 52.00% | 52.59% |
 | SLVT at most 32% of cells (own check) | 0% | 0.05% |
-| scan chains of at most about 1,000 flops | 32 chains | SCAN6 |
+| scan chains of at most about 1,000 flops | 32 chains | 32 chains, 334 to 886 flops, all flushed (own check) |
 | bench, coverage, mutants | 12 runs; mutants 25 of 30 | 12 runs, 98.1% lines, 97.7% branches; mutants 26 of 30 |
 | power on the workload | 48.4 mW | 54.2 mW |
 | placed cells | 96,619 | 125,517 |
