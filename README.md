@@ -12,22 +12,23 @@ SRAM macros.
 ![layout of run final-6](runs/layout.png)
 
 Status: **not signed off.** The last sign-off of the base revision is run final-6 (RTL
-`a37abcf`, flow scripts at commit `FINAL6COMMIT`, figures in `runs/signoff.csv`), built by make
+`a37abcf`, flow scripts at commit `6ac2fb5`, figures in `runs/signoff.csv`), built by make
 at the pinned 6 threads: SIGNOFF OPEN with 27 checks passed, among them DRC, LVS, routing,
 equivalence, rtl, crossings, the netlist benches, electrical, clocks, power and IR. What is left
 is hold on one functional path at FF (-5.3 ps, `gen_lane[1].u_lane.record_context[720]` to
 `record_context[816]`, 2 endpoints) and clock insertion in our own check; each stands in
 `signoff/pending` with its figure, cause and attempts. Final-6 is not a run from an empty build/:
 synthesis through global route were built earlier by make from the same committed scripts (run
-route-5), and detailed routing, the post-route stage, finish and GDS by make in this revision's
-runs (final-5, final-6). The ECO revision (run eco-4, on final-5's layout) passes 27 checks,
+route-5), and detailed routing, the post-route stage, finish and GDS by make in runs final-5
+and final-6, except the post-route stage's last two sessions in final-6, which ran by hand with
+make's settings after a fix to the stage. The ECO revision (run eco-4, on final-5's layout) passes 27 checks,
 equivalence and the [frozen] table among them, and fails setup and slew in the patch's cones;
 release 1.0 is not made.
 
 | target (the specification's) | final-2 (sign-off) | final-6 (sign-off) |
 |---|---|---|
 | core clock 1.06 GHz (943 ps), setup at SS | -180.6 ps, 1,503 endpoints | +27.2 ps, met |
-| hold, 8 ps uncertainty, SS to FF | -53.6 ps FF (func), -71.3 ps SS (shift) | -5.3 ps FF, 2 endpoints (one path into `record_context[816]`); shift met |
+| hold, 8 ps uncertainty, SS to FF | -53.6 ps FF (func), -71.3 ps SS (shift) | -5.3 ps FF, 2 endpoints (one path into `record_context[816]`, in both modes); scan_in paths met |
 | reset removal (shift) | -23 ps | met |
 | clock insertion at most 350 ps (own check) | 539.4 ps SS, 371.3 ps FF | 424.8 ps SS, 280.0 ps FF (open) |
 | clock skew at most 80 ps (own check) | 153.5 ps SS, 110.5 ps FF | 77.7 ps SS, 57.5 ps FF |
@@ -69,7 +70,9 @@ SAT (Yosys `equiv_simple`), and what the proof rejects is copied whole from the 
 move check PASS), routed clean, [frozen] and equivalence PASS; but setup misses by 908 ps at SS
 and 988 pins are over the slew limit in the patch's own cones, because the stage's repair timed
 the new nets by wire-load models. The stage now estimates the new nets from placement before its
-repair (commit `ECOFIXCOMMIT`); that version has ECOTEST, and the ECO layout has not been made
+repair (commit `fc038a4`); that version, tried on final-6 as far as placement (run eco-5), found 47 slew violations and
+repaired them with 58 buffers, and ended at +9.4 ps setup and +5.4 ps hold at its parasitics,
+but the ECO layout has not been made
 again with it. `make handoff` and release 1.0 (`signoff run --release`) have not been run, since
 both revisions have open items.
 
@@ -100,18 +103,20 @@ hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) under
 
 The runs since place-4 were made stage by stage with make at the pinned 6 threads; runs final-3,
 repair-1, eco-1 and final-4 ran the stage scripts directly on copies of the routed database with
-the settings that make exports. A `make signoff` from an empty build/ has not been run on this
-revision. `make signoff` now builds the base to GDS, signs it off with our own checks, then runs
-the ECO stage on the routed base (`make eco-signoff`: move check, sign-off of the ECO revision,
-our own checks on it).
+the settings that make exports, and in final-6 the post-route stage's func and route sessions ran
+by hand with make's settings after a fix to the stage. A `make signoff` from an empty build/ has
+not been run on this revision. `make signoff` builds the base to GDS, signs it off with our own
+checks, then runs the ECO stage on the routed base (`make eco-signoff`: move check, sign-off of
+the ECO revision, our own checks on it).
 
 | target | what it does |
 |---|---|
 | `make bench`, `make bench-one TEST=name` | the top-level bench under Verilator |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | flow stages through placement |
 | `make cts`, `global-route`, `detail-route`, `finish`, `gds` | flow stages to GDS (the tree stage runs `flow/clock_gates.tcl`, then `flow/cts.tcl`; global route reads the shift-hold stage, `flow/shift_hold.tcl`) |
-| `make route-repair` | post-route repair on the routed design and a full new route on the guides; not in the chain to `final.odb` yet |
+| `make route-repair` | post-route repair on the routed design and a full new route on the guides; `finish` reads its result |
 | `make eco-finish`, `eco-moves`, `eco-signoff` | the physical ECO on the routed base, its move check, its sign-off |
+| `make eco-proof-cases` | the ECO patch's proof on a good and a bad case (in CI) |
 | `make own-checks` | four-state reset check, SLVT share, utilization, clock tree, scan shift |
 | `make model` | Murphi models (needs `rumur`) |
 | `make cases` | regenerates the vector sets from the reference model |
