@@ -68,6 +68,14 @@ ROUTE_HOLD_MARGIN_PS = 10
 # func endpoints repaired to 10 ps (final-4, with the trunk's rule changed
 # in the same route), so the margin is 20 ps.
 ROUTE_REPAIR_HOLD_MARGIN_PS = 20
+# Hold margin of the threshold-voltage stage on the routed design
+# (flow/hold_swap.tcl), at FF in both modes. Its sessions read the extraction
+# as sign-off does and read the one hold miss of final-6 at -5.29 ps against
+# sign-off's -5.29 ps, so the margin covers rounding and leaves room.
+HOLD_SWAP_MARGIN_PS = 5
+# A swap is taken back when a path through the cell keeps less setup slack
+# than this at SS.
+HOLD_SWAP_SETUP_MARGIN_PS = 10
 # Clock-pin slew at SS above which the post-route stage makes the driving
 # leaf buffer one size larger: sign-off's limit is 60 ps at TT, and 61.8 ps
 # at TT was 73.9 ps at SS (final-4).
@@ -82,6 +90,9 @@ CLOCK_BUFFER_SLEW_PS = 57
 # for the whole ECO. The base leaves the post-route stage with a margin of its
 # own, so the ECO repairs only what is within 5 ps.
 ECO_HOLD_MARGIN_PS = 5
+# Setup margin of the functional ECO's repair: a new net is timed by the
+# placement estimate until it is routed, and its route is longer.
+ECO_SETUP_MARGIN_PS = 20
 # Hold margin of the shift mode's repair on placement parasitics
 # (flow/shift_hold.tcl): scan_in into the first SI missed by 52.9 ps and the
 # chains by less after routing (final-3); 25 ps put 6,614 buffers in (+1.9%).
@@ -95,7 +106,9 @@ CLOCK_CLUSTER_DIAMETER = 30
 
 # routing and finish
 DETAIL_ROUTE_ITERATIONS = 64
-FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+# The filler's threshold voltage must match its neighbours', so each flavor in
+# the layout has its own (RVT since the hold stage, flow/hold_swap.tcl).
+FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
 # scan
 SCAN_CHAINS = 32

@@ -23,7 +23,7 @@ export PDN_STRAP_PITCH PDN_MESH_PITCH BUMP_PITCH BUMP_PAD
 export PLACE_DENSITY SIGNAL_WIRE_RES SIGNAL_WIRE_CAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER
 export SCAN_CHAINS SCAN_MAX_CHAIN SCAN_SYNC_FIRST_STAGE
 export UTIL_BELOW UTIL_ABOVE
-export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS ROUTE_HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ROUTE_REPAIR_HOLD_MARGIN_PS CLOCK_PIN_SLEW_PS CLOCK_BUFFER_SLEW_PS ECO_HOLD_MARGIN_PS CLOCK_BALANCE_STEP_PS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
+export CLOCK_ROOT_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS ROUTE_HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ROUTE_REPAIR_HOLD_MARGIN_PS HOLD_SWAP_MARGIN_PS HOLD_SWAP_SETUP_MARGIN_PS CLOCK_PIN_SLEW_PS CLOCK_BUFFER_SLEW_PS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS CLOCK_BALANCE_STEP_PS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
 export DETAIL_ROUTE_ITERATIONS FILL_CELLS
 
 # A stage's digest holds the checksums of its inputs and its settings. It is
@@ -35,7 +35,7 @@ define digest
 endef
 
 .PHONY: synth floorplan pdn scan global-place stitch place place-report early check-floorplan check-floorplan-bad flow-clean FORCE
-.PHONY: route-repair cts cts-report global-route global-route-report detail-route finish final final-report gds layout-image power-sources handoff
+.PHONY: route-repair hold-swap cts cts-report global-route global-route-report detail-route finish final final-report gds layout-image power-sources handoff
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -49,6 +49,7 @@ cts: $(FLOW_BUILD)/cts.odb cts-report
 global-route: $(FLOW_BUILD)/global_route.odb global-route-report
 detail-route: $(FLOW_BUILD)/detail_route.odb
 route-repair: $(FLOW_BUILD)/route_repair.odb
+hold-swap: $(FLOW_BUILD)/hold_swap.odb
 finish: $(FLOW_BUILD)/final.odb final-report
 final: finish
 gds: $(FLOW_BUILD)/final.gds
@@ -135,9 +136,22 @@ $(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/route_repair.sum $(FLOW_BUILD)/det
 	REPAIR_MODE=func $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair.log flow/route_repair.tcl
 	REPAIR_MODE=route $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair_route.log flow/route_repair.tcl
 
+# Hold repair by threshold voltage on the routed design: extraction, hold
+# at FF in func and in shift mode, setup at SS through each swapped cell,
+# each a session. No wire changes. The ECO runs it on its eco.odb.
+HOLD_SWAP_INPUT ?= route_repair
+$(FLOW_BUILD)/hold_swap.sum: FORCE
+	$(call digest,flow/hold_swap.tcl flow/rvt.tcl flow/icg_views.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(HOLD_SWAP_INPUT) $(HOLD_SWAP_MARGIN_PS) $(HOLD_SWAP_SETUP_MARGIN_PS))
+$(FLOW_BUILD)/hold_swap.odb: $(FLOW_BUILD)/hold_swap.sum $(FLOW_BUILD)/$(HOLD_SWAP_INPUT).odb
+	rm -f $(FLOW_BUILD)/hold_swap_cells.txt
+	HOLD_SWAP_INPUT=$(HOLD_SWAP_INPUT) HOLD_SWAP_MODE=extract $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/hold_swap_extract.log flow/hold_swap.tcl
+	HOLD_SWAP_INPUT=$(HOLD_SWAP_INPUT) HOLD_SWAP_MODE=func_fast $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/hold_swap_func_fast.log flow/hold_swap.tcl
+	HOLD_SWAP_INPUT=$(HOLD_SWAP_INPUT) HOLD_SWAP_MODE=shift_fast $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/hold_swap_shift_fast.log flow/hold_swap.tcl
+	HOLD_SWAP_INPUT=$(HOLD_SWAP_INPUT) HOLD_SWAP_MODE=func_slow $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/hold_swap_func_slow.log flow/hold_swap.tcl
+
 # fill, final views and extraction, on the routed and repaired database
 # named by FINISH_INPUT (the ECO's finish reads its eco.odb)
-FINISH_INPUT ?= route_repair
+FINISH_INPUT ?= hold_swap
 $(FLOW_BUILD)/final.sum: FORCE
 	$(call digest,flow/finish.tcl flow/platform.tcl,$(FILL_CELLS) $(FINISH_INPUT))
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum $(FLOW_BUILD)/$(FINISH_INPUT).odb
@@ -164,7 +178,7 @@ layout-image: $(FLOW_BUILD)/final.gds
 
 # Timing reports: a session for each stage, mode and corner. Placement is
 # read at the slow corner only, to keep CI short.
-REPORT_INPUTS := flow/report_timing.tcl flow/corners.tcl flow/slvt.tcl $(SDC_FILES)
+REPORT_INPUTS := flow/report_timing.tcl flow/corners.tcl flow/slvt.tcl flow/rvt.tcl $(SDC_FILES)
 define report_rule
 $(FLOW_BUILD)/reports/$(1)_%_$(2).txt: $(FLOW_BUILD)/$(1).odb $(REPORT_INPUTS)
 	STAGE=$(1) MODE=$$* CORNER=$(2) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \

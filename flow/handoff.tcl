@@ -2,6 +2,7 @@
 source flow/platform.tcl
 source flow/corners.tcl
 source flow/slvt.tcl
+source flow/rvt.tcl
 set source $::env(HANDOFF_BUILD)
 set view $::env(HANDOFF_VIEW)
 set out $source/handoff
@@ -12,6 +13,7 @@ set corner [expr {$view in {slow fast} ? $view : "slow"}]
 read_corner_views [list $corner]
 read_db $source/final.odb
 read_slvt_views [list $corner]
+read_rvt_views [list $corner]
 read_spef $source/final.spef
 
 if {$view in {func shift}} {

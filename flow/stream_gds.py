@@ -6,6 +6,7 @@ platform = os.environ["PLATFORM_DIR"]
 lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef",
         f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
         f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+        f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
         f"{platform}/lef/fakeram7_256x32.lef",
         f"{platform}/lef/fakeram_256x128.lef"]
 
@@ -30,6 +31,7 @@ for cell in layout.each_cell():
         cell.clear()
 layout.read(f"{platform}/gds/asap7sc7p5t_28_L_220121a.gds")
 layout.read(f"{platform}/gds/asap7sc7p5t_28_SL_220121a.gds")
+layout.read(f"{platform}/gds/asap7sc7p5t_28_R_220121a.gds")
 
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram"))
 if empty:
