@@ -44,7 +44,7 @@ own-checks:
 
 # four-state reset check on the synthesized netlist
 own-xcheck:
-	scripts/own/xcheck.sh --netlist $(FLOW_BUILD)/synth.v
+	XCHECK_OUT=$(OWN_BUILD)/xcheck scripts/own/xcheck.sh --netlist $(FLOW_BUILD)/synth.v
 
 # SLVT share of the final layout
 own-slvt:

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-out=build/own/xcheck
+out=${XCHECK_OUT:-build/own/xcheck}
 mkdir -p "$out"
 
 command -v iverilog >/dev/null && command -v vvp >/dev/null || {
