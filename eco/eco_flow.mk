@@ -16,20 +16,24 @@ eco-synth: eco-src
 $(ECO_FLOW)/eco.sum: FLOW_BUILD := $(ECO_FLOW)
 $(ECO_FLOW)/eco.sum: FORCE
 	@test -f $(ECO_BASE)/final.odb -a -f $(ECO_BASE)/final.spef || { echo "eco: no routed base in $(ECO_BASE)"; exit 1; }
-	$(call digest,flow/eco.tcl flow/eco_proof.tcl flow/eco_route.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES) $(ECO_BASE)/final.odb,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(ECO_HOLD_MARGIN_PS) $(DETAIL_ROUTE_ITERATIONS))
+	$(call digest,flow/eco.tcl flow/eco_proof.tcl flow/eco_place.tcl flow/eco_route.tcl flow/slvt.tcl flow/rvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES) $(ECO_BASE)/final.odb,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(DETAIL_ROUTE_ITERATIONS))
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.sum $(ECO_FLOW)/synth.v
 	FLOW_BUILD=$(ECO_FLOW) ECO_NETLIST=$(ECO_FLOW)/synth.v \
 	  ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_BASE_SPEF=$(ECO_BASE)/final.spef \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_FLOW)/eco.log flow/eco.tcl
+	FLOW_BUILD=$(ECO_FLOW) ECO_BASE_SPEF=$(ECO_BASE)/final.spef \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_FLOW)/eco_place.log flow/eco_place.tcl
 	FLOW_BUILD=$(ECO_FLOW) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_FLOW)/eco_route.log flow/eco_route.tcl
 
 eco-route: eco-synth
 	$(MAKE) --no-print-directory $(ECO_FLOW)/eco.odb
 
-# Finish reads eco.odb here; -o keeps make from going back to synthesis
-# through the base flow's rules for this folder.
+# The route session routes every net again, so the base flow's hold stage
+# (flow/hold_swap.tcl) runs on eco.odb, and finish reads its result; -o
+# keeps make from going back to synthesis through the base flow's rules for
+# this folder.
 eco-finish: eco-route
-	$(MAKE) --no-print-directory finish gds FLOW_BUILD=$(ECO_FLOW) FINISH_INPUT=eco -o $(ECO_FLOW)/eco.odb
+	$(MAKE) --no-print-directory finish gds FLOW_BUILD=$(ECO_FLOW) HOLD_SWAP_INPUT=eco FINISH_INPUT=hold_swap -o $(ECO_FLOW)/eco.odb
 
 # disturbance against the base, and once on a bad case that must fail
 eco-moves: eco-moves-bad

@@ -1,12 +1,16 @@
 # Functional ECO on the signed-off layout: the changed registers' logic from
-# the ECO netlist, placed in the free sites beside it and routed incrementally
+# the ECO netlist, proved and written unplaced as eco_patched.odb. The
+# placement and repair (flow/eco_place.tcl) and the route (flow/eco_route.tcl)
+# follow, each a session, so that either can run again on its own.
 source flow/platform.tcl
 source flow/corners.tcl
 source flow/slvt.tcl
+source flow/rvt.tcl
 source flow/eco_proof.tcl
 read_corner_views {slow fast}
 read_db $::env(ECO_BASE_DB)
 read_slvt_views {slow fast}
+read_rvt_views {slow fast}
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set report [open $build/reports/eco.txt w]
@@ -24,11 +28,17 @@ proc net_key {net} {
   return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
 }
 
+# The base's cells and nets, for the placement session (flow/eco_place.tcl)
 set base_cells [dict create]
-foreach inst [$block getInsts] { dict set base_cells [$inst getName] [cell_key $inst] }
-set base_nets [dict create]
-foreach net [$block getNets] { dict set base_nets [$net getName] [net_key $net] }
-global_route -start_incremental
+set file [open $build/eco_base_cells.txt w]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [cell_key $inst]
+  puts $file [list [$inst getName] {*}[cell_key $inst]]
+}
+close $file
+set file [open $build/eco_base_nets.txt w]
+foreach net [$block getNets] { puts $file [list [$net getName] [net_key $net]] }
+close $file
 
 # How the patch is found
 # No tool computes the patch, so both netlists are simulated on the same
@@ -883,123 +893,6 @@ set endpoints [changed_endpoints]
 puts $report "endpoints still changed after the patch: [llength $endpoints]"
 flush $report
 if {[llength $endpoints]} { error "eco: [llength $endpoints] endpoints still differ from the ECO netlist" }
-# ECO_PATCH_ONLY stops here, with the patched netlist unplaced, for a quick
-# look at the patch alone.
-if {[info exists ::env(ECO_PATCH_ONLY)]} {
-  write_db $build/eco_patched.odb
-  close $report
-  exit
-}
-
-# placement of the new cells
-# Each new cell starts at the centre of the pins that it connects to, which
-# puts the patch beside each lane's next-state select and in its length unit.
-# Cells that meet only new cells settle over three rounds.
-set core [$block getCoreArea]
-for {set round 0} {$round < 3} {incr round} {
-  foreach inst $added {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} continue
-        set box [$other getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-    }
-    if {![llength $xs]} continue
-    set x [expr {min(max([tcl::mathop::+ {*}$xs] / [llength $xs], [$core xMin]), [$core xMax])}]
-    set y [expr {min(max([tcl::mathop::+ {*}$ys] / [llength $ys], [$core yMin]), [$core yMax])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# repair on the base extraction
-# A new net has no parasitics until it is routed. Without an estimate the
-# repair timed the new nets by wire-load models and left 988 pins over the
-# slew limit (up to 609 ps) and setup at -908 ps at SS in the patch's cones
-# (run eco-4). So every net gets the placement estimate first, and the base
-# extraction is then read over it, which leaves the estimate only on the new
-# nets. Slew and capacitance are repaired with a margin, as after routing.
-read_mode func 1
-set_flow_limits
-set_slvt_limits
-estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_BASE_SPEF)
-read_spef -corner fast $::env(ECO_BASE_SPEF)
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance
-repair_design -slew_margin 20 -cap_margin 10
-report_check_types -max_slew -max_capacitance
-repair_timing -setup -repair_tns 100 -max_passes 6
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
-report_worst_slack -max
-report_worst_slack -min
-
-# legalization of new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $base_cells $name]} continue
-  if {[dict get $base_cells $name] ne [cell_key $inst]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# changed cells and nets
-# A net is routed again when its pins changed or one of its cells is new,
-# resized or moved. The others keep their wires and guides.
-set changed 0
-set moved 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_cells $name]} {
-    set was [dict get $base_cells $name]
-    if {$was eq [cell_key $inst]} continue
-    if {[lrange $was 1 end] ne [lrange [cell_key $inst] 1 end]} { incr moved }
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $base_nets $name] || [dict get $base_nets $name] ne [net_key $net]} {
-    dict set touched $name $net
-  }
-}
-set wired 0
-dict for {name net} $touched {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wired
-  }
-}
-puts $report "cells locked: [llength $locked], changed: $changed, moved: $moved"
-puts $report "nets routed again: [dict size $touched], wires removed: $wired"
+# The patched netlist, unplaced, for the placement session
+write_db $build/eco_patched.odb
 close $report
-global_route -end_incremental -verbose -congestion_report_file $build/reports/congestion_eco.rpt
-set unguided 0
-dict for {name net} $touched {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} { incr unguided }
-}
-if {$unguided} { error "eco: $unguided changed nets have no guide" }
-global_connect
-
-# The patched and placed database, with guides for every net, for the route
-# session (flow/eco_route.tcl)
-write_db $build/eco_placed.odb

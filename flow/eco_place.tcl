@@ -1,0 +1,208 @@
+# Placement, repair and guides of the functional ECO, on the patched layout
+# (eco_patched.odb from flow/eco.tcl), for the route session (flow/eco_route.tcl)
+source flow/platform.tcl
+source flow/corners.tcl
+source flow/slvt.tcl
+source flow/rvt.tcl
+read_corner_views {slow fast}
+read_db $build/eco_patched.odb
+read_slvt_views {slow fast}
+read_rvt_views {slow fast}
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set report [open $build/reports/eco.txt a]
+
+proc cell_key {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_key {net} {
+  set pins [lmap iterm [$net getITerms] { concat [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
+
+# The base's cells and nets, as the patch session read them
+set base_cells [dict create]
+set file [open $build/eco_base_cells.txt]
+while {[gets $file line] >= 0} { dict set base_cells [lindex $line 0] [lrange $line 1 end] }
+close $file
+set base_nets [dict create]
+set file [open $build/eco_base_nets.txt]
+while {[gets $file line] >= 0} { dict set base_nets [lindex $line 0] [lindex $line 1] }
+close $file
+
+# The patch's new cells: every cell that the base does not have
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]]} { lappend added $inst }
+}
+puts $report "placement session: [llength $added] new cells"
+
+# The incremental router watches every edit from here on. The patch's own
+# edits were made in the patch session, so their nets are marked below.
+global_route -start_incremental
+
+# placement of the new cells
+# Each new cell starts at the centre of the pins that it connects to, which
+# puts the patch beside each lane's next-state select and in its length unit.
+# Cells that meet only new cells settle over three rounds.
+set core [$block getCoreArea]
+for {set round 0} {$round < 3} {incr round} {
+  foreach inst $added {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} continue
+        set box [$other getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {![llength $xs]} continue
+    set x [expr {min(max([tcl::mathop::+ {*}$xs] / [llength $xs], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([tcl::mathop::+ {*}$ys] / [llength $ys], [$core yMin]), [$core yMax])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# legalization of new and resized cells
+# Every cell that is as in the base is locked, so the placer moves only the
+# new and resized ones.
+proc legalize {} {
+  global block base_cells report
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $base_cells $name]} continue
+    if {[dict get $base_cells $name] ne [cell_key $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  puts $report "legalization: [llength $locked] cells locked"
+  return [llength $locked]
+}
+
+# Parasitics: the placement estimate on every net, then the base extraction
+# read over it, which leaves the estimate only on the nets that the base
+# lacks. Without an estimate the repair timed the new nets by wire-load
+# models and left 988 pins over the slew limit (up to 609 ps) and setup at
+# -908 ps at SS in the patch's cones (run eco-4).
+proc estimate {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(ECO_BASE_SPEF)
+  read_spef -corner fast $::env(ECO_BASE_SPEF)
+}
+
+proc slack_line {label} {
+  global report
+  set line "$label: worst setup [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, worst hold [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  puts $line
+  puts $report $line
+  flush $report
+}
+
+# repair
+# The new cells are legalized first and repaired where they stand: in run
+# eco-5 the repair saw the cells at the centres of their pins, and the
+# legalization after it moved the new cells by up to 16 um (6,370 um in all),
+# which the repair had not timed. After each legalization the estimate is
+# taken again and the repair runs again, so that its last pass sees the
+# cells where they are routed. Setup is repaired to ECO_SETUP_MARGIN_PS, since
+# the estimate of a new net is shorter than its route.
+read_mode func 1
+set_flow_limits
+set_slvt_limits
+legalize
+estimate
+slack_line "patch legalized"
+report_check_types -max_slew -max_capacitance
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 6
+slack_line "first repair"
+legalize
+estimate
+slack_line "first repair legalized"
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 6
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+legalize
+estimate
+slack_line "second repair legalized"
+report_check_types -max_slew -max_capacitance
+
+# changed cells and nets
+# A net is routed again when its pins changed or one of its cells is new,
+# resized or moved. The others keep their wires and guides.
+set changed 0
+set moved 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_cells $name]} {
+    set was [dict get $base_cells $name]
+    if {$was eq [cell_key $inst]} continue
+    if {[lrange $was 1 end] ne [lrange [cell_key $inst] 1 end]} { incr moved }
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $base_nets $name] || [dict get $base_nets $name] ne [net_key $net]} {
+    dict set touched $name $net
+  }
+}
+# The patch session's edits were made before the router was watching, so
+# one pin of every changed net is connected again, which marks the net for
+# the incremental router.
+set wired 0
+dict for {name net} $touched {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wired
+  }
+  if {[llength [$net getITerms]] > 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts $report "changed: $changed, moved: $moved"
+puts $report "nets routed again: [dict size $touched], wires removed: $wired"
+global_route -end_incremental -verbose -congestion_report_file $build/reports/congestion_eco.rpt
+proc unguided_nets {touched} {
+  set unguided 0
+  dict for {name net} $touched {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} { incr unguided }
+  }
+  return $unguided
+}
+# If the incremental router leaves a changed net without a guide, the block
+# is routed globally afresh, as in the post-route stage.
+set unguided [unguided_nets $touched]
+if {$unguided} {
+  puts "eco_place: $unguided changed nets have no guide after the incremental route; the block is routed globally again"
+  global_route -verbose -congestion_report_file $build/reports/congestion_eco_full.rpt
+  set unguided [unguided_nets $touched]
+}
+if {$unguided} { error "eco_place: $unguided changed nets have no guide" }
+global_connect
+
+close $report
+
+# The patched and placed database, with guides for every net, for the route
+# session (flow/eco_route.tcl)
+write_db $build/eco_placed.odb
