@@ -161,6 +161,9 @@ def cell_models(masters, out):
             text = open(source).read()
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", text)
             text = re.sub(r"\baltos_", f"altos_{flavor}_", text)
+            # The primitives sit behind include guards (`_udp_def_altos_dff_`),
+            # which would keep a second flavor's copies out.
+            text = re.sub(r"\b_udp_def_altos_", f"_udp_def_altos_{flavor}_", text)
             # The clock tree has no delay in this simulation, so a flop behind
             # more buffers would take its neighbour's new value. A flop and latch
             # output delay keeps every capture on the old value.
