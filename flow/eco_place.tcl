@@ -38,10 +38,6 @@ foreach inst [$block getInsts] {
 }
 puts $report "placement session: [llength $added] new cells"
 
-# The incremental router watches every edit from here on. The patch's own
-# edits were made in the patch session, so their nets are marked below.
-global_route -start_incremental
-
 # placement of the new cells
 # Each new cell starts at the centre of the pins that it connects to, which
 # puts the patch beside each lane's next-state select and in its length unit.
@@ -89,15 +85,46 @@ proc legalize {} {
   return [llength $locked]
 }
 
-# Parasitics: the placement estimate on every net, then the base extraction
-# read over it, which leaves the estimate only on the nets that the base
-# lacks. Without an estimate the repair timed the new nets by wire-load
-# models and left 988 pins over the slew limit (up to 609 ps) and setup at
-# -908 ps at SS in the patch's cones (run eco-4).
+# Parasitics: the base extraction on every net that the patch left as it was,
+# and the placement estimate on the others. read_spef drops every estimate
+# that came before it (a new net read 0.00 fF of wire after it), so the
+# repairs of eco-4 and eco-5 timed the patch's nets with no wire at all:
+# eco-5 read +10.8 ps of setup where the routed patch of eco-4 missed by
+# 908 ps. So the extraction goes in first, and each new or changed net is
+# estimated on its own after it (est::estimate_parasitic_net, at every
+# corner). The placement estimate of the whole block before it leaves the
+# repair estimating the nets that it changes itself.
 proc estimate {} {
+  global block base_cells base_nets report
   estimate_parasitics -placement
   read_spef -corner slow $::env(ECO_BASE_SPEF)
   read_spef -corner fast $::env(ECO_BASE_SPEF)
+  # nets of new, resized or moved cells
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_cells $name] && [dict get $base_cells $name] eq [cell_key $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { dict set changed [$net getName] 1 }
+    }
+  }
+  set estimated 0
+  set missing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $changed $name] && [dict exists $base_nets $name] && [dict get $base_nets $name] eq [net_key $net]} continue
+    set sta_net [get_nets -quiet $name]
+    if {$sta_net eq ""} {
+      lappend missing $name
+      continue
+    }
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+  }
+  puts $report "parasitics: base extraction, $estimated new or changed nets estimated from placement"
+  if {[llength $missing]} { error "eco_place: [llength $missing] changed nets not found for the estimate (first [lindex $missing 0])" }
 }
 
 proc slack_line {label} {
@@ -120,6 +147,10 @@ read_mode func 1
 set_flow_limits
 set_slvt_limits
 legalize
+# The incremental router watches every edit from here on; it needs every
+# cell placed. The patch's own edits and this first legalization came before
+# it, so their nets are marked below.
+global_route -start_incremental
 estimate
 slack_line "patch legalized"
 report_check_types -max_slew -max_capacitance
