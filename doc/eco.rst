@@ -268,12 +268,13 @@ The whole-block figure is the ECO netlist ``build/eco/flow/synth.v`` against the
 Physical ECO stage
 ------------------
 
-The ECO revision's layout is made from the routed base database, not by a new run of the flow. ``make eco-finish`` synthesises the patched RTL with the base flow's script (``make eco-synth``) and runs two sessions:
+The ECO revision's layout is made from the routed base database, not by a new run of the flow. ``make eco-finish`` synthesises the patched RTL with the base flow's script (``make eco-synth``) and runs three sessions:
 
-* ``flow/eco.tcl`` reads the base database ``build/flow/final.odb`` and its extraction. No tool computes a functional patch, so the stage simulates both netlists on the same 16 random 64-bit words at every register output, macro output and input port, pairs the ECO netlist's registers with the layout's by name and then by the words at their D pins, and finds the endpoints (register D pins, clock-gate enables, macro inputs) whose words differ. It first tries each earliest new net of the ECO netlist in place of a layout net behind the changed endpoints, keeping a substitution that mends endpoints and breaks none; what is left is copied cell by cell from the ECO netlist, reusing every layout net that has the same words or their inverse. Logic left without loads is swept. Half of the 16 words give each bit even odds; in the other half each source has its own bias (1 about one time in 64, 63 times in 64, or even), so that wide conditions also occur. Simulation only finds the patch. The patch is then proved: every endpoint that the patch can reach (the changed ones and all that a rewired pin reaches through logic) is written for both netlists as a combinational module over the common sources (register outputs under their paired names, macro outputs, input ports; ``flow/eco.tcl`` writes ``eco_proof_gold.v`` and ``eco_proof_gate.v`` under the ECO build), and Yosys proves each pair of outputs by SAT over its whole cone (``equiv_make``, ``equiv_simple`` without ``-short``, ``equiv_status``; ``flow/eco_proof.tcl``). An endpoint that is not proved gets a copy of its whole cone from the ECO netlist, down to registers, macros and ports only, which is right by construction, and the proof runs again; the stage stops if anything is still unproved, if Yosys stops, or if the count of proved points does not match the endpoints. ``make eco-proof-cases`` (in CI) shows the proof naming the one wrong output of a small bad case in ``tests/cases/eco_proof/``, one that random words at even odds rarely expose, proving the good case, and stopping on a wrong count. The patched layout is then simulated once more and must meet every endpoint, or the stage stops. New cells start at the centre of their pins, which puts them beside each lane's next-state select and in its length unit. Repair of slew, capacitance, setup and hold follows on the base extraction; then legalization with every unchanged cell locked, so only new and resized cells move. The stage marks each net whose pins changed or whose cells are new, resized or moved, gives those nets guides by an incremental global route, and writes ``eco_placed.odb``.
+* ``flow/eco.tcl`` reads the base database ``build/flow/final.odb`` and its extraction. No tool computes a functional patch, so the stage simulates both netlists on the same 16 random 64-bit words at every register output, macro output and input port, pairs the ECO netlist's registers with the layout's by name and then by the words at their D pins, and finds the endpoints (register D pins, clock-gate enables, macro inputs) whose words differ. It first tries each earliest new net of the ECO netlist in place of a layout net behind the changed endpoints, keeping a substitution that mends endpoints and breaks none; what is left is copied cell by cell from the ECO netlist, reusing every layout net that has the same words or their inverse. Logic left without loads is swept. Half of the 16 words give each bit even odds; in the other half each source has its own bias (1 about one time in 64, 63 times in 64, or even), so that wide conditions also occur. Simulation only finds the patch. The patch is then proved: every endpoint that the patch can reach (the changed ones and all that a rewired pin reaches through logic) is written for both netlists as a combinational module over the common sources (register outputs under their paired names, macro outputs, input ports; ``flow/eco.tcl`` writes ``eco_proof_gold.v`` and ``eco_proof_gate.v`` under the ECO build), and Yosys proves each pair of outputs by SAT over its whole cone (``equiv_make``, ``equiv_simple`` without ``-short``, ``equiv_status``; ``flow/eco_proof.tcl``). An endpoint that is not proved gets a copy of its whole cone from the ECO netlist, down to registers, macros and ports only, which is right by construction, and the proof runs again; the stage stops if anything is still unproved, if Yosys stops, or if the count of proved points does not match the endpoints. ``make eco-proof-cases`` (in CI) shows the proof naming the one wrong output of a small bad case in ``tests/cases/eco_proof/``, one that random words at even odds rarely expose, proving the good case, and stopping on a wrong count. The patched layout is then simulated once more and must meet every endpoint, or the stage stops. The session writes the patched, unplaced layout as ``eco_patched.odb`` and the base's cells and nets as lists.
+* ``flow/eco_place.tcl`` places and repairs the patch. New cells start at the centre of their pins, which puts them beside each lane's next-state select and in its length unit, and are legalized with every unchanged cell locked, so only new and resized cells move. The repair then sees the cells where they stand: the base extraction goes in first and each new or changed net is estimated from placement on its own after it (``est::estimate_parasitic_net``). That order matters: ``read_spef`` drops every estimate made before it, so runs eco-4 and eco-5, which estimated first, timed the patch's nets with no wire at all (eco-5 read +10.8 ps of setup before its repair where eco-4's routed patch missed by 908 ps). With the estimate the legalized patch of eco-6 read -427 ps of setup before repair. Slew and capacitance are repaired with a margin, setup to ``ECO_SETUP_MARGIN_PS`` (20 ps, since a routed net is longer than its estimate), and the cells are legalized and estimated again and repaired a second time, with hold at ``ECO_HOLD_MARGIN_PS``, so that the last repair sees the cells where they are routed (in eco-5 the legalization after the repair had moved the new cells by up to 16 um). The session removes the wires of each net whose pins changed or whose cells are new, resized or moved, routes the whole block globally afresh (an incremental global route of the changed nets took 11 minutes in eco-6 and left 767 of them without a guide, so the block had to be routed globally anyway), and writes ``eco_placed.odb``.
 * ``flow/eco_route.tcl`` routes the result. The ECO was to route only the marked nets, but the incremental detailed route on this block's routed database stops on DRT-1231 at pins of untouched nets, the same pins in the same order whatever the change (runs repair-1 and eco-1), and ``detailed_route -no_pin_access`` crashes. So the session removes every signal wire and routes the whole block on its guides: the changed nets on their new guides, the others on the base's. Placement, the tree's cells and the pins stay those of the base.
 
-The finish stage of the base flow then fills the ECO database and writes its views (``FINISH_INPUT = eco``). ``make eco-moves`` compares every instance's place and orientation in the ECO's DEF with the base's: it fails when more than 1% of the base's standard cells moved or any macro moved, and ``make eco-moves-bad`` shows it failing on the small bad case in ``tests/cases/eco_moves_bad/`` (10% moved and a macro moved), which CI runs. ``signoff/handloom_eco.toml`` keeps the ports, pins, pin order, outline and clock tree of the base under [frozen], and its goals bound the moved share (1%) and the added cells net of those removed (360, the specification's budget of about 120 gates a lane).
+Since the route session routes every net again, the base flow's hold stage (``flow/hold_swap.tcl``, ``HOLD_SWAP_INPUT = eco``) runs on the routed ECO database as it does on the base: it gives LVT cells on paths short of hold at FF their RVT twins, which changes no wire. The finish stage of the base flow then fills the result and writes its views (``FINISH_INPUT = hold_swap``). ``make eco-moves`` compares every instance's place and orientation in the ECO's DEF with the base's: it fails when more than 1% of the base's standard cells moved or any macro moved, and ``make eco-moves-bad`` shows it failing on the small bad case in ``tests/cases/eco_moves_bad/`` (10% moved and a macro moved), which CI runs. ``signoff/handloom_eco.toml`` keeps the ports, pins, pin order, outline and clock tree of the base under [frozen], and its goals bound the moved share (1%) and the added cells net of those removed (360, the specification's budget of about 120 gates a lane).
 
 No flop is added: the smuggling flag is context bit 12, which the base already carries, so the flop budget of one per lane, the clock leaf it would need and the scan chain change are not used, and the scan chains and their shift simulation are those of the base.
 

@@ -147,10 +147,6 @@ read_mode func 1
 set_flow_limits
 set_slvt_limits
 legalize
-# The incremental router watches every edit from here on; it needs every
-# cell placed. The patch's own edits and this first legalization came before
-# it, so their nets are marked below.
-global_route -start_incremental
 estimate
 slack_line "patch legalized"
 report_check_types -max_slew -max_capacitance
@@ -193,9 +189,6 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# The patch session's edits were made before the router was watching, so
-# one pin of every changed net is connected again, which marks the net for
-# the incremental router.
 set wired 0
 dict for {name net} $touched {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -203,35 +196,24 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
     incr wired
   }
-  if {[llength [$net getITerms]] > 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
 puts $report "changed: $changed, moved: $moved"
 puts $report "nets routed again: [dict size $touched], wires removed: $wired"
-global_route -end_incremental -verbose -congestion_report_file $build/reports/congestion_eco.rpt
-proc unguided_nets {touched} {
-  set unguided 0
-  dict for {name net} $touched {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {![llength [$net getGuides]]} { incr unguided }
-  }
-  return $unguided
-}
-# If the incremental router leaves a changed net without a guide, the block
-# is routed globally afresh, as in the post-route stage.
-set unguided [unguided_nets $touched]
-if {$unguided} {
-  puts "eco_place: $unguided changed nets have no guide after the incremental route; the block is routed globally again"
-  global_route -verbose -congestion_report_file $build/reports/congestion_eco_full.rpt
-  set unguided [unguided_nets $touched]
+
+# guides
+# The route session routes every net again on its guides. An incremental
+# global route of the changed nets took 11 minutes in eco-6 and left 767 of
+# them without a guide, after which the block was routed globally anyway, so
+# the block is routed globally afresh at once (about a minute).
+global_route -verbose -congestion_report_file $build/reports/congestion_eco.rpt
+set unguided 0
+dict for {name net} $touched {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} { incr unguided }
 }
 if {$unguided} { error "eco_place: $unguided changed nets have no guide" }
 global_connect
-
 close $report
 
 # The patched and placed database, with guides for every net, for the route
