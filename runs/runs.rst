@@ -35,4 +35,5 @@ final-5     a37abcf      make build, post-route     +1.95     0          -47.5  
 eco-4       a37abcf      proved ECO on final-5      -908.3    n/a        -45.4     0           0      +1,362 / -1,102 cells
 final-6     a37abcf      gates timed in shift       +27.2     0          -5.3      0           0      125,517 cells
 eco-5       a37abcf      ECO on final-6, placement  +9.42     n/a        +5.37     n/a         n/a    not routed
+final-7     a37abcf      hold stage, sign-off       +27.2     0          +5.0      0           0      125,517 cells
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================

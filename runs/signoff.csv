@@ -5,10 +5,10 @@ handloom,core_area_um2,42395.7
 handloom,die_area_um2,44231.6
 handloom,excepted_endpoints,946
 handloom,exceptions,11
-handloom,hold_slack_ns,-0.005292
+handloom,hold_slack_ns,0.005027
 handloom,max_delays_ns,0.943
 handloom,period_ns,0.943
-handloom,power_mw,54.2481
+handloom,power_mw,54.2479
 handloom,setup_slack_ns,0.027163
 handloom,synth_cells,68584
 handloom,timed_endpoints,117492
