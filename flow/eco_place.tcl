@@ -213,6 +213,19 @@ dict for {name net} $touched {
   if {![llength [$net getGuides]]} { incr unguided }
 }
 if {$unguided} { error "eco_place: $unguided changed nets have no guide" }
+# A net that a substitution left with its driver alone keeps the base's
+# guides, which no longer reach a load, and the detailed router stops on
+# them (DRT-0222 at _077291_/Y and _097295_/Y in eco-6). Such nets lose their
+# guides; the router has nothing to route on them.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} continue
+  if {![llength [$net getGuides]]} continue
+  $net clearGuides
+  incr cleared
+}
+puts $report "guides cleared on $cleared nets with one pin"
 global_connect
 close $report
 
