@@ -5,9 +5,9 @@
 # without access point) at pins of untouched nets, the same pins in the same
 # order whatever the change (runs repair-1 and eco-1), each retry costing a full
 # pin-access pass, and -no_pin_access crashes in the guide processing. So every
-# signal wire is removed and the whole block is routed again on its guides:
-# the touched nets on their new guides, the others on the base's. Placement,
-# the tree's cells and the pins are those of the base.
+# signal wire is removed and the whole block is routed again on the guides
+# that the placement session's global route gave every net. Placement, the
+# tree's cells and the pins are those of the base.
 source flow/platform.tcl
 read_views 0
 read_db $build/eco_placed.odb
