@@ -130,7 +130,7 @@ The chip balances the spine against the block's clock insertion, from the ``clk`
      - 250.4 ps
      - 50.2 ps
 
-The routed layout of run final-6 reads 424.8 ps of insertion at SS (skew 77.7 ps) and 280.0 ps at FF (skew 57.5 ps) in our own clock-tree check on sign-off's extraction, and sign-off's mean register clock arrival is 347.7 ps at SS; the chip balances its spine against these. The insertion at SS is over the limit. Note that routing adds to the tree stage's figures. On the earlier floorplan the insertion at SS grew from 398.5 ps at the tree stage to 520.5 ps at global routing (run route-2), and final-2 measured 539.4 ps. The figure of the final layout is in the README's table, and the Liberty models carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
+The routed layouts of runs final-6 and final-7 (the same tree: the hold stage of final-7 changes no clock cell and no wire) read 424.8 ps of insertion at SS (skew 77.7 ps) and 280.0 ps at FF (skew 57.5 ps) in our own clock-tree check on sign-off's extraction, and sign-off's mean register clock arrival is 347.7 ps at SS; the chip balances its spine against these. The insertion at SS is over the limit. Note that routing adds to the tree stage's figures. On the earlier floorplan the insertion at SS grew from 398.5 ps at the tree stage to 520.5 ps at global routing (run route-2), and final-2 measured 539.4 ps. The figure of the final layout is in the README's table, and the Liberty models carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
 
 Port budgets
 ============
@@ -248,7 +248,7 @@ The pad matters. Run ir-1 read the final-2 layout twice with the macro power abo
      - 1.91%
      - 1.34%
 
-With pads the block uses 95% of the VDD budget and 67% of the VSS budget. The chip's own drop down to the bumps adds to the block's, so the chip's share of the limit is what the block leaves. Final-2 had its M7 to M9 straps at a 20 um pitch. The grid has been built at 10 um since run ir-1. On it, run final-6 reads 5.9 mV, 0.84% of VDD on the worse rail, so the block uses under half of its 2% budget. The final figure is in the README's table. Every power and IR figure rests on the typical-only SRAM views and is an estimate.
+With pads the block uses 95% of the VDD budget and 67% of the VSS budget. The chip's own drop down to the bumps adds to the block's, so the chip's share of the limit is what the block leaves. Final-2 had its M7 to M9 straps at a 20 um pitch. The grid has been built at 10 um since run ir-1. On it, runs final-6 and final-7 read 5.9 mV, 0.84% of VDD on the worse rail, so the block uses under half of its 2% budget. The final figure is in the README's table. Every power and IR figure rests on the typical-only SRAM views and is an estimate.
 
 Scan
 ====
@@ -266,7 +266,7 @@ Lane count
    * - ``LANES``
      - What was run
    * - 3
-     - The delivered configuration: synthesis, placement, routing and GDS (runs synth-1 to final-2, and place-4 onward on the new floorplan), the full sign-off, which has not passed yet, and every bench run
+     - The delivered configuration: synthesis, placement, routing and GDS (runs synth-1 to final-2, and place-4 onward on the new floorplan), the full sign-off (SIGNOFF PASS at the release bars on run final-7, with clock insertion open in our own check), and every bench run
    * - 4
      - Synthesis (90,003 cells) and placement on the RTL of commit ``d7f166e`` (runs synth-1 and place-1). The current RTL elaborates at four lanes in Yosys. Nothing else was run
    * - 5
@@ -297,4 +297,4 @@ Views handed over
 
 Each timing model is written in a session of its own, because with several corners loaded the fast model took the slow clock-to-output. The models are written from the functional constraints without their port drivers, because the model writer counts the clock pin's driving cell into every arc. The SDC files keep the drivers of the table above. The SRAM macros have only a typical Liberty view, derated by 10% for timing, so every timing figure through them, the models included, is an estimate.
 
-The hand-off rule has been run on the final-2 layout only, as a check of the rule, and its ECO part on the same layout standing in for the ECO database. The views of the new floorplan and of the ECO revision wait for their final databases.
+``make handoff-base`` ran on the layout of run final-7 and wrote every view above under ``build/flow/handoff/``. Its timing models give the clock pin ``clk`` a clock-tree path of 302.7 to 394.0 ps at SS and 197.9 to 261.7 ps at FF, and ``ring_clk`` 110.0 to 170.3 ps at SS and 77.9 to 116.6 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path``). The ECO revision's views were written by the same rule from the layout of run eco-6 under ``build/eco/flow/handoff/`` (``clk`` 305.6 to 398.7 ps at SS, 199.3 to 264.7 ps at FF); that layout is not signed off (setup, slew and the size goal of the ECO are open, see the README), so its views are for reference only.

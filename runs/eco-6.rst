@@ -65,7 +65,13 @@ another master, 4 moved (0.003%), no macro moved: PASS.
                       of lane 0; 139 of 58579 endpoints miss, by 10.18 ns in all
                       setup/func/TT: -0.000798 ns, 1 endpoint
 
-EOF_GOALS_PLACEHOLDER
+   FAIL  goals        3 of 4 items passed; cells_net_added: 422 (at most 360),
+                      cells_moved_pct 0.0032 (at most 1.0) passed
+   SIGNOFF FAIL handloom_eco (not signed off): 26 passed; failed: slack, electrical, goals
+
+Figures: 68,700 synthesized cells, 831,470 um of wire (base 783,375), 54.362 mW, setup
+-296.1 ps, hold +4.3 ps. The three failed items now stand in ``signoff/pending`` as
+``handloom_eco:slack``, ``handloom_eco:electrical`` and ``handloom_eco:goals``.
 
 The worst path runs through ten cells of the patch's copied cone. Routed, its nets carry far
 more wire than the placement estimate gave them: ``_049832_`` (a base net that the patch gave

@@ -74,7 +74,7 @@ RVT copies were skipped after the LVT ones. With each flavor's guard renamed
 chain) over 950 cycles of 10 ns. Only the clock-tree check fails, on insertion, which stands in
 ``signoff/pending``.
 
-The layout picture ``runs/layout.png`` is this run's GDS.
+The layout picture ``runs/layout.png`` is this run's GDS; run clean-1 made the same picture from its own GDS (same DEF, byte for byte).
 
 Release run
 -----------

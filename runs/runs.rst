@@ -36,4 +36,7 @@ eco-4       a37abcf      proved ECO on final-5      -908.3    n/a        -45.4  
 final-6     a37abcf      gates timed in shift       +27.2     0          -5.3      0           0      125,517 cells
 eco-5       a37abcf      ECO on final-6, placement  +9.42     n/a        +5.37     n/a         n/a    not routed
 final-7     a37abcf      hold stage, sign-off       +27.2     0          +5.0      0           0      125,517 cells
+eco-6       a37abcf      ECO on final-7, sign-off   -296.1    -10,180    +4.3      0           0      +1,523 / -1,101 cells
+eco-7       a37abcf      ECO, scaled estimate       -220.9    n/a        +5.03     n/a         n/a    764 buffers, stopped
+clean-1     a37abcf      make signoff, empty build  +27.2     0          +5.0      0           0      125,517 cells (= final-7)
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
