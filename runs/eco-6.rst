@@ -73,6 +73,15 @@ Figures: 68,700 synthesized cells, 831,470 um of wire (base 783,375), 54.362 mW,
 -296.1 ps, hold +4.3 ps. The three failed items now stand in ``signoff/pending`` as
 ``handloom_eco:slack``, ``handloom_eco:electrical`` and ``handloom_eco:goals``.
 
+Excerpts of sign-off's reports (``build/signoff/handloom_eco``)::
+
+   timing/func/SS/setup.rpt  worst in group clk: gen_lane[0].u_lane.record_context[643] to
+                             gen_lane[0].u_lane.record_context[769], slack -0.2961 ns
+   timing/func/FF/hold.rpt   worst in group clk: gen_lane[1].u_lane.writeback_context[105] to
+                             gen_lane[1].u_lane.gen_staging[3].context_register[48]/SI, +0.0043 ns
+   ir/VDD.log                Worstcase IR drop: 5.90e-03 V, Percentage drop: 0.84 %
+   ir/VSS.log                Worstcase IR drop: 5.68e-03 V, Percentage drop: 0.81 %
+
 The worst path runs through ten cells of the patch's copied cone. Routed, its nets carry far
 more wire than the placement estimate gave them: ``_049832_`` (a base net that the patch gave
 new loads) 26.9 fF routed against 7.7 fF of estimated wire, ``eco_net_39`` 24.6 against 7.6,
@@ -100,3 +109,14 @@ kept. What limits the ECO is the patch itself: 122 of the 297 changed endpoints 
 proof of the substituted patch and were copied whole from the ECO netlist, which is deep,
 unsized logic that the stage places by pin centres in a full region. A fix needs a smaller
 patch (more substitutions that the proof accepts) or timing-driven placement of the copies.
+
+Own checks of the ECO revision (``make eco-own-checks``): four-state reset check PASS, SLVT
+0.16% PASS, clock tree at SS 429.8 ps of insertion (FAIL, limit 350) and 79.8 ps of skew, at FF
+283.1 and 59.1 ps (PASS); scan shift flushed all 32 chains over 950 cycles of 10 ns (PASS).
+
+Release run: ``signoff run signoff/handloom_eco.toml --release -D base=build/flow --out
+build/signoff/release_handloom_eco``::
+
+   SIGNOFF FAIL handloom_eco (not signed off): 27 passed; failed: slack, electrical, goals
+
+At the release bars the pending rows do not hold, so the three open items fail.

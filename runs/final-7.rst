@@ -63,6 +63,15 @@ placed cells                          125,517             125,517
 routing markers, DRC, LVS             0, 0, clean         0, 0, clean
 ====================================  ==================  ==================
 
+Excerpts of sign-off's reports (``build/signoff/handloom``)::
+
+   timing/func/SS/setup.rpt  worst in group clk: egress_tready (input port) to
+                             u_event.order_count[5], slack +0.0272 ns
+   timing/func/FF/hold.rpt   worst in group clk: gen_lane[1].u_lane.writeback_context[105] to
+                             gen_lane[1].u_lane.gen_staging[3].context_register[48]/SI, +0.0050 ns
+   ir/VDD.log                Worstcase IR drop: 5.89e-03 V, Percentage drop: 0.84 %
+   ir/VSS.log                Worstcase IR drop: 5.30e-03 V, Percentage drop: 0.76 %
+
 LVS and DRC pass with the eight RVT cells and the RVT fillers beside LVT cells.
 
 Own checks (``make own-checks``): four-state reset check PASS, SLVT 0.05% PASS, utilization

@@ -9,72 +9,95 @@ SRAM macros.
 
 ## Targets and results
 
-![layout of run final-6](runs/layout.png)
+![layout of runs final-7 and clean-1](runs/layout.png)
 
-Status: **not signed off.** The last sign-off of the base revision is run final-6 (RTL
-`a37abcf`, flow scripts at commit `6ac2fb5`, figures in `runs/signoff.csv`), built by make
-at the pinned 6 threads: SIGNOFF OPEN with 27 checks passed, among them DRC, LVS, routing,
-equivalence, rtl, crossings, the netlist benches, electrical, clocks, power and IR. What is left
-is hold on one functional path at FF (-5.3 ps, `gen_lane[1].u_lane.record_context[720]` to
-`record_context[816]`, 2 endpoints) and clock insertion in our own check; each stands in
-`signoff/pending` with its figure, cause and attempts. Final-6 is not a run from an empty build/:
-synthesis through global route were built earlier by make from the same committed scripts (run
-route-5), and detailed routing, the post-route stage, finish and GDS by make in runs final-5
-and final-6, except the post-route stage's last two sessions in final-6, which ran by hand with
-make's settings after a fix to the stage. The ECO revision (run eco-4, on final-5's layout) passes 27 checks,
-equivalence and the [frozen] table among them, and fails setup and slew in the patch's cones;
-release 1.0 is not made.
+Status: **not signed off.** The base revision's last sign-off is run final-7 (RTL `a37abcf`,
+flow scripts at commit `334b481`, figures in `runs/signoff.csv`), built by make at the pinned
+6 threads: every check of `signoff run signoff/handloom.toml` passes, setup and hold in every
+mode and corner among them. Its first run ended SIGNOFF FAIL only because the pending row for
+slack had nothing left to cover; the row is gone. What keeps the design from being signed off
+is clock insertion in our own clock-tree check (424.8 ps at SS against 350 ps), which stands in
+`signoff/pending` with its figure, cause and attempts. Run clean-1 rebuilt the
+base from an empty build/ with `make signoff` on a fresh clone and gave the same figures to the
+last digit: SIGNOFF PASS with 27 checks, and every own check but clock insertion passing (see
+"Building and testing" for what that run did and did not cover). The ECO revision (run eco-6,
+on final-7, ECO scripts at commit `127afc9`) is not signed off: equivalence, the [frozen]
+table, the move check, LVS, DRC and routing pass, but setup misses by 296.1 ps at SS in the
+patch's cones, 258 pins are over the slew limit and the patch is over its size goal (422 cells
+net added against at most 360); the three stand in `signoff/pending`. `signoff run --release`
+gives SIGNOFF PASS for the base (29 checks, on final-7) and SIGNOFF FAIL for the ECO revision
+(27 checks passed; slack, electrical and goals failed, since the release bars leave nothing open).
+Release 1.0 is therefore not made.
 
-| target (the specification's) | final-2 (sign-off) | final-6 (sign-off) |
-|---|---|---|
-| core clock 1.06 GHz (943 ps), setup at SS | -180.6 ps, 1,503 endpoints | +27.2 ps, met |
-| hold, 8 ps uncertainty, SS to FF | -53.6 ps FF (func), -71.3 ps SS (shift) | -5.3 ps FF, 2 endpoints (one path into `record_context[816]`, in both modes); scan_in paths met |
-| reset removal (shift) | -23 ps | met |
-| clock insertion at most 350 ps (own check) | 539.4 ps SS, 371.3 ps FF | 424.8 ps SS, 280.0 ps FF (open) |
-| clock skew at most 80 ps (own check) | 153.5 ps SS, 110.5 ps FF | 77.7 ps SS, 57.5 ps FF |
-| clock-pin slew at most 60 ps at TT | 125.7 ps, 23 pins | 43.1 ps worst, met |
-| port-register skew at most 47.15 ps | 62.6 ps | 37.5 ps |
-| slew, capacitance, fanout | 1,121 pins over 250 ps | none over |
-| routing, DRC, LVS | clean | clean (0 markers) |
-| static IR drop at most 2% (bump pads) | 3.26% VDD, 2.08% VSS | 0.84% (5.9 mV), worst rail |
-| header rate, 3 bytes per cycle at three lanes | 3.0000 | 3.0000 (bench `test=workload`) |
-| outline at most 44,723 um2, 3:2 | 257.202 x 173.880 um (1.479) | 257.580 x 171.720 um, 44,231 um2 (1.500) |
-| starting utilization 52% (own check) | 52.00% | 52.59% |
-| SLVT at most 32% of cells (own check) | 0% | 0.05% |
-| scan chains of at most about 1,000 flops | 32 chains | 32 chains, 334 to 886 flops, all flushed (own check) |
-| bench, coverage, mutants | 12 runs; mutants 25 of 30 | 12 runs, 98.1% lines, 97.7% branches; mutants 26 of 30 |
-| power on the workload | 48.4 mW | 54.2 mW |
-| placed cells | 96,619 | 125,517 |
+| target (the specification's) | final-2 (sign-off) | final-7 and clean-1, base (sign-off) | eco-6, ECO revision (sign-off) |
+|---|---|---|---|
+| core clock 1.06 GHz (943 ps), setup at SS | -180.6 ps, 1,503 endpoints | +27.2 ps, met | -296.1 ps, 139 endpoints (open); -0.8 ps at TT |
+| hold, 8 ps uncertainty, SS to FF | -53.6 ps FF (func), -71.3 ps SS (shift) | +5.0 ps FF, +12.7 ps TT, +23.1 ps SS, both modes, met | +4.3 ps FF, +13.0 ps TT, +23.8 ps SS, met |
+| reset removal (shift) | -23 ps | met | met |
+| clock insertion at most 350 ps (own check) | 539.4 ps SS, 371.3 ps FF | 424.8 ps SS, 280.0 ps FF (open) | 429.8 ps SS, 283.1 ps FF (open) |
+| clock skew at most 80 ps (own check) | 153.5 ps SS, 110.5 ps FF | 77.7 ps SS, 57.5 ps FF | 79.8 ps SS, 59.1 ps FF |
+| clock-pin slew at most 60 ps at TT | 125.7 ps, 23 pins | 43.1 ps worst, met | 44.2 ps worst, met |
+| port-register skew at most 47.15 ps | 62.6 ps | 37.5 ps | 37.7 ps |
+| slew, capacitance, fanout | 1,121 pins over 250 ps | none over | 258 pins over at SS, worst 422.5 ps (open) |
+| routing, DRC, LVS | clean | clean (0 markers) | clean (0 markers) |
+| static IR drop at most 2% (bump pads) | 3.26% VDD, 2.08% VSS | 0.84% (5.9 mV), worst rail | 0.84% (5.9 mV) |
+| header rate, 3 bytes per cycle at three lanes | 3.0000 | 3.0000 (bench `test=workload`) | 3.0000 |
+| outline at most 44,723 um2, 3:2 | 257.202 x 173.880 um (1.479) | 257.580 x 171.720 um, 44,231 um2 (1.500) | the base's |
+| starting utilization 52% (own check) | 52.00% | 52.59% | the base's |
+| SLVT at most 32% of cells (own check) | 0% | 0.05% | 0.16% |
+| scan chains of at most about 1,000 flops | 32 chains | 32 chains, 334 to 886 flops, all flushed (own check) | 32 chains, all flushed (own check) |
+| bench, coverage, mutants | 12 runs; mutants 25 of 30 | 12 runs, 98.1% lines, 97.7% branches; mutants 26 of 30 | ECO bench passes; mutants 26 of 30 |
+| ECO disturbance: at most 1% of cells moved, about 120 gates a lane | | | 4 cells moved (0.003%); 422 cells net added against at most 360 (open) |
+| power on the workload | 48.4 mW | 54.2 mW | 54.4 mW |
+| placed cells | 96,619 | 125,517 (8 of them RVT, from the hold stage) | 125,939 |
 
 The design is flat, so there is no flat-timing script across a hierarchy: the sign-off's own
 timing of the whole layout is the only timing.
 
-The post-route stage (`flow/route_repair.tcl`, `make route-repair`) is now in the chain to
-`final.odb`. On the extraction of the routed design it repairs shift hold one corner a session,
-with the clock gates timed as sign-off times them (`flow/icg_views.tcl`: the platform's views
-leave every register behind a clock gate untimed with scan_en at 1, which is why final-4 and
-final-5 missed scan_in hold by 47 ps), then clones clock gates and enlarges tree buffers over
-their slew bounds, repairs slew, setup and functional hold at a 20 ps margin, and routes the
-whole block again on its guides (0 markers, 50 minutes in final-6), because the incremental
-detailed route stopped on DRT-1231 at untouched pins (run repair-1). The hold repair put 18,632
-buffers into the scan chains at FF; that is what the missing shift timing had been hiding.
+The layout is finished by two stages after detailed routing. The post-route stage
+(`flow/route_repair.tcl`, `make route-repair`) repairs shift hold one corner a session, with the
+clock gates timed as sign-off times them (`flow/icg_views.tcl`), clones clock gates and enlarges
+tree buffers over their slew bounds, repairs slew, setup and functional hold at a 20 ps margin,
+and routes the whole block again on its guides, because the incremental detailed route stopped
+on DRT-1231 at untouched pins (run repair-1). That new route moves hold by up to some 25 ps, so
+the hold stage (`flow/hold_swap.tcl`, `make hold-swap`) follows: on the extraction of the routed
+block it gives LVT cells on paths short of hold at FF their RVT twins, which have the same
+footprint and pins, so no wire changes, and takes a swap back if setup through the cell at SS
+falls under 10 ps. In final-7 it made 8 cells RVT and took the last miss of final-6 (-5.3 ps)
+to +5.0 ps.
+
+Known weakness: the extraction reader drops the parasitics of every net that has the name of a
+cell (the tree's leaf and balance buffers drive nets named as they are), so the post-route
+stage's sessions time 2,769 nets, most of them clock nets beside the registers, with no wire.
+The hold stage and the finish stage rename those nets apart before they extract, and the hold
+stage's session read final-6's miss at -5.29 ps, as sign-off did; the post-route stage has not
+been changed, since a change there means a new route of the block, and its repair is judged by
+the hold stage and sign-off after it.
 
 The functional ECO (the stricter framing rule) is specified in "handloom ECO: stricter framing
 rule" and lives as a patch in `eco/` that make applies to a copy under `build/eco/src`. Its
 bench (12 runs) and mutants (26 of 30) pass under `signoff/handloom_eco.toml`. The physical ECO
-stage (`flow/eco.tcl`, `flow/eco_route.tcl`, `make eco-finish`) finds its patch by simulation
-and now proves it: every endpoint that the patch reaches is proved against the ECO netlist by
-SAT (Yosys `equiv_simple`), and what the proof rejects is copied whole from the ECO netlist
-(`flow/eco_proof.tcl`, seen to fail on a bad case in CI). Run eco-4 took final-5's layout:
-1,362 cells added and 1,102 removed (net +260, goal at most 360), one cell moved (0.0008%, own
-move check PASS), routed clean, [frozen] and equivalence PASS; but setup misses by 908 ps at SS
-and 988 pins are over the slew limit in the patch's own cones, because the stage's repair timed
-the new nets by wire-load models. The stage now estimates the new nets from placement before its
-repair (commit `fc038a4`); that version, tried on final-6 as far as placement (run eco-5), found 47 slew violations and
-repaired them with 58 buffers, and ended at +9.4 ps setup and +5.4 ps hold at its parasitics,
-but the ECO layout has not been made
-again with it. `make handoff` and release 1.0 (`signoff run --release`) have not been run, since
-both revisions have open items.
+stage runs three sessions on the routed base: `flow/eco.tcl` finds the patch by simulation and
+proves every endpoint it reaches against the ECO netlist by SAT (Yosys `equiv_simple`), copying
+whole what the proof rejects (`flow/eco_proof.tcl`, seen to fail on a bad case in CI);
+`flow/eco_place.tcl` places, legalizes and repairs the new cells on the base extraction with
+each new net estimated from placement, and routes the block globally; `flow/eco_route.tcl`
+routes every net again on its guides; then the hold stage and finish. Run eco-6 on final-7:
+1,523 cells added and 1,101 removed, 4 cells moved (0.003%, own move check PASS), routed with
+0 violations; sign-off passes frozen, equivalence, LVS, DRC, routing, power and IR and fails
+setup (-296.1 ps at SS, 139 endpoints; -0.8 ps at TT) and slew (258 pins at SS, worst 422 ps),
+all in the patch's cones, and the size goal (422 cells net added against at most 360, about
+205 from the patch and 217 from the repair's buffers). SIGNOFF FAIL with 26 checks passed; the
+three items stand in `signoff/pending`.
+
+What limits the ECO: 122 of the 297 changed endpoints fail the proof of the substituted patch
+and are copied whole from the ECO netlist, deep unsized logic that the stage places at pin
+centres in a full lane region. Routed, those nets carried 1.64 times the estimated wire
+capacitance (eco-6); scaling the estimate by 2.0 (eco-7) left the repair at -221 ps after 764
+buffers, twice the size budget, so it was not kept. The attempts: wire-load timing of the new
+nets (eco-4, -908 ps), the per-net placement estimate (eco-6, -296 ps), the scaled estimate
+(eco-7, placement only). A smaller patch or timing-driven placement of the copies is what is
+left to try.
 
 The lane count was set from the first synthesis: 90,003 cells at four lanes and 71,804 at three,
 and three lanes come nearest the planned 50,000 placed cells (run synth-1). The macro count is
@@ -104,17 +127,28 @@ hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) under
 The runs since place-4 were made stage by stage with make at the pinned 6 threads; runs final-3,
 repair-1, eco-1 and final-4 ran the stage scripts directly on copies of the routed database with
 the settings that make exports, and in final-6 the post-route stage's func and route sessions ran
-by hand with make's settings after a fix to the stage. A `make signoff` from an empty build/ has
-not been run on this revision. `make signoff` builds the base to GDS, signs it off with our own
-checks, then runs the ECO stage on the routed base (`make eco-signoff`: move check, sign-off of
-the ECO revision, our own checks on it).
+by hand with make's settings after a fix to the stage. Final-7 was made by make, which reused
+final-6's stages up to the post-route stage. In eco-6 the ECO's placement and route sessions
+ran by hand with make's settings after two fixes to the placement session, and make ran the
+rest; eco-7 ran the placement session by hand only. Run clean-1 is the one `make signoff` from
+an empty build/: a fresh clone at commit `334b481`, started at 12:57 at 6 threads; the base reached GDS at 15:37 and its
+sign-off and own checks ended by 16:20 (SIGNOFF PASS, figures equal to final-7). Two changes
+were pulled into that clone while it ran, before the steps that read them: the scan check's
+model fix (`e1360c6`, before the own checks) and the ECO placement fixes (`06ac0c4` to
+`6d851b0`, before the ECO stage); no file that a base stage reads changed. The run's ECO half
+was still routing when this revision was landed, so its ECO figures are those of eco-6.
+`make signoff`
+builds the base to GDS, then signs it off with our own checks and, side by side, runs the ECO
+stage on the routed base (`make eco-signoff`: move check, sign-off of the ECO revision, our own
+checks on it; its output is shown at the end from `build/eco/signoff.log`).
 
 | target | what it does |
 |---|---|
 | `make bench`, `make bench-one TEST=name` | the top-level bench under Verilator |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | flow stages through placement |
 | `make cts`, `global-route`, `detail-route`, `finish`, `gds` | flow stages to GDS (the tree stage runs `flow/clock_gates.tcl`, then `flow/cts.tcl`; global route reads the shift-hold stage, `flow/shift_hold.tcl`) |
-| `make route-repair` | post-route repair on the routed design and a full new route on the guides; `finish` reads its result |
+| `make route-repair` | post-route repair on the routed design and a full new route on the guides |
+| `make hold-swap` | hold by threshold voltage on the routed design (LVT to RVT, no wire changes); `finish` reads its result |
 | `make eco-finish`, `eco-moves`, `eco-signoff` | the physical ECO on the routed base, its move check, its sign-off |
 | `make eco-proof-cases` | the ECO patch's proof on a good and a bad case (in CI) |
 | `make own-checks` | four-state reset check, SLVT share, utilization, clock tree, scan shift |
