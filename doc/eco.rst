@@ -278,4 +278,4 @@ Since the route session routes every net again, the base flow's hold stage (``fl
 
 No flop is added: the smuggling flag is context bit 12, which the base already carries, so the flop budget of one per lane, the clock leaf it would need and the scan chain change are not used, and the scan chains and their shift simulation are those of the base.
 
-Run eco-1 tried the stage on the routed database of final-3: the patch added 479 cells and removed 361, every endpoint then matched, and legalization moved 29 of 98,796 cells (0.03%). Repair there also added 2,332 hold buffers, mostly for hold that final-3 itself misses, which would break the size goal; on a base that meets hold the repair is expected to be small, but that has not been run. The full route of eco-1 was stopped after its pin access. Run eco-2 ran the stage on final-4: 479 cells added and 367 removed, no cell moved, and 568 repair buffers (539 of them for hold) on top, which puts the net added cells at 680 against the goal of 360. It routed clean and moved no cell, and [frozen] passed, but the sign-off's equivalence check found 353 of 27,799 registers whose next state differs from the ECO netlist: the stage's simulation on 16 random words accepted substitutions and reused nets that are not equal everywhere. The patch was therefore wrong. The stage now proves its patch (above). Run eco-3 ran the proved stage on final-4 as far as the patch: the proof rejected 122 of the 297 endpoints that simulation had matched, all lane registers that sign-off's equivalence had named, copied them whole, and sign-off's equivalence then passed on the patched database (net +256 cells). Run eco-4 ran the whole stage on final-5 and signed the result off: equivalence, [frozen], LVS, DRC, routing and both goals passed (one cell moved, 0.0008%; net +260 cells against 360), but setup missed by 908 ps at SS and 988 pins were over the slew limit, all in the copied cones, because the repair timed the new nets by wire-load models. The stage now gives every net the placement estimate before its repair and reads the base extraction over it; the ECO layout has not been made again with that, so the ECO revision still has no signed-off layout.
+Run eco-1 tried the stage on the routed database of final-3: the patch added 479 cells and removed 361, every endpoint then matched, and legalization moved 29 of 98,796 cells (0.03%). Repair there also added 2,332 hold buffers, mostly for hold that final-3 itself misses, which would break the size goal; on a base that meets hold the repair is expected to be small, but that has not been run. The full route of eco-1 was stopped after its pin access. Run eco-2 ran the stage on final-4: 479 cells added and 367 removed, no cell moved, and 568 repair buffers (539 of them for hold) on top, which puts the net added cells at 680 against the goal of 360. It routed clean and moved no cell, and [frozen] passed, but the sign-off's equivalence check found 353 of 27,799 registers whose next state differs from the ECO netlist: the stage's simulation on 16 random words accepted substitutions and reused nets that are not equal everywhere. The patch was therefore wrong. The stage now proves its patch (above). Run eco-3 ran the proved stage on final-4 as far as the patch: the proof rejected 122 of the 297 endpoints that simulation had matched, all lane registers that sign-off's equivalence had named, copied them whole, and sign-off's equivalence then passed on the patched database (net +256 cells). Run eco-4 ran the whole stage on final-5 and signed the result off: equivalence, [frozen], LVS, DRC, routing and both goals passed (one cell moved, 0.0008%; net +260 cells against 360), but setup missed by 908 ps at SS and 988 pins were over the slew limit, all in the copied cones, because the repair timed the new nets by wire-load models. The stage now gives every net the placement estimate before its repair and reads the base extraction over it; the ECO layout has not been made again with that, so the ECO revision still has no signed-off layout. Run eco-6 ran the three sessions on final-7, which meets hold: the legalized patch read -427 ps before repair with the per-net estimate, +20.5 ps after two rounds; 1,523 cells added and 1,101 removed (net +422 against 360), 4 cells moved (0.003%), routed with no violation; equivalence, [frozen], LVS, DRC and routing passed, and setup (-296.1 ps at SS), slew (258 pins) and the size goal failed, all in the copied cones, whose routed nets carried 1.64 times their estimated wire capacitance. Run eco-7 scaled the estimate by 2.0 and stopped at placement: the repair added 764 buffers and still read -221 ps. What limits the revision is the 122 endpoints copied whole; the three items stand in ``signoff/pending``.
