@@ -93,6 +93,9 @@ ECO_HOLD_MARGIN_PS = 5
 # Setup margin of the functional ECO's repair: a new net is timed by the
 # placement estimate until it is routed, and its route is longer.
 ECO_SETUP_MARGIN_PS = 20
+# Rounds of the ECO patch's refinement by SAT counterexamples (flow/eco.tcl)
+# before the endpoints that the proof still rejects are copied whole
+ECO_REFINE_ROUNDS = 4
 # Hold margin of the shift mode's repair on placement parasitics
 # (flow/shift_hold.tcl): scan_in into the first SI missed by 52.9 ps and the
 # chains by less after routing (final-3); 25 ps put 6,614 buffers in (+1.9%).

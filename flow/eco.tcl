@@ -846,6 +846,118 @@ set failed [prove $keys patch]
 puts $report "proof: [llength $keys] endpoints reached by the patch, [llength $failed] not proved"
 flush $report
 
+# refinement by counterexamples
+# A rejected endpoint has reused a net that agrees with the ECO netlist on
+# every random word but not in some rare condition. SAT gives one such
+# condition for each rejected endpoint, and 63 of them at a time go into the
+# words as one more word. The rejected endpoints are then patched again from
+# nets that also agree there. Only what the proof still rejects after
+# ECO_REFINE_ROUNDS rounds is copied whole below.
+proc counterexamples {failed tag} {
+  global build
+  set script [open $build/eco_cex_$tag.ys w]
+  puts $script "read_verilog $build/eco_proof_gold.v $build/eco_proof_gate.v"
+  puts $script "miter -equiv -flatten -make_outputs -ignore_gold_x gold gate miter"
+  puts $script "hierarchy -top miter"
+  foreach index $failed { puts $script "sat -prove gold_e$index gate_e$index -show-inputs" }
+  close $script
+  set log $build/eco_cex_$tag.log
+  if {[catch {exec -ignorestderr yosys -q -l $log -s $build/eco_cex_$tag.ys} message]} {
+    error "eco refinement: Yosys stopped: $message"
+  }
+  set file [open $log]
+  set examples {}
+  set proved 0
+  while {[gets $file line] >= 0} {
+    if {[string match "*SAT proof finished - model found: FAIL!*" $line]} {
+      lappend examples {}
+    } elseif {[string match "*SAT proof finished - no model found*" $line]} {
+      incr proved
+    } elseif {[llength $examples] && [regexp {^\s*\\in_(s\d+)\s+(\d+)\s} $line -> port value]} {
+      set example [lindex $examples end]
+      dict set example $port $value
+      lset examples end $example
+    }
+  }
+  close $file
+  if {[llength $examples] + $proved != [llength $failed]} {
+    error "eco refinement: [llength $failed] endpoints asked, [llength $examples] counterexamples and $proved proofs in $log"
+  }
+  return [list $examples $proved]
+}
+
+proc add_words {examples} {
+  global source_words words
+  for {set first 0} {$first < [llength $examples]} {incr first 63} {
+    set chunk [lrange $examples $first [expr {$first + 62}]]
+    dict for {key values} $source_words {
+      set value [random_word]
+      if {[dict exists $::proof_sources $key]} {
+        set port [dict get $::proof_sources $key]
+        set bit 0
+        foreach example $chunk {
+          if {[dict exists $example $port]} {
+            set mask [expr {1 << $bit}]
+            set value [expr {[dict get $example $port] ? ($value | $mask) : ($value & ~$mask)}]
+          }
+          incr bit
+        }
+      }
+      lappend values $value
+      dict set source_words $key $values
+    }
+    incr words
+  }
+}
+
+set refine_rounds $::env(ECO_REFINE_ROUNDS)
+for {set round 1} {$round <= $refine_rounds && [llength $failed]} {incr round} {
+  lassign [counterexamples $failed refine_$round] examples proved
+  add_words $examples
+  set eco_driver [simulate eco]
+  read_layout
+  name_layout_registers
+  set db_driver [simulate db]
+  index_layout_words
+  changed_endpoints
+  set shown 0
+  foreach index $failed {
+    set key [lindex $keys $index]
+    lassign $key cell pin
+    set net [expr {$cell eq "port" ? $pin : [dict get $db_pins($cell) $pin]}]
+    if {$db_words($net) ne [dict get $wanted $key]} { incr shown }
+  }
+  puts $report "refinement round $round: [llength $examples] counterexamples ($proved rejected endpoints proved by sat alone), $words words, $shown of [llength $failed] rejected endpoints now differ in the words"
+
+  array unset mapped
+  set released [dict create]
+  set added_before [llength $added]
+  foreach index $failed {
+    set key [lindex $keys $index]
+    lassign $key cell pin
+    if {$cell eq "port"} { error "eco: output $pin is not proved, and this stage changes no port" }
+    set net [layout_net [dict get $::wanted_eco $key]]
+    set iterm [[set db_inst($cell)] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old eq $net} continue
+    $iterm disconnect
+    $iterm connect $net
+    lappend rewired [list $cell $pin]
+    dict set released [$old getName] $old
+  }
+  array unset mapped
+  set removed_now [sweep $released]
+  incr removed $removed_now
+  read_layout
+  name_layout_registers
+  set db_driver [simulate db]
+  changed_endpoints
+  set keys [reached_endpoints $keys]
+  set failed [prove $keys refine_$round]
+  puts $report "  patched again: cells added now [llength $added] ([expr {[llength $added] - $added_before}] this round), $removed_now removed; proof: [llength $keys] endpoints, [llength $failed] not proved"
+  flush $report
+}
+
 # Endpoints that the proof rejects get a copy of their whole cone from the
 # ECO netlist, down to registers, SRAMs and ports, which is right by
 # construction, and the proof is run again.
