@@ -39,96 +39,31 @@ foreach inst [$block getInsts] {
 puts $report "placement session: [llength $added] new cells"
 
 # placement of the new cells
-# Each new cell goes where its wires to the pins that it connects to are
-# shortest, counted round the macros. A lane's logic lies on both sides of its
-# transition table, and a cell at the plain centre of its pins lands on the
-# macro and is legalized to either side, so that its nets go round the macro:
-# in run eco-8 a new net of 32 um between two such cells was routed over
-# 120 um (22 fF) on the worst path. Candidates are the centre and the median
-# of the pins, each pin's place, and points just clear of each side of a
-# macro that a candidate falls on. Cells that meet only new cells settle over
-# several rounds.
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set clearance [expr {2 * [$block getDbUnitsPerMicron]}]
-
-proc route_length {x1 y1 x2 y2} {
-  set detour 0
-  foreach macro $::macros {
-    lassign $macro left bottom right top
-    if {min($x1, $x2) <= $left && max($x1, $x2) >= $right && min($y1, $y2) >= $bottom && max($y1, $y2) <= $top} {
-      set detour [expr {max($detour, 2 * min($top - max($y1, $y2), min($y1, $y2) - $bottom))}]
-    }
-    if {min($y1, $y2) <= $bottom && max($y1, $y2) >= $top && min($x1, $x2) >= $left && max($x1, $x2) <= $right} {
-      set detour [expr {max($detour, 2 * min($right - max($x1, $x2), min($x1, $x2) - $left))}]
-    }
-  }
-  return [expr {abs($x1 - $x2) + abs($y1 - $y2) + $detour}]
-}
-
-proc median {values} {
-  set values [lsort -integer $values]
-  set count [llength $values]
-  return [expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}]
-}
-
+# Each new cell starts at the centre of the pins that it connects to, which
+# puts the patch beside each lane's next-state select and in its length unit.
+# Cells that meet only new cells settle over three rounds.
 set core [$block getCoreArea]
-set detoured 0
-for {set round 0} {$round < 6} {incr round} {
-  set detoured 0
+for {set round 0} {$round < 3} {incr round} {
   foreach inst $added {
-    set pins {}
+    set xs {}
+    set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
       foreach other [$net getITerms] {
         if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} continue
         set box [$other getBBox]
-        lappend pins [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
-    if {![llength $pins]} continue
-    set xs {}
-    set ys {}
-    foreach {x y} $pins { lappend xs $x; lappend ys $y }
-    set candidates [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
-      [median $xs] [median $ys] {*}$pins]
-    set clear {}
-    foreach {x y} $candidates {
-      foreach macro $macros {
-        lassign $macro left bottom right top
-        if {$x <= $left - $clearance || $x >= $right + $clearance || $y <= $bottom - $clearance || $y >= $top + $clearance} continue
-        lappend clear [expr {$left - $clearance}] $y [expr {$right + $clearance}] $y $x [expr {$bottom - $clearance}] $x [expr {$top + $clearance}]
-      }
-    }
-    set best ""
-    foreach {x y} [concat $candidates $clear] {
-      set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-      set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-      set blocked 0
-      foreach macro $macros {
-        lassign $macro left bottom right top
-        if {$x > $left - $clearance && $x < $right + $clearance && $y > $bottom - $clearance && $y < $top + $clearance} { set blocked 1; break }
-      }
-      if {$blocked} continue
-      set cost 0
-      foreach {px py} $pins { incr cost [route_length $x $y $px $py] }
-      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x $y] }
-    }
-    if {$best eq ""} { set best [list 0 {*}[lrange $candidates 0 1]] }
-    lassign $best cost x y
-    set plain 0
-    foreach {px py} $pins { incr plain [expr {abs($x - $px) + abs($y - $py)}] }
-    if {$cost > $plain} { incr detoured }
+    if {![llength $xs]} continue
+    set x [expr {min(max([tcl::mathop::+ {*}$xs] / [llength $xs], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([tcl::mathop::+ {*}$ys] / [llength $ys], [$core yMin]), [$core yMax])}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
 }
-puts $report "new cells placed round the macros, $detoured with a net that must still go round one"
 
 # legalization of new and resized cells
 # Every cell that is as in the base is locked, so the placer moves only the
@@ -229,87 +164,9 @@ estimate
 slack_line "second repair legalized"
 report_check_types -max_slew -max_capacitance
 
-# guides
-# The global router leaves a routed net alone and does not count its wires as
-# demand, so up to run eco-8 it routed only the 2,059 changed nets, as if over
-# an empty block, and the detailed router then found their paths full: the
-# routed new nets of eco-6 carried 1.64 times their estimated wire, and in
-# eco-8 a new net of 32 um went round the transition table over 120 um. So
-# every signal wire goes and the whole block is routed globally (about a
-# minute), which gives the changed nets guides through what the other nets
-# take. Every other net gets its base guides back at the end: rerouted on the
-# new guides in eco-11, the base's nets lost 38 ps of hold at FF, which the
-# hold stage cannot mend. The route session routes every net again.
-proc as_in_base {net} {
-  global base_cells base_nets
-  set name [$net getName]
-  if {![dict exists $base_nets $name] || [dict get $base_nets $name] ne [net_key $net]} { return 0 }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict get $base_cells [$inst getName]] ne [cell_key $inst]} { return 0 }
-  }
-  return 1
-}
-set base_guides [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || ![as_in_base $net]} continue
-  dict set base_guides [$net getName] [lmap guide [$net getGuides] {
-    list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]
-  }]
-}
-set wired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wired
-  }
-}
-puts $report "wires removed: $wired"
-global_route -congestion_iterations 100 -verbose -congestion_report_file $build/reports/congestion_eco.rpt
-
-# repair on the global route
-# The placement estimate takes a net that must go round a macro or through a
-# full region for a straight one: eco_net_325 of eco-8 read 5.6 fF placed and
-# 11.1 fF on a global route of the whole block. So setup and slew are repaired
-# once more on the global route's parasitics, as the base flow does after its
-# global route. They cover the whole block, since est::estimate_parasitic_net
-# after read_spef gives a net its placement estimate again. Hold stays with
-# the repair above and the hold stage after the route, because the global
-# route reads hold on the base's nets more pessimistically than the
-# extraction that sign-off reads. Every net that is as in the base is kept
-# from this repair (dont-touch), since the global route's parasitics are also
-# more pessimistic there than the extraction: in run eco-9, without that, slew
-# repair put 721 buffers on 371 nets. The moves that rewire a cell's inputs
-# (pin swaps, clones, buffer removal) are left out, because the database
-# refuses to disconnect a pin from a dont-touch net and the session stops
-# (ODB-0372 in eco-10). Slew is repaired to the limit itself here, since the
-# margin was taken at placement. What this repair changes is legalized and the
-# block routed globally again.
-estimate_parasitics -global_routing
-slack_line "global route"
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
-set kept {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
-  set name [$net getName]
-  if {[dict exists $base_nets $name] && [dict get $base_nets $name] eq [net_key $net]} {
-    $net setDoNotTouch 1
-    lappend kept $net
-  }
-}
-puts $report "global route repair: [llength $kept] nets as in the base kept"
-flush $report
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 6 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-foreach net $kept { $net setDoNotTouch 0 }
-legalize
-global_route -congestion_iterations 100 -verbose -congestion_report_file $build/reports/congestion_eco_repair.rpt
-estimate_parasitics -global_routing
-slack_line "global route repaired"
-report_check_types -max_slew -max_capacitance
-
-# changed cells and nets, for the report
+# changed cells and nets
+# A net is routed again when its pins changed or one of its cells is new,
+# resized or moved. The others keep their wires and guides.
 set changed 0
 set moved 0
 set touched [dict create]
@@ -332,30 +189,30 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-puts $report "changed: $changed, moved: $moved, nets changed: [dict size $touched]"
-
-set restored 0
-dict for {name guides} $base_guides {
-  set net [$block findNet $name]
-  if {![as_in_base $net]} continue
-  $net clearGuides
-  foreach saved $guides {
-    lassign $saved layer via_layer box congested term jumper
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    if {$term} { $guide setIsConnectedToTerm 1 }
-    if {$jumper} { $guide setIsJumper 1 }
+set wired 0
+dict for {name net} $touched {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wired
   }
-  incr restored
 }
-puts $report "base guides restored on $restored nets"
+puts $report "changed: $changed, moved: $moved"
+puts $report "nets routed again: [dict size $touched], wires removed: $wired"
 
+# guides
+# The route session routes every net again on its guides. An incremental
+# global route of the changed nets took 11 minutes in eco-6 and left 767 of
+# them without a guide, after which the block was routed globally anyway, so
+# the block is routed globally afresh at once (about a minute).
+global_route -verbose -congestion_report_file $build/reports/congestion_eco.rpt
 set unguided 0
-foreach net [$block getNets] {
+dict for {name net} $touched {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {![llength [$net getGuides]]} { incr unguided }
 }
-if {$unguided} { error "eco_place: $unguided nets have no guide" }
+if {$unguided} { error "eco_place: $unguided changed nets have no guide" }
 # A net that a substitution left with its driver alone keeps the base's
 # guides, which no longer reach a load, and the detailed router stops on
 # them (DRT-0222 at _077291_/Y and _097295_/Y in eco-6). Such nets lose their

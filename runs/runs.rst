@@ -39,4 +39,10 @@ final-7     a37abcf      hold stage, sign-off       +27.2     0          +5.0   
 eco-6       a37abcf      ECO on final-7, sign-off   -296.1    -10,180    +4.3      0           0      +1,523 / -1,101 cells
 eco-7       a37abcf      ECO, scaled estimate       -220.9    n/a        +5.03     n/a         n/a    764 buffers, stopped
 clean-1     a37abcf      make signoff, empty build  +27.2     0          +5.0      0           0      125,517 cells (= final-7)
+eco-8       a37abcf      ECO, refined patch         -326.7    -7,614     +4.3      0           0      +1,299 / -1,018 cells
+eco-9       a37abcf      ECO, whole-block route     -298.6    n/a        -38.4     0           n/a    721 buffers, stopped
+eco-10      a37abcf      ECO, base nets kept        n/a       n/a        n/a       n/a         n/a    stopped on ODB-0372
+eco-11      a37abcf      ECO, new guides, sign-off  -349.1    -61,090    -33.1     0           0      +1,614 / -1,018 cells
+eco-12      a37abcf      ECO, repair on the route   -59.9     n/a        -26.6     0           n/a    route killed (memory)
+release-1   a37abcf      make signoff, empty build  n/a       n/a        n/a       n/a         n/a    killed (memory)
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
