@@ -46,7 +46,7 @@ base's post-route stage, since trial sessions ran beside it. Release 1.0 is ther
 | outline at most 44,723 um2, 3:2 | 257.202 x 173.880 um (1.479) | 257.580 x 171.720 um, 44,231 um2 (1.500) | the base's |
 | starting utilization 52% (own check) | 52.00% | 52.59% | the base's |
 | SLVT at most 32% of cells (own check) | 0% | 0.05% | 0.16% |
-| scan chains of at most about 1,000 flops | 32 chains | 32 chains, 334 to 886 flops, all flushed (own check) | OWN_SCAN |
+| scan chains of at most about 1,000 flops | 32 chains | 32 chains, 334 to 886 flops, all flushed (own check) | 32 chains, all flushed (own check) |
 | bench, coverage, mutants | 12 runs; mutants 25 of 30 | 12 runs, 98.1% lines, 97.7% branches; mutants 26 of 30 | ECO bench passes; mutants 26 of 30 |
 | ECO disturbance: at most 1% of cells moved, about 120 gates a lane | | | 5 cells moved (0.004%); 281 cells net added against at most 360, met |
 | power on the workload | 48.4 mW | 54.2 mW | 54.3 mW |
