@@ -76,11 +76,29 @@ All from eco-8's patched database.
   -59.9 ps after the second global route. Its detailed route was killed by the kernel's
   out-of-memory killer, with eco-11's sign-off and eco-13's placement running beside it.
 * eco-13 is eco-12 with the base guides given back to the 124,513 nets that are as in the base,
-  so that only the changed nets take the new guides.
+  so that only the changed nets take the new guides (commit ``852997e``). It routed with 0
+  violations, and the hold stage made 6 cells RVT (+1.78 ps to +4.50 ps at FF). Our own timing
+  report of the finished layout reads setup -45.2 ps at SS (TNS -380.4 ps), +221.5 ps at FF,
+  hold +3.6 ps at FF and +22.8 ps at SS: the base guides kept the base's hold, and setup is
+  280 ps better than eco-8's. But 1,739 cells were added and 1,018 removed (721 net, against
+  at most 360) and 31 cells moved (0.023%, own move check PASS). Its sign-off was not run in
+  full, only its slack and electrical groups (``--only slack,electrical``, so no sign-off)::
+
+   fail setup/func/SS: -0.045169 ns, gen_lane[1].u_lane.record_context[652]$_DFF_P_/QN to
+     gen_lane[1].u_lane.record_context[845]$_DFF_P_/D; 39 of 58579 endpoints miss, by 0.3804 ns in all
+   fail slew/func/SS: 104 pins over; worst place13476/A 0.4126 ns
+   figures: setup_slack_ns=-0.045169 hold_slack_ns=0.003554
+   SIGNOFF PARTIAL handloom_eco (not signed off): 0 passed; open: slack, electrical
+
+Every other slack item (hold in every mode and corner, setup at TT and FF) passed.
 
 What limits the ECO revision after these runs: the patch's logic connects pins on both sides
 of each lane's transition table, the placement estimate does not see the way round the macro,
 and a global route that sees the real demand costs buffers that the size goal does not leave.
+Most of eco-13's buffers come from the first slew repair after the placement round the macros
+(510 on 177 nets, against 198 on 91 with cells at the centre of their pins), which the repair on
+the global route then partly repeats (100 more). The flow keeps eco-8's placement session, which
+meets the size goal, until a variant meets both.
 
 release-1
 ---------

@@ -44,5 +44,6 @@ eco-9       a37abcf      ECO, whole-block route     -298.6    n/a        -38.4  
 eco-10      a37abcf      ECO, base nets kept        n/a       n/a        n/a       n/a         n/a    stopped on ODB-0372
 eco-11      a37abcf      ECO, new guides, sign-off  -349.1    -61,090    -33.1     0           0      +1,614 / -1,018 cells
 eco-12      a37abcf      ECO, repair on the route   -59.9     n/a        -26.6     0           n/a    route killed (memory)
+eco-13      a37abcf      ECO, base guides restored  -45.2     -380.4     +3.6      0           0      +1,739 / -1,018 cells
 release-1   a37abcf      make signoff, empty build  n/a       n/a        n/a       n/a         n/a    killed (memory)
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================

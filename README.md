@@ -104,7 +104,9 @@ the real demand: the base's nets then lost their routes and 33 ps of hold (eco-1
 repair on the global route needed more buffers than the size goal leaves (eco-9, eco-12);
 `runs/eco-8.rst` has the figures. The attempts on setup: wire-load timing of the new nets
 (eco-4, -908 ps), the per-net placement estimate (eco-6, -296 ps), the refined patch (eco-8,
--327 ps on 62 endpoints), new guides for every net (eco-11, -349 ps).
+-327 ps on 62 endpoints), new guides for every net (eco-11, -349 ps), new guides for the changed nets alone (eco-13,
+-45.2 ps at SS on 39 endpoints and 104 slew pins in the sign-off's slack and electrical groups alone, hold met, but 721 cells net added against the goal of 360, so the
+flow keeps eco-8's placement session).
 
 The lane count was set from the first synthesis: 90,003 cells at four lanes and 71,804 at three,
 and three lanes come nearest the planned 50,000 placed cells (run synth-1). The macro count is
