@@ -142,7 +142,11 @@ proc slack_line {label} {
 # which the repair had not timed. After each legalization the estimate is
 # taken again and the repair runs again, so that its last pass sees the
 # cells where they are routed. Setup is repaired to ECO_SETUP_MARGIN_PS, since
-# the estimate of a new net is shorter than its route.
+# the estimate of a new net is shorter than its route. Slew and capacitance
+# are repaired to the limits themselves: with a 20% slew margin here, runs
+# eco-8 and eco-13 put 198 and 510 buffers on the patch's nets, and the rounds
+# on the global route below repair what the route shows over the limit
+# (eco-15: 90 buffers here and 183 on the global route).
 read_mode func 1
 set_flow_limits
 set_slvt_limits
@@ -150,13 +154,13 @@ legalize
 estimate
 slack_line "patch legalized"
 report_check_types -max_slew -max_capacitance
-repair_design -slew_margin 20 -cap_margin 10
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 6
 slack_line "first repair"
 legalize
 estimate
 slack_line "first repair legalized"
-repair_design -slew_margin 20 -cap_margin 10
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 6
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 legalize
@@ -164,9 +168,95 @@ estimate
 slack_line "second repair legalized"
 report_check_types -max_slew -max_capacitance
 
-# changed cells and nets
-# A net is routed again when its pins changed or one of its cells is new,
-# resized or moved. The others keep their wires and guides.
+# guides
+# The global router leaves a routed net alone and does not count its wires as
+# demand, so up to run eco-8 it routed only the 2,059 changed nets, as if over
+# an empty block, and the detailed router then found their paths full: the
+# routed new nets of eco-6 carried 1.64 times their estimated wire, and in
+# eco-8 a new net of 32 um went round the transition table over 120 um. So
+# every signal wire goes and the whole block is routed globally (about a
+# minute), which gives the changed nets guides through what the other nets
+# take. Every other net gets its base guides back at the end: rerouted on the
+# new guides in eco-11, the base's nets lost 38 ps of hold at FF, which the
+# hold stage cannot mend. The route session routes every net again.
+proc as_in_base {net} {
+  global base_cells base_nets
+  set name [$net getName]
+  if {![dict exists $base_nets $name] || [dict get $base_nets $name] ne [net_key $net]} { return 0 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict get $base_cells [$inst getName]] ne [cell_key $inst]} { return 0 }
+  }
+  return 1
+}
+set base_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || ![as_in_base $net]} continue
+  dict set base_guides [$net getName] [lmap guide [$net getGuides] {
+    list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]
+  }]
+}
+set wired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wired
+  }
+}
+puts $report "wires removed: $wired"
+global_route -congestion_iterations 100 -verbose -congestion_report_file $build/reports/congestion_eco.rpt
+
+# repair on the global route
+# The placement estimate takes a net that must go round a macro or through a
+# full region for a straight one: eco_net_325 of eco-8 read 5.6 fF placed and
+# 11.1 fF on a global route of the whole block. So setup and slew are repaired
+# once more on the global route's parasitics, as the base flow does after its
+# global route. They cover the whole block, since est::estimate_parasitic_net
+# after read_spef gives a net its placement estimate again. Hold stays with
+# the repair above and the hold stage after the route, because the global
+# route reads hold on the base's nets more pessimistically than the
+# extraction that sign-off reads. Every net that is as in the base is kept
+# from this repair (dont-touch), since the global route's parasitics are also
+# more pessimistic there than the extraction: in run eco-9, without that, slew
+# repair put 721 buffers on 371 nets. The moves that rewire a cell's inputs
+# (pin swaps, clones, buffer removal) are left out, because the database
+# refuses to disconnect a pin from a dont-touch net and the session stops
+# (ODB-0372 in eco-10). What this repair changes is legalized and the block
+# routed globally again. Each round's legalization and new global route
+# change what the round repaired (eco-14: +0.2 ps at the end of the repair,
+# -229.7 ps on the new global route), so the repair runs again on the new
+# route until setup is met there or three rounds have run (eco-15: -229.7,
+# -39.8 and -14.5 ps after the three rounds).
+estimate_parasitics -global_routing
+slack_line "global route"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+for {set gr_round 1} {$gr_round <= 3} {incr gr_round} {
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    set name [$net getName]
+    if {[dict exists $base_nets $name] && [dict get $base_nets $name] eq [net_key $net]} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  puts $report "global route repair round $gr_round: [llength $kept] nets as in the base kept"
+  flush $report
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 6 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  foreach net $kept { $net setDoNotTouch 0 }
+  legalize
+  global_route -congestion_iterations 100 -verbose -congestion_report_file $build/reports/congestion_eco_repair.rpt
+  estimate_parasitics -global_routing
+  slack_line "global route repaired, round $gr_round"
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -fields {capacitance slew fanout} -digits 1
+  if {[sta::worst_slack_cmd max] >= 0} break
+}
+report_check_types -max_slew -max_capacitance
+
+# changed cells and nets, for the report
 set changed 0
 set moved 0
 set touched [dict create]
@@ -189,30 +279,30 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-set wired 0
-dict for {name net} $touched {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wired
-  }
-}
-puts $report "changed: $changed, moved: $moved"
-puts $report "nets routed again: [dict size $touched], wires removed: $wired"
+puts $report "changed: $changed, moved: $moved, nets changed: [dict size $touched]"
 
-# guides
-# The route session routes every net again on its guides. An incremental
-# global route of the changed nets took 11 minutes in eco-6 and left 767 of
-# them without a guide, after which the block was routed globally anyway, so
-# the block is routed globally afresh at once (about a minute).
-global_route -verbose -congestion_report_file $build/reports/congestion_eco.rpt
+set restored 0
+dict for {name guides} $base_guides {
+  set net [$block findNet $name]
+  if {![as_in_base $net]} continue
+  $net clearGuides
+  foreach saved $guides {
+    lassign $saved layer via_layer box congested term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    if {$term} { $guide setIsConnectedToTerm 1 }
+    if {$jumper} { $guide setIsJumper 1 }
+  }
+  incr restored
+}
+puts $report "base guides restored on $restored nets"
+
 set unguided 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {![llength [$net getGuides]]} { incr unguided }
 }
-if {$unguided} { error "eco_place: $unguided changed nets have no guide" }
+if {$unguided} { error "eco_place: $unguided nets have no guide" }
 # A net that a substitution left with its driver alone keeps the base's
 # guides, which no longer reach a load, and the detailed router stops on
 # them (DRT-0222 at _077291_/Y and _097295_/Y in eco-6). Such nets lose their

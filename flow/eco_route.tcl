@@ -8,9 +8,13 @@
 # signal wire is removed and the whole block is routed again on the guides
 # that the placement session's global route gave every net. Placement, the
 # tree's cells and the pins are those of the base.
+#
+# It runs twice: on the placement session's eco_placed.odb (writes
+# eco_routed.odb), and on the last repair's eco_fixed.odb (flow/eco_fix.tcl,
+# writes eco.odb), as ECO_ROUTE_INPUT and ECO_ROUTE_OUTPUT name them.
 source flow/platform.tcl
 read_views 0
-read_db $build/eco_placed.odb
+read_db $build/$::env(ECO_ROUTE_INPUT).odb
 set block [ord::get_db_block]
 
 set removed 0
@@ -37,4 +41,4 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} { incr open }
 }
 if {$open} { error "eco_route: $open nets have no wire" }
-write_db $build/eco.odb
+write_db $build/$::env(ECO_ROUTE_OUTPUT).odb
