@@ -268,14 +268,15 @@ The whole-block figure is the ECO netlist ``build/eco/flow/synth.v`` against the
 Physical ECO stage
 ------------------
 
-The ECO revision's layout is made from the routed base database, not by a new run of the flow. ``make eco-finish`` synthesises the patched RTL with the base flow's script (``make eco-synth``) and runs three sessions:
+The ECO revision's layout is made from the routed base database, not by a new run of the flow. ``make eco-finish`` synthesises the patched RTL with the base flow's script (``make eco-synth``) and runs these sessions:
 
 * ``flow/eco.tcl`` reads the base database ``build/flow/final.odb`` and its extraction. No tool computes a functional patch, so the stage simulates both netlists on the same 16 random 64-bit words at every register output, macro output and input port, pairs the ECO netlist's registers with the layout's by name and then by the words at their D pins, and finds the endpoints (register D pins, clock-gate enables, macro inputs) whose words differ. It first tries each earliest new net of the ECO netlist in place of a layout net behind the changed endpoints, keeping a substitution that mends endpoints and breaks none; what is left is copied cell by cell from the ECO netlist, reusing every layout net that has the same words or their inverse. Logic left without loads is swept. Half of the 16 words give each bit even odds; in the other half each source has its own bias (1 about one time in 64, 63 times in 64, or even), so that wide conditions also occur. Simulation only finds the patch. The patch is then proved: every endpoint that the patch can reach (the changed ones and all that a rewired pin reaches through logic) is written for both netlists as a combinational module over the common sources (register outputs under their paired names, macro outputs, input ports; ``flow/eco.tcl`` writes ``eco_proof_gold.v`` and ``eco_proof_gate.v`` under the ECO build), and Yosys proves each pair of outputs by SAT over its whole cone (``equiv_make``, ``equiv_simple`` without ``-short``, ``equiv_status``; ``flow/eco_proof.tcl``). An endpoint that is not proved has reused a net that agrees with the ECO netlist on every random word but differs in some rare condition. For each such endpoint, Yosys's ``sat`` on the miter of the two modules gives one input assignment under which the two differ. These counterexamples go into the words, 63 to a word, with random bits for the other sources, so both netlists are simulated again, and the rejected endpoints are patched again from nets that agree on the new words too. The proof then runs again, for up to ``ECO_REFINE_ROUNDS`` rounds (4). On final-7 the first round took the 122 rejected endpoints to 2 and the second to none. Only an endpoint that is still rejected after the last round gets a copy of its whole cone from the ECO netlist, down to registers, macros and ports only, which is right by construction, and the proof runs again; the stage stops if anything is still unproved, if Yosys stops, or if the count of proved points does not match the endpoints. ``make eco-proof-cases`` (in CI) shows the proof naming the one wrong output of a small bad case in ``tests/cases/eco_proof/``, one that random words at even odds rarely expose, proving the good case, and stopping on a wrong count. The patched layout is then simulated once more and must meet every endpoint, or the stage stops. The session writes the patched, unplaced layout as ``eco_patched.odb`` and the base's cells and nets as lists.
-* ``flow/eco_place.tcl`` places and repairs the patch. New cells start at the centre of their pins, which puts them beside each lane's next-state select and in its length unit, and are legalized with every unchanged cell locked, so only new and resized cells move. The repair then sees the cells where they stand: the base extraction goes in first and each new or changed net is estimated from placement on its own after it (``est::estimate_parasitic_net``). That order matters: ``read_spef`` drops every estimate made before it, so runs eco-4 and eco-5, which estimated first, timed the patch's nets with no wire at all (eco-5 read +10.8 ps of setup before its repair where eco-4's routed patch missed by 908 ps). With the estimate the legalized patch of eco-6 read -427 ps of setup before repair. Slew and capacitance are repaired with a margin, setup to ``ECO_SETUP_MARGIN_PS`` (20 ps, since a routed net is longer than its estimate), and the cells are legalized and estimated again and repaired a second time, with hold at ``ECO_HOLD_MARGIN_PS``, so that the last repair sees the cells where they are routed (in eco-5 the legalization after the repair had moved the new cells by up to 16 um). The session removes the wires of each net whose pins changed or whose cells are new, resized or moved, routes the whole block globally afresh (an incremental global route of the changed nets took 11 minutes in eco-6 and left 767 of them without a guide, so the block had to be routed globally anyway), and writes ``eco_placed.odb``.
-* ``flow/eco_route.tcl`` routes the result. The ECO was to route only the marked nets, but the incremental detailed route on this block's routed database stops on DRT-1231 at pins of untouched nets, the same pins in the same order whatever the change (runs repair-1 and eco-1), and ``detailed_route -no_pin_access`` crashes. So the session removes every signal wire and routes the whole block on its guides: the changed nets on their new guides, the others on the base's. Placement, the tree's cells and the pins stay those of the base.
+* ``flow/eco_place.tcl`` places and repairs the patch. New cells start at the centre of their pins, which puts them beside each lane's next-state select and in its length unit, and are legalized with every unchanged cell locked, so only new and resized cells move. The repair then sees the cells where they stand: the base extraction goes in first and each new or changed net is estimated from placement on its own after it (``est::estimate_parasitic_net``). That order matters: ``read_spef`` drops every estimate made before it, so runs eco-4 and eco-5, which estimated first, timed the patch's nets with no wire at all (eco-5 read +10.8 ps of setup before its repair where eco-4's routed patch missed by 908 ps). With the estimate the legalized patch of eco-6 read -427 ps of setup before repair. Slew and capacitance are repaired to the limits, setup to ``ECO_SETUP_MARGIN_PS`` (20 ps, since a routed net is longer than its estimate), and the cells are legalized and estimated again and repaired a second time, with hold at ``ECO_HOLD_MARGIN_PS``, so that the last repair sees the cells where they are routed (in eco-5 the legalization after the repair had moved the new cells by up to 16 um). A slew margin here cost buffers that the size goal does not leave (198 in eco-8, 510 in eco-13, against 90 without it in eco-15). The global router counts no routed wire as demand, so a global route of the changed nets alone gives them guides through regions that the detailed router finds full (eco-8). The session therefore keeps every net's guides, removes every signal wire and routes the whole block globally, so that the changed nets see the real demand. Setup and slew are then repaired on the global route's parasitics, with every net that is as in the base kept (dont-touch, and no pin swaps, clones or buffer removal, which would rewire its pins), then legalized and routed globally again, in up to three rounds until setup is met there (eco-15: -229.7, -39.8 and -14.5 ps). Every net that is as in the base then gets its base guides back, since rerouted on new guides the base's nets lost 38 ps of hold at FF (eco-11), and the session writes ``eco_placed.odb``.
+* ``flow/eco_route.tcl`` routes the result. The ECO was to route only the marked nets, but the incremental detailed route on this block's routed database stops on DRT-1231 at pins of untouched nets, the same pins in the same order whatever the change (runs repair-1 and eco-1), and ``detailed_route -no_pin_access`` crashes. So the session removes every signal wire and routes the whole block on its guides: the changed nets on their new guides, the others on the base's. Placement, the tree's cells and the pins stay those of the base. It writes ``eco_routed.odb``.
+* ``flow/eco_fix.tcl`` is the last repair, on the extraction of the routed database at SS. The detailed route and the extraction read some changed nets longer than the global route did (eco-15: 77 pins on 13 nets over the slew limit and setup -0.6 ps, where the global route had shown one slew miss), and the size goal leaves almost no cells, so the stage resizes: the driver of each net over 90% of the limit (``ECO_FIX_SLEW_MARGIN_PCT``) gets a stronger cell of the same function and pins, a driver that two sizes up have not mended gets its cell back and its farther half of loads goes behind one buffer (at most ``ECO_FIX_MAX_BUFFERS``, 3), and the LVT cells of each path under ``ECO_FIX_SETUP_MARGIN_PS`` (10 ps) of setup are given their SLVT twins from the endpoint back. The changed cells are legalized with every other cell locked, the nets of changed cells get new guides from a global route, every other net keeps its guides, and ``flow/eco_route.tcl`` routes the block again into ``eco.odb``.
 
 Since the route session routes every net again, the base flow's hold stage (``flow/hold_swap.tcl``, ``HOLD_SWAP_INPUT = eco``) runs on the routed ECO database as it does on the base: it gives LVT cells on paths short of hold at FF their RVT twins, which changes no wire. The finish stage of the base flow then fills the result and writes its views (``FINISH_INPUT = hold_swap``). ``make eco-moves`` compares every instance's place and orientation in the ECO's DEF with the base's: it fails when more than 1% of the base's standard cells moved or any macro moved, and ``make eco-moves-bad`` shows it failing on the small bad case in ``tests/cases/eco_moves_bad/`` (10% moved and a macro moved), which CI runs. ``signoff/handloom_eco.toml`` keeps the ports, pins, pin order, outline and clock tree of the base under [frozen], and its goals bound the moved share (1%) and the added cells net of those removed (360, the specification's budget of about 120 gates a lane).
 
 No flop is added: the smuggling flag is context bit 12, which the base already carries, so the flop budget of one per lane, the clock leaf it would need and the scan chain change are not used, and the scan chains and their shift simulation are those of the base.
 
-Run eco-1 tried the stage on the routed database of final-3: the patch added 479 cells and removed 361, every endpoint then matched, and legalization moved 29 of 98,796 cells (0.03%). Repair there also added 2,332 hold buffers, mostly for hold that final-3 itself misses, which would break the size goal; on a base that meets hold the repair is expected to be small, but that has not been run. The full route of eco-1 was stopped after its pin access. Run eco-2 ran the stage on final-4: 479 cells added and 367 removed, no cell moved, and 568 repair buffers (539 of them for hold) on top, which puts the net added cells at 680 against the goal of 360. It routed clean and moved no cell, and [frozen] passed, but the sign-off's equivalence check found 353 of 27,799 registers whose next state differs from the ECO netlist: the stage's simulation on 16 random words accepted substitutions and reused nets that are not equal everywhere. The patch was therefore wrong. The stage now proves its patch (above). Run eco-3 ran the proved stage on final-4 as far as the patch: the proof rejected 122 of the 297 endpoints that simulation had matched, all lane registers that sign-off's equivalence had named, copied them whole, and sign-off's equivalence then passed on the patched database (net +256 cells). Run eco-4 ran the whole stage on final-5 and signed the result off: equivalence, [frozen], LVS, DRC, routing and both goals passed (one cell moved, 0.0008%; net +260 cells against 360), but setup missed by 908 ps at SS and 988 pins were over the slew limit, all in the copied cones, because the repair timed the new nets by wire-load models. The stage now gives every net the placement estimate before its repair and reads the base extraction over it; the ECO layout has not been made again with that, so the ECO revision still has no signed-off layout. Run eco-6 ran the three sessions on final-7, which meets hold: the legalized patch read -427 ps before repair with the per-net estimate, +20.5 ps after two rounds; 1,523 cells added and 1,101 removed (net +422 against 360), 4 cells moved (0.003%), routed with no violation; equivalence, [frozen], LVS, DRC and routing passed, and setup (-296.1 ps at SS), slew (258 pins) and the size goal failed, all in the copied cones, whose routed nets carried 1.64 times their estimated wire capacitance. Run eco-7 scaled the estimate by 2.0 and stopped at placement: the repair added 764 buffers and still read -221 ps. Run eco-8 ran the stage with the refinement by counterexamples on final-7: the 122 rejected endpoints fell to 2 after one round and to none after two, so no cone was copied; 1,299 cells added and 1,018 removed (net +281, the size goal met), 5 cells moved (0.004%), routed with no violation. Setup (-326.7 ps at SS on 62 endpoints) and slew (266 pins) still fail. The worst path runs through new cells on both sides of lane 0's transition table, and one of its nets, with pins 32 um apart, was routed over about 125 um: the placement session's global route counts no routed wire as demand, so it routes the changed nets as if over an empty block, and the detailed router finds their paths full. Runs eco-9 to eco-12 placed the new cells round the macros and routed the whole block globally so that the changed nets saw the real demand. The base's nets then lost their routes and 33 ps of hold at FF (eco-11), and the slew repair after the placement round the macros put 510 buffers on 177 nets, which breaks the size goal; ``runs/eco-8.rst`` has the figures. The placement session is therefore that of eco-8, and setup and slew stand in ``signoff/pending``.
+Run eco-1 tried the stage on the routed database of final-3: the patch added 479 cells and removed 361, every endpoint then matched, and legalization moved 29 of 98,796 cells (0.03%). Repair there also added 2,332 hold buffers, mostly for hold that final-3 itself misses, which would break the size goal; on a base that meets hold the repair is expected to be small, but that has not been run. The full route of eco-1 was stopped after its pin access. Run eco-2 ran the stage on final-4: 479 cells added and 367 removed, no cell moved, and 568 repair buffers (539 of them for hold) on top, which puts the net added cells at 680 against the goal of 360. It routed clean and moved no cell, and [frozen] passed, but the sign-off's equivalence check found 353 of 27,799 registers whose next state differs from the ECO netlist: the stage's simulation on 16 random words accepted substitutions and reused nets that are not equal everywhere. The patch was therefore wrong. The stage now proves its patch (above). Run eco-3 ran the proved stage on final-4 as far as the patch: the proof rejected 122 of the 297 endpoints that simulation had matched, all lane registers that sign-off's equivalence had named, copied them whole, and sign-off's equivalence then passed on the patched database (net +256 cells). Run eco-4 ran the whole stage on final-5 and signed the result off: equivalence, [frozen], LVS, DRC, routing and both goals passed (one cell moved, 0.0008%; net +260 cells against 360), but setup missed by 908 ps at SS and 988 pins were over the slew limit, all in the copied cones, because the repair timed the new nets by wire-load models. The stage now gives every net the placement estimate before its repair and reads the base extraction over it; the ECO layout has not been made again with that, so the ECO revision still has no signed-off layout. Run eco-6 ran the three sessions on final-7, which meets hold: the legalized patch read -427 ps before repair with the per-net estimate, +20.5 ps after two rounds; 1,523 cells added and 1,101 removed (net +422 against 360), 4 cells moved (0.003%), routed with no violation; equivalence, [frozen], LVS, DRC and routing passed, and setup (-296.1 ps at SS), slew (258 pins) and the size goal failed, all in the copied cones, whose routed nets carried 1.64 times their estimated wire capacitance. Run eco-7 scaled the estimate by 2.0 and stopped at placement: the repair added 764 buffers and still read -221 ps. Run eco-8 ran the stage with the refinement by counterexamples on final-7: the 122 rejected endpoints fell to 2 after one round and to none after two, so no cone was copied; 1,299 cells added and 1,018 removed (net +281, the size goal met), 5 cells moved (0.004%), routed with no violation. Setup (-326.7 ps at SS on 62 endpoints) and slew (266 pins) still fail. The worst path runs through new cells on both sides of lane 0's transition table, and one of its nets, with pins 32 um apart, was routed over about 125 um: the placement session's global route counts no routed wire as demand, so it routes the changed nets as if over an empty block, and the detailed router finds their paths full. Runs eco-9 to eco-12 placed the new cells round the macros and routed the whole block globally so that the changed nets saw the real demand. The base's nets then lost their routes and 33 ps of hold at FF (eco-11), and the slew repair after the placement round the macros put 510 buffers on 177 nets, which breaks the size goal. Run eco-13 gave the base guides back to the unchanged nets: -45.2 ps, hold met, but 721 cells net added. Run eco-15 placed the cells at the centre of their pins again, repaired slew at placement without a margin and on the global route in three rounds: 357 cells net added, routed clean, setup -0.6 ps at SS on one endpoint and 77 slew pins on 13 nets. Run eco-17 added the last repair on the routed database to eco-15 (35 cells resized, one buffer, one cell made SLVT) and routed again: 358 cells net added, 47 cells moved (0.037%), setup +11.0 ps at SS, hold +5.1 ps at FF, no pin over the slew limit, and every sign-off check of the ECO revision passes; ``runs/eco-8.rst`` has the figures.

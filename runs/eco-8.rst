@@ -1,5 +1,5 @@
-Runs eco-8 to eco-13: a refined patch, and the placement session's guides; release-1
-=====================================================================================
+Runs eco-8 to eco-17: a refined patch, the placement session's guides, and the last repair; release-1
+=====================================================================================================
 
 Base: final-7 (``build/flow/final.odb``, sign-off PASS), ECO netlist from ``make eco-synth``.
 Every session ran at 6 threads with make's settings, each ECO in a folder of its own, and the
@@ -92,13 +92,94 @@ All from eco-8's patched database.
 
 Every other slack item (hold in every mode and corner, setup at TT and FF) passed.
 
-What limits the ECO revision after these runs: the patch's logic connects pins on both sides
+What limited the ECO revision after eco-13: the patch's logic connects pins on both sides
 of each lane's transition table, the placement estimate does not see the way round the macro,
 and a global route that sees the real demand costs buffers that the size goal does not leave.
 Most of eco-13's buffers come from the first slew repair after the placement round the macros
 (510 on 177 nets, against 198 on 91 with cells at the centre of their pins), which the repair on
-the global route then partly repeats (100 more). The flow keeps eco-8's placement session, which
-meets the size goal, until a variant meets both.
+the global route then partly repeats (100 more). The flow kept eco-8's placement session, which
+meets the size goal, until a variant met both (eco-17, below).
+
+eco-14 to eco-16: the repair on the global route in rounds
+------------------------------------------------------------
+
+These reused eco-13's patch (``eco_patched.odb``, the same refined patch as eco-8's) and ran
+their placement sessions at 4 threads, beside release-2; the route, finish and sign-off
+sessions ran at 6.
+
+* eco-14 put the new cells at the centre of their pins again (eco-8), repaired slew at placement
+  to the limit itself instead of with a 20% margin (90 buffers on 49 nets instead of 198 on 91),
+  and then took eco-13's guides: every wire removed, the whole block routed globally, a repair on
+  the global route with the base's nets kept, and the base guides given back. The repair ended
+  at +0.2 ps, but the legalization and the new global route after it read -229.7 ps::
+
+     global route: worst setup -247.86 ps, worst hold -33.48 ps
+     global route repaired: worst setup -229.73 ps, worst hold -21.06 ps
+
+  It was stopped after the placement session.
+* eco-15 ran the repair on the global route in up to three rounds, each on the global route
+  that the previous one left (commit ``3beee06`` has this placement session)::
+
+     global route repaired, round 1: worst setup -229.73 ps, worst hold -21.06 ps
+     global route repaired, round 2: worst setup -39.83 ps, worst hold -30.25 ps
+     global route repaired, round 3: worst setup -14.50 ps, worst hold -13.00 ps
+
+  The three rounds added 183 buffers (159 for slew) and the placement 94: 1,375 cells added and
+  1,018 removed, 357 net against at most 360; 29 cells moved (0.022%, own move check PASS). It
+  routed with 0 violations. Sign-off (without ``--record``): SIGNOFF FAIL with 27 checks passed,
+  record failed (``runs/signoff.csv`` held eco-6's figures), and slack and electrical open:
+  setup -0.6 ps at SS on one endpoint (``record_context[642]`` to ``record_context[832]`` of
+  lane 0), and 77 pins at SS on 13 nets over the slew limit (worst 325.4 ps at place9717/A),
+  25 at TT and FF. Each of the 13 nets is a net with a new far load on a weak driver (a base
+  flop's QN, an INVx1) or a base net that the new route made longer (net9719 of place9719,
+  31.7 fF extracted against 25.1 fF in the base), read 19 to 32 fF, where the global route had
+  shown one slew miss in the whole block.
+* eco-16 placed the new cells round the macros (eco-13) with the slew repair at placement to the
+  limit: 375 buffers on 145 nets in the first repair, which leaves no room under the size goal,
+  so it was stopped before its global route.
+
+eco-17: the last repair on the routed database
+----------------------------------------------
+
+The new stage ``flow/eco_fix.tcl`` (commit ``3beee06``) ran on eco-15's routed database, in
+two sessions at 6 threads (extraction, then the repair at SS), and eco-15's route session
+routed the result again. The repair only resizes, since the size goal left 3 cells: the driver
+of each net over 90% of the slew limit is given a stronger cell of the same function and pins
+(for a logic cell first its SLVT twin of the same size), up to six rounds; a driver that two
+sizes up have not mended gets its cell back and its farther half of loads goes behind one
+buffer, within at most 3 buffers; then the LVT cells of each path under 10 ps of setup are made
+SLVT from the endpoint back. ``repair_timing`` limited to sizing and threshold moves was tried
+first and stopped with a segmentation fault in its threshold-voltage move (in the global
+router's callback of ``dbInst::swapMaster``), so the stage does the swaps itself::
+
+   eco_fix, routed: worst setup -0.63 ps
+   eco_fix, slew round 1: 246 pins on 31 nets over 225 ps
+   eco_fix, slew round 2: 42 pins on 4 nets over 225 ps
+   eco_fix, slew round 3: 25 pins on 1 nets over 225 ps
+     eco_fix_buffer_0 (BUFx4f_ASAP7_75t_L) drives 14 loads of net9719
+   eco_fix, slew round 6: 0 pins on 0 nets over 225 ps
+   eco_fix: 35 cells resized and 1 buffers added for slew; 0 pins on 0 nets still over 250 ps
+   eco_fix: 1 cells made SLVT for setup; under the margin still: 1
+   eco_fix: 33 cells changed, 19 of them moved, 118 nets routed on new guides
+
+The session's own timing on the extraction read -0.63 ps before it, as sign-off did on eco-15.
+The resized cells were legalized with every other cell locked, the nets of changed cells took
+new guides from a global route, and every other net kept its guides. The second route ended
+with 0 violations; the hold stage and finish followed. Our own timing report of the finished
+layout reads setup +11.0 ps at SS and +227.1 ps at FF, hold +16.4 ps at SS and +5.1 ps at FF.
+1,376 cells added and 1,018 removed (358 net, against at most 360), 47 cells moved (0.037%, own
+move check PASS). The sign-off without ``--record`` failed only on the two pending rows that
+had nothing left to cover (slack and electrical) and on the record, which still held eco-6's
+figures::
+
+   PASS  electrical / slack (every item but the stale pending rows)
+   figures: setup_slack_ns=0.010961 hold_slack_ns=0.005127 cells_net_added=358 cells_moved_pct=0.037339
+   SIGNOFF FAIL handloom_eco (not signed off): 27 passed; failed: slack, electrical, record
+
+The two pending rows were removed and the sign-off run again with ``--record`` (below). Our
+own checks on eco-17: xcheck, SLVT share (0.20%) and the scan flush pass; the clock tree's
+insertion is 431.6 ps at SS (over 350, the pending row clock_insertion) and 284.0 ps at FF,
+with skew 80.0 ps at SS, at its limit of 80, and 59.1 ps at FF.
 
 release-1
 ---------

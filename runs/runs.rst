@@ -46,4 +46,8 @@ eco-11      a37abcf      ECO, new guides, sign-off  -349.1    -61,090    -33.1  
 eco-12      a37abcf      ECO, repair on the route   -59.9     n/a        -26.6     0           n/a    route killed (memory)
 eco-13      a37abcf      ECO, base guides restored  -45.2     -380.4     +3.6      0           0      +1,739 / -1,018 cells
 release-1   a37abcf      make signoff, empty build  n/a       n/a        n/a       n/a         n/a    killed (memory)
+eco-14      a37abcf      ECO, global-route repair   -229.7    n/a        -21.1     0           n/a    placement only, stopped
+eco-15      a37abcf      ECO, three route repairs   -0.6      -0.6       +5.0      0           0      +1,375 / -1,018 cells
+eco-16      a37abcf      ECO, round the macros      n/a       n/a        n/a       n/a         n/a    375 buffers, stopped
+eco-17      a37abcf      ECO, last repair by size   +11.0     0          +5.1      0           0      +1,376 / -1,018 cells
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
