@@ -297,4 +297,4 @@ Views handed over
 
 Each timing model is written in a session of its own, because with several corners loaded the fast model took the slow clock-to-output. The models are written from the functional constraints without their port drivers, because the model writer counts the clock pin's driving cell into every arc. The SDC files keep the drivers of the table above. The SRAM macros have only a typical Liberty view, derated by 10% for timing, so every timing figure through them, the models included, is an estimate.
 
-``make handoff-base`` ran on the layout of run final-7 and wrote every view above under ``build/flow/handoff/``. Its timing models give the clock pin ``clk`` a clock-tree path of 302.7 to 394.0 ps at SS and 197.9 to 261.7 ps at FF, and ``ring_clk`` 110.0 to 170.3 ps at SS and 77.9 to 116.6 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path``). The ECO revision's views were written by the same rule from the layout of run eco-6 under ``build/eco/flow/handoff/`` (``clk`` 305.6 to 398.7 ps at SS, 199.3 to 264.7 ps at FF); that layout is not signed off (setup, slew and the size goal of the ECO are open, see the README), so its views are for reference only.
+``make handoff-base`` ran on the layout of run final-7 and wrote every view above under ``build/flow/handoff/``. Its timing models give the clock pin ``clk`` a clock-tree path of 302.7 to 394.0 ps at SS and 197.9 to 261.7 ps at FF, and ``ring_clk`` 110.0 to 170.3 ps at SS and 77.9 to 116.6 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path``). The ECO revision's views were written by the same sessions (``flow/handoff.tcl``, one a view, as ``make handoff-eco`` runs them) from the layout of run eco-17, which passes sign-off, in that run's own folder (``clk`` 307.3 to 400.5 ps at SS and 200.4 to 265.6 ps at FF, ``ring_clk`` 101.5 to 162.3 ps at SS and 70.7 to 110.1 ps at FF). ``make handoff-eco`` writes them under ``build/eco/flow/handoff/`` from the ECO stage that make runs.
