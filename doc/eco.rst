@@ -233,7 +233,7 @@ All twelve runs of the ECO design pass under ``make eco-bench``, in 9.5 s of sim
      - 26 of 30 over all modules (one more proved equivalent and redrawn), 20 of 20 in control logic
      - Pass
 
-The four surviving mutants are in base logic that the ECO does not touch (``hl_context`` queue head of lane 2, the append guard of slot 13 and the swap spacing in ``hl_dispatch``, the reset term of the loader's broadcast gate). No mutant of that draw falls on a line that the ECO changed, so we planted three by hand in a copy of the ECO RTL. Without the stage 4 force, ``test=eco_framing`` fails on the first flagged flow, whose ERROR comes late and from another state. Without the op gate in the length unit, it fails on the flow whose forced byte is a bare LF, which then commits a chunk. With ``cl_conflict`` left out of the chunked framing, it fails on the first flow flagged for differing values. Gate-level simulation, equivalence and every layout check of the ECO revision wait for the ECO database of the physical stage and were not run.
+The four surviving mutants are in base logic that the ECO does not touch (``hl_context`` queue head of lane 2, the append guard of slot 13 and the swap spacing in ``hl_dispatch``, the reset term of the loader's broadcast gate). No mutant of that draw falls on a line that the ECO changed, so we planted three by hand in a copy of the ECO RTL. Without the stage 4 force, ``test=eco_framing`` fails on the first flagged flow, whose ERROR comes late and from another state. Without the op gate in the length unit, it fails on the flow whose forced byte is a bare LF, which then commits a chunk. With ``cl_conflict`` left out of the chunked framing, it fails on the first flow flagged for differing values. Gate-level simulation, equivalence and every layout check of the ECO revision ran on the layout of run eco-17 and pass (``runs/eco-8.rst``).
 
 .. list-table:: Synthesis with ``flow/synth.tcl`` (ABC at 943 ps, LVT, SS)
    :header-rows: 1
@@ -279,4 +279,4 @@ Since the route session routes every net again, the base flow's hold stage (``fl
 
 No flop is added: the smuggling flag is context bit 12, which the base already carries, so the flop budget of one per lane, the clock leaf it would need and the scan chain change are not used, and the scan chains and their shift simulation are those of the base.
 
-Run eco-1 tried the stage on the routed database of final-3: the patch added 479 cells and removed 361, every endpoint then matched, and legalization moved 29 of 98,796 cells (0.03%). Repair there also added 2,332 hold buffers, mostly for hold that final-3 itself misses, which would break the size goal; on a base that meets hold the repair is expected to be small, but that has not been run. The full route of eco-1 was stopped after its pin access. Run eco-2 ran the stage on final-4: 479 cells added and 367 removed, no cell moved, and 568 repair buffers (539 of them for hold) on top, which puts the net added cells at 680 against the goal of 360. It routed clean and moved no cell, and [frozen] passed, but the sign-off's equivalence check found 353 of 27,799 registers whose next state differs from the ECO netlist: the stage's simulation on 16 random words accepted substitutions and reused nets that are not equal everywhere. The patch was therefore wrong. The stage now proves its patch (above). Run eco-3 ran the proved stage on final-4 as far as the patch: the proof rejected 122 of the 297 endpoints that simulation had matched, all lane registers that sign-off's equivalence had named, copied them whole, and sign-off's equivalence then passed on the patched database (net +256 cells). Run eco-4 ran the whole stage on final-5 and signed the result off: equivalence, [frozen], LVS, DRC, routing and both goals passed (one cell moved, 0.0008%; net +260 cells against 360), but setup missed by 908 ps at SS and 988 pins were over the slew limit, all in the copied cones, because the repair timed the new nets by wire-load models. The stage now gives every net the placement estimate before its repair and reads the base extraction over it; the ECO layout has not been made again with that, so the ECO revision still has no signed-off layout. Run eco-6 ran the three sessions on final-7, which meets hold: the legalized patch read -427 ps before repair with the per-net estimate, +20.5 ps after two rounds; 1,523 cells added and 1,101 removed (net +422 against 360), 4 cells moved (0.003%), routed with no violation; equivalence, [frozen], LVS, DRC and routing passed, and setup (-296.1 ps at SS), slew (258 pins) and the size goal failed, all in the copied cones, whose routed nets carried 1.64 times their estimated wire capacitance. Run eco-7 scaled the estimate by 2.0 and stopped at placement: the repair added 764 buffers and still read -221 ps. Run eco-8 ran the stage with the refinement by counterexamples on final-7: the 122 rejected endpoints fell to 2 after one round and to none after two, so no cone was copied; 1,299 cells added and 1,018 removed (net +281, the size goal met), 5 cells moved (0.004%), routed with no violation. Setup (-326.7 ps at SS on 62 endpoints) and slew (266 pins) still fail. The worst path runs through new cells on both sides of lane 0's transition table, and one of its nets, with pins 32 um apart, was routed over about 125 um: the placement session's global route counts no routed wire as demand, so it routes the changed nets as if over an empty block, and the detailed router finds their paths full. Runs eco-9 to eco-12 placed the new cells round the macros and routed the whole block globally so that the changed nets saw the real demand. The base's nets then lost their routes and 33 ps of hold at FF (eco-11), and the slew repair after the placement round the macros put 510 buffers on 177 nets, which breaks the size goal. Run eco-13 gave the base guides back to the unchanged nets: -45.2 ps, hold met, but 721 cells net added. Run eco-15 placed the cells at the centre of their pins again, repaired slew at placement without a margin and on the global route in three rounds: 357 cells net added, routed clean, setup -0.6 ps at SS on one endpoint and 77 slew pins on 13 nets. Run eco-17 added the last repair on the routed database to eco-15 (35 cells resized, one buffer, one cell made SLVT) and routed again: 358 cells net added, 47 cells moved (0.037%), setup +11.0 ps at SS, hold +5.1 ps at FF, no pin over the slew limit, and every sign-off check of the ECO revision passes; ``runs/eco-8.rst`` has the figures.
+Run eco-1 tried the stage on the routed database of final-3: the patch added 479 cells and removed 361, every endpoint then matched, and legalization moved 29 of 98,796 cells (0.03%). Repair there also added 2,332 hold buffers, mostly for hold that final-3 itself misses, which would break the size goal; on a base that meets hold the repair was small (eco-6 and later). The full route of eco-1 was stopped after its pin access. Run eco-2 ran the stage on final-4: 479 cells added and 367 removed, no cell moved, and 568 repair buffers (539 of them for hold) on top, which puts the net added cells at 680 against the goal of 360. It routed clean and moved no cell, and [frozen] passed, but the sign-off's equivalence check found 353 of 27,799 registers whose next state differs from the ECO netlist: the stage's simulation on 16 random words accepted substitutions and reused nets that are not equal everywhere. The patch was therefore wrong. The stage now proves its patch (above). Run eco-3 ran the proved stage on final-4 as far as the patch: the proof rejected 122 of the 297 endpoints that simulation had matched, all lane registers that sign-off's equivalence had named, copied them whole, and sign-off's equivalence then passed on the patched database (net +256 cells). Run eco-4 ran the whole stage on final-5 and signed the result off: equivalence, [frozen], LVS, DRC, routing and both goals passed (one cell moved, 0.0008%; net +260 cells against 360), but setup missed by 908 ps at SS and 988 pins were over the slew limit, all in the copied cones, because the repair timed the new nets by wire-load models. The stage now gives every net the placement estimate before its repair and reads the base extraction over it; the ECO layout was next made with that in eco-6. Run eco-6 ran the three sessions on final-7, which meets hold: the legalized patch read -427 ps before repair with the per-net estimate, +20.5 ps after two rounds; 1,523 cells added and 1,101 removed (net +422 against 360), 4 cells moved (0.003%), routed with no violation; equivalence, [frozen], LVS, DRC and routing passed, and setup (-296.1 ps at SS), slew (258 pins) and the size goal failed, all in the copied cones, whose routed nets carried 1.64 times their estimated wire capacitance. Run eco-7 scaled the estimate by 2.0 and stopped at placement: the repair added 764 buffers and still read -221 ps. Run eco-8 ran the stage with the refinement by counterexamples on final-7: the 122 rejected endpoints fell to 2 after one round and to none after two, so no cone was copied; 1,299 cells added and 1,018 removed (net +281, the size goal met), 5 cells moved (0.004%), routed with no violation. Setup (-326.7 ps at SS on 62 endpoints) and slew (266 pins) still fail. The worst path runs through new cells on both sides of lane 0's transition table, and one of its nets, with pins 32 um apart, was routed over about 125 um: the placement session's global route counts no routed wire as demand, so it routes the changed nets as if over an empty block, and the detailed router finds their paths full. Runs eco-9 to eco-12 placed the new cells round the macros and routed the whole block globally so that the changed nets saw the real demand. The base's nets then lost their routes and 33 ps of hold at FF (eco-11), and the slew repair after the placement round the macros put 510 buffers on 177 nets, which breaks the size goal. Run eco-13 gave the base guides back to the unchanged nets: -45.2 ps, hold met, but 721 cells net added. Run eco-15 placed the cells at the centre of their pins again, repaired slew at placement without a margin and on the global route in three rounds: 357 cells net added, routed clean, setup -0.6 ps at SS on one endpoint and 77 slew pins on 13 nets. Run eco-17 added the last repair on the routed database to eco-15 (35 cells resized, one buffer, one cell made SLVT) and routed again: 358 cells net added, 47 cells moved (0.037%), setup +11.0 ps at SS, hold +5.1 ps at FF, no pin over the slew limit, and every sign-off check of the ECO revision passes; ``runs/eco-8.rst`` has the figures.

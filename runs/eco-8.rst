@@ -190,3 +190,29 @@ at 19:43 (18.4 GB), while eco-8's sign-off, eco-9's placement session and a test
 threads ran beside it. The run was not resumed. Release 1.0 is not made. A release run must
 have the machine to itself: two detailed routes of this block (19 GB each) and one sign-off
 fill the 47 GB.
+
+release-2 (release 1.0)
+-----------------------
+
+``make signoff`` on a fresh clone of ``aa86406`` with build/ empty, at 6 threads, started at
+23:42 and ended at 04:29 (4 h 47 min); runs eco-14 to eco-17 and their sign-off ran beside it
+with the kernel's out-of-memory score raised on them, and nothing of the release run was
+stopped. The base reached GDS and its sign-off gave the figures of final-7 and clean-1 to the
+last digit::
+
+   figures: ... power_mw=54.248 period_ns=0.943 setup_slack_ns=0.027163 hold_slack_ns=0.005027 ...
+   SIGNOFF PASS handloom: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Our own checks on it pass but for the clock tree's insertion (424.8 ps at SS, skew 77.7 ps).
+The ECO half ran that commit's ECO stage, whose placement session is eco-8's, and gave eco-8's
+figures to the last digit (setup -326.656 ps at SS on 62 endpoints, 266 slew pins, 281 cells
+net added, 5 moved)::
+
+   SIGNOFF OPEN handloom_eco (not signed off): 26 passed; open: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Our own checks on the ECO half fail the clock tree's insertion (432.3 ps) and skew (83.1 ps at
+SS). ``make signoff`` exited with status 2, since the own checks failed. ``signoff run
+signoff/handloom.toml --release --out build/signoff/release_base`` in the clone gave SIGNOFF
+PASS with 28 checks (lock not applicable there). The ECO configuration's ``--release`` in the
+clone was started twice and stopped both times to leave the memory to eco-17's, and did not
+finish.

@@ -50,4 +50,5 @@ eco-14      a37abcf      ECO, global-route repair   -229.7    n/a        -21.1  
 eco-15      a37abcf      ECO, three route repairs   -0.6      -0.6       +5.0      0           0      +1,375 / -1,018 cells
 eco-16      a37abcf      ECO, round the macros      n/a       n/a        n/a       n/a         n/a    375 buffers, stopped
 eco-17      a37abcf      ECO, last repair by size   +11.0     0          +5.1      0           0      +1,376 / -1,018 cells
+release-2   a37abcf      make signoff, empty build  +27.2     0          +5.0      0           0      = final-7; ECO = eco-8
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
