@@ -176,7 +176,12 @@ figures::
    figures: setup_slack_ns=0.010961 hold_slack_ns=0.005127 cells_net_added=358 cells_moved_pct=0.037339
    SIGNOFF FAIL handloom_eco (not signed off): 27 passed; failed: slack, electrical, record
 
-The two pending rows were removed and the sign-off run again with ``--record`` (below). Our
+The two pending rows were removed and the sign-off run again with ``--record`` (``--out
+build/signoff/eco22rec``): SIGNOFF PASS handloom_eco, 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record. With ``--release`` (``--out build/signoff/eco22release``):
+SIGNOFF PASS handloom_eco, 30 passed; not applicable: antenna, rebuilt, levels, faults. Two
+earlier ``--release`` attempts, beside two other sign-off runs, were stopped by the kernel's
+out-of-memory killer and gave no verdict. Our
 own checks on eco-17: xcheck, SLVT share (0.20%) and the scan flush pass; the clock tree's
 insertion is 431.6 ps at SS (over 350, the pending row clock_insertion) and 284.0 ps at FF,
 with skew 80.0 ps at SS, at its limit of 80, and 59.1 ps at FF.
