@@ -29,8 +29,8 @@ see the table below the results.
 
 After release-2, commit `3beee06` changed the ECO stage: the repair on the global route runs in
 up to three rounds, and a last repair by cell size runs on the routed database before a second
-route (`flow/eco_fix.tcl`). Run eco-17 ran those sessions with make's settings on final-7 (the
-same layout as release-2's base) in a folder of its own, and its sign-off, recorded in
+route (`flow/eco_fix.tcl`). Run eco-17 ran those sessions with make's settings on final-7 (whose
+sign-off figures release-2's base matched to the last digit) in a folder of its own, and its sign-off, recorded in
 `runs/signoff.csv`, is SIGNOFF PASS with 29 checks (with `--release`, SIGNOFF PASS with 30): setup +11.0 ps at SS, hold +5.1 ps at FF,
 no pin over the slew limit, 358 cells net added against at most 360, 47 cells moved (0.037%).
 No clean `make signoff` has run at `3beee06` or later, so release 1.0 keeps release-2's ECO
