@@ -104,8 +104,8 @@ eco-14 to eco-16: the repair on the global route in rounds
 ------------------------------------------------------------
 
 These reused eco-13's patch (``eco_patched.odb``, the same refined patch as eco-8's) and ran
-their placement sessions at 4 threads, beside release-2; the route, finish and sign-off
-sessions ran at 6.
+beside release-2. eco-15 and eco-16 ran their placement sessions at 4 threads, eco-14 at 6
+(make runs it at 6); the route, finish and sign-off sessions ran at 6.
 
 * eco-14 put the new cells at the centre of their pins again (eco-8), repaired slew at placement
   to the limit itself instead of with a 20% margin (90 buffers on 49 nets instead of 198 on 91),

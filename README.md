@@ -165,8 +165,8 @@ model fix (`e1360c6`, before the own checks) and the ECO placement fixes (`06ac0
 `6d851b0`, before the ECO stage); no file that a base stage reads changed. The run's ECO half
 was still routing when it was stopped, so it gave no ECO figures. Runs eco-8 to eco-17 ran the
 ECO sessions with make's settings in folders of their own on final-7, and their sign-off with
-`-D flow=FOLDER --out FOLDER`; eco-14 to eco-16 ran their placement sessions at 4 threads
-(make runs them at 6), eco-14 to eco-17 reused eco-13's patch session, and eco-17 ran the last
+`-D flow=FOLDER --out FOLDER`; eco-15 and eco-16 ran their placement sessions at 4 threads
+(make runs them at 6; eco-14 ran at 6), eco-14 to eco-17 reused eco-13's patch session, and eco-17 ran the last
 repair's sessions on eco-15's routed database and eco-15's route session after them. Only
 eco-17's sign-off was run with `--record`, after the two pending rows that it no longer needed
 were removed, so `runs/signoff.csv` holds eco-17's ECO figures and the base's of final-7. Run
