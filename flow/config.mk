@@ -148,6 +148,15 @@ DETAIL_ROUTE_ITERATIONS = 64
 # and 267 up to the 19th, since the violations sit against held wires that it
 # cannot move; they are mended by releasing those nets, not by iterating.
 ECO_HELD_ROUTE_ITERATIONS = 10
+# Attempts of an ECO route with every kept wire held, each releasing the held
+# signal nets that its violations name and those with a wire within
+# ECO_RELEASE_RADIUS_UM of a violation, before the route falls back to
+# holding only the clock nets (flow/eco_route.tcl). One micron is about four
+# cell rows and 28 horizontal tracks on each side: in run eco-19 the one
+# violation left after three attempts was a new net's pin under held wires of
+# the cell rows above and below it, beside a held clock wire.
+ECO_HELD_ROUTE_ATTEMPTS = 4
+ECO_RELEASE_RADIUS_UM = 1
 # The filler's threshold voltage must match its neighbours', so each flavor in
 # the layout has its own (RVT since the hold stage, flow/hold_swap.tcl).
 FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -60,13 +60,18 @@ detailed_route \
   -verbose 1
 
 # Violations left: with every wire held, the router could not move a kept
-# wire out of the way. The held signal nets that the violations name are then
-# released (listed beside the output, where the hold session reads them) and
-# the session exits with code 3, so that make runs the hold and route
-# sessions again with those nets routed too (ECO_HOLD_NETS=all). When no held
-# signal net is named, or after the third attempt, it exits with code 4, and
-# make runs them again with only the clock nets held (ECO_HOLD_NETS=clock), so
-# that every signal net is routed again (eco/eco_flow.mk).
+# wire out of the way. Held signal nets are then released (listed beside the
+# output, where the hold session reads them) and the session exits with code
+# 3, so that make runs the hold and route sessions again with those nets
+# routed too (ECO_HOLD_NETS=all). Released are the held signal nets that a
+# violation names and every held signal net with a wire within
+# ECO_RELEASE_RADIUS_UM of a violation's box: in run eco-19 the last
+# violation was a short between a held clock net and a new net whose only way
+# to its driver's pin was under held wires, and that violation named no held
+# signal net, since a clock net is never released. When nothing new is
+# released, or after ECO_HELD_ROUTE_ATTEMPTS attempts, it exits with code 4,
+# and make runs them again with only the clock nets held (ECO_HOLD_NETS=clock),
+# so that every signal net is routed again (eco/eco_flow.mk).
 set violations 0
 set drc_text ""
 if {[file exists $build/reports/eco_drc.rpt]} {
@@ -81,23 +86,66 @@ if {$violations} {
   if {$mode ne "all"} { error "eco_route: $violations violations left with only the clock nets held" }
   file copy -force $build/reports/eco_drc.rpt ${output}_drc_attempt_$::env(ECO_ROUTE_ATTEMPT).rpt
   set release_file ${output}_release.txt
-  set released {}
+  set released [dict create]
   if {[file exists $release_file]} {
     set file [open $release_file]
-    set released [split [string trim [read $file]] "\n"]
+    foreach name [split [string trim [read $file]] "\n"] { dict set released $name 1 }
     close $file
   }
-  set new {}
+  proc releasable {net} {
+    upvar released released
+    return [expr {[$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} && ![dict exists $released [$net getName]]}]
+  }
+  set named [dict create]
   foreach {-> name} [regexp -all -inline {net:(\S+)} $drc_text] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
-    if {[$net getName] in $released || [$net getName] in $new} continue
-    lappend new [$net getName]
+    if {$net eq "NULL" || ![releasable $net]} continue
+    dict set named [$net getName] 1
   }
-  if {[llength $new] && $::env(ECO_ROUTE_ATTEMPT) < 3} {
-    puts $report "[file tail $output] route: $violations violations name [llength $new] held signal nets, released for the next attempt"
+  # the violations' boxes, widened by the radius, in bins of 5 um
+  set dbu [$block getDbUnitsPerMicron]
+  set radius [expr {round($::env(ECO_RELEASE_RADIUS_UM) * $dbu)}]
+  set bin [expr {5 * $dbu}]
+  set near_boxes [dict create]
+  set boxes 0
+  foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $drc_text] {
+    set box [list [expr {round($x0 * $dbu) - $radius}] [expr {round($y0 * $dbu) - $radius}] \
+                  [expr {round($x1 * $dbu) + $radius}] [expr {round($y1 * $dbu) + $radius}]]
+    incr boxes
+    for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
+      for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
+        dict lappend near_boxes "$bx $by" $box
+      }
+    }
+  }
+  if {$boxes != $violations} { error "eco_route: $violations violations in the report, but $boxes boxes read from it" }
+  set near [dict create]
+  foreach net [$block getNets] {
+    if {![releasable $net] || [dict exists $named [$net getName]]} continue
+    set hit 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set xa [$sbox xMin]; set ya [$sbox yMin]; set xb [$sbox xMax]; set yb [$sbox yMax]
+        for {set bx [expr {$xa / $bin}]} {!$hit && $bx <= $xb / $bin} {incr bx} {
+          for {set by [expr {$ya / $bin}]} {!$hit && $by <= $yb / $bin} {incr by} {
+            if {![dict exists $near_boxes "$bx $by"]} continue
+            foreach box [dict get $near_boxes "$bx $by"] {
+              lassign $box x0 y0 x1 y1
+              if {$xa <= $x1 && $xb >= $x0 && $ya <= $y1 && $yb >= $y0} { set hit 1; break }
+            }
+          }
+        }
+        if {$hit} break
+      }
+      if {$hit} break
+    }
+    if {$hit} { dict set near [$net getName] 1 }
+  }
+  set new [concat [dict keys $named] [dict keys $near]]
+  if {[llength $new] && $::env(ECO_ROUTE_ATTEMPT) < $::env(ECO_HELD_ROUTE_ATTEMPTS)} {
+    puts $report "[file tail $output] route: $violations violations name [dict size $named] held signal nets and have [dict size $near] more within $::env(ECO_RELEASE_RADIUS_UM) um, released for the next attempt"
     set file [open $release_file w]
-    puts $file [join [concat $released $new] "\n"]
+    puts $file [join [concat [dict keys $released] $new] "\n"]
     close $file
     close $report
     exit 3
