@@ -34,8 +34,59 @@ if {$mode eq "all" && [file exists $release_file]} {
   foreach name [split [string trim [read $file]] "\n"] { dict set release $name 1 }
   close $file
 }
+# The rectangles that a wire carries beside its paths: the patches that the
+# detailed router adds for minimum area and line ends (DEF "( x y ) RECT
+# ( dx1 dy1 dx2 dy2 )"). The path iterator above does not list them, so up to
+# run eco-20 they were not held: the base has 187,425 of them on 69,619 nets,
+# and eco-20's route put new M4 line ends 12 nm from 7 of them (the sign-off
+# deck's M4.S.2, 40 nm). A patch is a RECT opcode (14) with three operands
+# (11) in the wire's encoding, relative to the point before it; the decoder
+# gives that point and the layer, the encoding the four offsets. On the base
+# of run eco-20 this gave every RECT of its DEF.
+proc wire_rects {wire} {
+  set n [$wire length]
+  set offsets {}
+  for {set i 0} {$i < $n} {incr i} {
+    if {([$wire getOpcode $i] & 31) != 14} continue
+    set offset [list [$wire getData $i]]
+    for {set j 1} {$j <= 3} {incr j} {
+      if {$i + $j >= $n || ([$wire getOpcode [expr {$i + $j}]] & 31) != 11} {
+        error "eco_hold: [[$wire getNet] getName]: a patch without its offsets at entry $i of its wire"
+      }
+      lappend offset [$wire getData [expr {$i + $j}]]
+    }
+    lappend offsets $offset
+  }
+  if {![llength $offsets]} { return {} }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set rects {}
+  set k 0
+  set x ""
+  set y ""
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set x ""
+      set y ""
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      if {$x eq "" || $k >= [llength $offsets]} { error "eco_hold: [[$wire getNet] getName]: a patch with no point before it" }
+      lassign [lindex $offsets $k] dx1 dy1 dx2 dy2
+      lappend rects [list [$decoder getLayer] [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+                                              [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+      incr k
+    }
+  }
+  if {$k != [llength $offsets]} { error "eco_hold: [[$wire getNet] getName]: [llength $offsets] patches in its wire, $k decoded" }
+  return $rects
+}
+
 set held {}
 set shapes 0
+set patches 0
 set signal_held 0
 set removed 0
 foreach net [$block getNets] {
@@ -75,12 +126,22 @@ foreach net [$block getNets] {
       }
     }
   }
+  # the wire's patches (DEF RECT), which the path iterator does not list
+  foreach rect [wire_rects $wire] {
+    lassign $rect layer x0 y0 x1 y1
+    if {($x1 - $x0) % 2 && ($y1 - $y0) % 2} {
+      error "eco_hold: [$net getName] has a [expr {$x1 - $x0}] x [expr {$y1 - $y0}] patch that no special wire can carry"
+    }
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+    incr shapes
+    incr patches
+  }
   odb::dbWire_destroy $wire
   $net setSpecial
   $net clearGuides
   lappend held [$net getName]
 }
-set line "[file tail $output] hold ($mode): [llength $held] nets held as special nets ($shapes shapes), $signal_held of them signal nets; $removed signal wires removed ([dict size $release] released)"
+set line "[file tail $output] hold ($mode): [llength $held] nets held as special nets ($shapes shapes, $patches of them patches), $signal_held of them signal nets; $removed signal wires removed ([dict size $release] released)"
 puts $line
 puts $report $line
 
