@@ -145,9 +145,11 @@ proc clocked {inst} {
   return 0
 }
 
-# Nets over the slew limit less the margin, by their driving cell
+# Nets over the slew limit less the margin, by their driving cell, with the
+# worst slew on each
 proc slew_violators {} {
-  global block
+  global block worst_slew
+  set worst_slew [dict create]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
@@ -161,6 +163,10 @@ proc slew_violators {} {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_fix: no net for [lindex $line 0]" }
     set net [$iterm getNet]
+    set slew [lindex $line 2]
+    if {![dict exists $worst_slew [$net getName]] || $slew > [dict get $worst_slew [$net getName]]} {
+      dict set worst_slew [$net getName] $slew
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [list [$net getName] [get_nets -of_objects $pin]] }
     }
@@ -180,6 +186,11 @@ set resized 0
 set steps [dict create]
 set buffers 0
 set unmended [dict create]
+# Nets that have had a buffer: this session's timing keeps their extracted
+# wire, so a buffered net reads as over the margin still, and up to run
+# eco-20 it took another buffer in each round (6 of the 16 went to two
+# register nets there), in front of the one before. A net gets one buffer.
+set buffered [dict create]
 for {set round 1} {$round <= 6} {incr round} {
   lassign [slew_violators] pins drivers
   puts $report "eco_fix, slew round $round: $pins pins on [dict size $drivers] nets over [format %.0f $target] ps"
@@ -188,9 +199,23 @@ for {set round 1} {$round <= 6} {incr round} {
   set unmended [dict create]
   dict for {name entry} $drivers {
     lassign $entry net sta_net
+    if {[dict exists $buffered $net]} {
+      dict set unmended $net "buffered in an earlier round, and timed here on its wire before the buffer"
+      continue
+    }
     set inst [$block findInst $name]
     if {[$inst isBlock] || [on_clock_network $inst]} { dict set unmended $net "driven by a macro or the tree"; continue }
     set next [expr {[clocked $inst] ? "" : [lindex [stronger $inst] 0]}]
+    # A net under the limit itself gets only a threshold-voltage twin of its
+    # driver, which keeps its wire. A larger driver or a buffer changes the
+    # net's pins, so the route after this stage routes it again, among held
+    # wires: in run eco-20 net9719 (28 loads), at the margin on its first
+    # route, had its driver made larger and moved by a site, and its new
+    # route put 39 pins over the limit at SS (353 ps).
+    if {[dict get $worst_slew $net] <= $limit && ($next eq "" || [footprint [list $next]] ne [footprint [list [[$inst getMaster] getName]]])} {
+      dict set unmended $net "[dict get $worst_slew $net] ps, under the limit: only a twin of the same layout is used"
+      continue
+    }
     if {![dict exists $steps $name]} { dict set steps $name [list 0 [[$inst getMaster] getName]] }
     lassign [dict get $steps $name] step original
     if {$next eq "" || $step >= 2} {
@@ -245,6 +270,7 @@ for {set round 1} {$round <= 6} {incr round} {
       insert_buffer -buffer_cell [get_lib_cells */$::env(ECO_FIX_BUFFER_CELL)] -load_pins $new_loads \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
       incr buffers
+      dict set buffered $net 1
       puts $report "  $buffer_name ($::env(ECO_FIX_BUFFER_CELL)) drives [llength $new_loads] loads of $net"
       continue
     }
