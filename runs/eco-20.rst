@@ -84,7 +84,7 @@ So every clock net of the ECO revision has the base's wires, for the first time 
 
 Every other check passed, among them slack (45 of 45), frozen, rtl, gatesim, ir, power and
 goals (power 53.45 mW, setup +17.8 ps, hold +6.4 ps). Our own checks on the ECO revision:
-xcheck and SLVT share (0.54%) pass; the clock tree fails at SS (358.2 ps, the base's figure,
+xcheck, SLVT share (0.54%) and the scan flush of all 32 chains pass; the clock tree fails at SS (358.2 ps, the base's figure,
 skew 63.3 ps) and passes at FF (254.2 ps, 52.0 ps).
 
 Causes
