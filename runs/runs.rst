@@ -59,6 +59,7 @@ release-3   a37abcf      make signoff, empty build  +5.7      0          +5.4   
 eco-18      a37abcf      ECO keeps the clock wires  +9.2      0          +5.1      0           0      +1,375 / -1,065 cells
 eco-19      a37abcf      ECO route, wires held      n/a       n/a        n/a       n/a         1      first route only
 eco-20      a37abcf      ECO to sign-off, by hand   +17.8     0          +6.4      0           171    +1,375 / -1,065 cells
+eco-21      a37abcf      ECO stage by make          +14.0     0          +5.4      0           0      +1,366 / -1,065 cells
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
 
 Clock tree: tree stage against routed
@@ -77,6 +78,7 @@ cts-6               347.8 ps        358.6 (final-8)   80.4 ps         258.1 ps
 release-3           347.8 ps        358.2 (base)      63.4 ps         254.1 ps
 release-3           347.8 ps        357.2 (ECO)       61.8 ps         255.4 ps
 release-3           347.8 ps        358.2 (eco-20)    63.3 ps         254.2 ps
+release-3           347.8 ps        358.2 (eco-21)    63.1 ps         254.2 ps
 ==================  ==============  ================  ==============  =============
 
 final-7's tree is cts-5's settings with eight slow leaves enlarged (final-6), so its tree-stage

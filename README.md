@@ -16,10 +16,13 @@ our own clock-tree check: 358.2 ps at SS in the base of release 1.1 and 357.2 ps
 revision, against at most 350 ps. It stands in `signoff/pending` with its figures, cause and
 attempts, beside an own row for the ECO's clock wires: release 1.1's ECO revision kept the tree's
 cells but routed its nets again (236 of 3,005 clock nets with the base's wires). The ECO stage
-has since been changed twice to keep them (runs eco-18 and eco-19, below); its present form, which
-holds every kept wire out of the router's reach, has not yet been run to the end. Every check of
-the `signoff` command passes on both revisions of release 1.1, with and without the release
-bars, and on the base of eco-19, which repeats release 1.1's base.
+now keeps them: it holds every kept wire out of the router's reach (below). In run eco-21
+(runs/eco-21.rst; make on eco-19's base, not a release) all 3,005 clock nets kept the base's
+wires and every check of the `signoff` command on the ECO layout passed but `record`, which
+compares with release 1.1's recorded figures and failed because eco-21 was not recorded; that
+stage has not yet run inside a `make signoff` from a clean checkout. Every check of the
+`signoff` command passes on both revisions of release 1.1, with and without the release bars,
+and on the base of eco-19, which repeats release 1.1's base.
 
 Release 1.1 is run release-3 (runs/release-3.rst): one `make signoff` on a fresh clone of
 commit `a4643a3` with build/ empty, at the pinned 12 threads, with nothing else running on the
@@ -182,8 +185,27 @@ nets) and routed 2,137 nets: 124 to 267 violations were left against held wires 
 iterations, 2 after 115 held signal nets were released and 1 after one more: a short between a
 held clock leaf net and a changed net among new cells near the core's west edge. A clock net is
 never released, so the route fell back to holding only the clock nets (attempt 4, stopped unfinished when the session's time ran out). The rest of eco-19 (last
-repair, second route, finish and the ECO revision's sign-off) did not run in the session, so
-the present ECO stage has no sign-off yet.
+repair, second route, finish and the ECO revision's sign-off) did not run in the session.
+
+The route now also releases every held signal net with a wire within 1 um of a violation
+(`ECO_RELEASE_RADIUS_UM`), over up to four attempts (`ECO_HELD_ROUTE_ATTEMPTS`). Run eco-20
+(runs/eco-20.rst) continued eco-19 by hand from its third attempt: 56 nearby nets were released
+and the fourth attempt ended with no violation; the rest of the stage ran to sign-off, every
+clock net kept the base's wires, and sign-off failed on routing (171 markers), DRC (M4.S.2 at 7
+places) and slew (39 pins). Every routing and DRC marker lay beside a patch of a held net (the
+rectangles that the router adds for minimum area and line ends), which the hold session had
+left out, since the path iterator of a wire does not list them (187,425 on 69,619 nets of the
+base); the hold session now holds them too. The slew misses were on nets that the last repair
+had changed, so that the second route routed them again among held wires; the last repair now
+gives a net under the limit only a threshold-voltage twin of its driver, which keeps its wire,
+and each net one buffer. Run eco-21 (runs/eco-21.rst) then ran the whole ECO stage with make on
+the same base: the first route ended after two attempts (133 violations, then 2,950 nets
+released and none), the second after two (1, then none); 1,366 cells added and 1,065 removed
+(301 net), 18 moved (0.015%); all 3,005 clock nets and 107,024 of 109,637 other nets with the
+base's pins kept the base's wires; setup +14.0 ps at SS, hold +5.4 ps at FF, no slew miss; every
+check of the `signoff` command passed but `record` (not recorded), and our own checks passed
+but the clock tree at SS (358.2 ps, the base's figure). From the patch session to the ECO
+revision's GDS it took 2 h 10 min, beside other work.
 
 What limited the ECO before eco-17: the patch's new cells connect pins on both sides of each
 lane's transition table, and a global route of the changed nets alone counts no routed wire as
@@ -222,7 +244,7 @@ clean checkout to GDS, runs the full sign-off and our own checks, and `make hand
 hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) under `build/flow/handoff/` and, for the ECO revision, under `build/eco/flow/handoff/`.
 `make model` runs the Murphi models of the context protocol (outside CI).
 
-The flow runs at a pinned 12 threads from run cts-6 on (6 up to release 1.0), since results repeat only at one thread count. Run release-3 (release 1.1) is one `make signoff` from an empty build/ on a fresh clone of `a4643a3`, with the machine to itself; the commits after it change the documentation, the run records, `runs/signoff.csv`, the layout picture, the reasons in `signoff/pending` (and one own row added there), a comment in the Makefile, the ECO stage's placement, repair and route sessions with their wire check (runs eco-18 and eco-19), and the export of one ECO route setting (`ECO_HELD_ROUTE_ITERATIONS`). So the base flow of the final commit is that of release 1.1 (run eco-19 rebuilt it from an empty build/ and got release-3's figures), but its ECO stage has not yet run inside a `make signoff` from a clean checkout, nor to its end in any run. The runs from place-4 to release-2 were made stage by stage with make at the pinned 6 threads; runs final-3,
+The flow runs at a pinned 12 threads from run cts-6 on (6 up to release 1.0), since results repeat only at one thread count. Run release-3 (release 1.1) is one `make signoff` from an empty build/ on a fresh clone of `a4643a3`, with the machine to itself; the commits after it change the documentation, the run records, `runs/signoff.csv`, the layout picture, the reasons in `signoff/pending` (and one own row added there), a comment in the Makefile, the ECO stage's placement, repair, hold, route and splice sessions with their wire check (runs eco-18 to eco-21), and the export of three ECO route settings (`ECO_HELD_ROUTE_ITERATIONS`, `ECO_HELD_ROUTE_ATTEMPTS` and `ECO_RELEASE_RADIUS_UM`). So the base flow of the final commit is that of release 1.1 (run eco-19 rebuilt it from an empty build/ and got release-3's figures). Its ECO stage ran to its end with make in eco-21, on eco-19's base, with the hold session and the last repair changed during that run before make reached them (runs/eco-21.rst), but it has not yet run inside a `make signoff` from a clean checkout. The runs from place-4 to release-2 were made stage by stage with make at the pinned 6 threads; runs final-3,
 repair-1, eco-1 and final-4 ran the stage scripts directly on copies of the routed database with
 the settings that make exports, and in final-6 the post-route stage's func and route sessions ran
 by hand with make's settings after a fix to the stage. Final-7 was made by make, which reused
