@@ -33,30 +33,28 @@ module handloom
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
-  logic dispatch_tready;
-  logic event_tvalid;
-  logic node_out_valid;
-  logic node_out_start;
-  logic [31:0] node_out_data;
-
   // resets
+  logic port_rst;
   logic rst;
+  logic ring_port_rst;
   logic ring_rst;
   logic core_in_reset;
 
   hl_reset_sync u_core_reset (
-    .clk     (clk),
-    .reset_n (rst_n),
-    .reset   (rst)
+    .clk        (clk),
+    .reset_n    (rst_n),
+    .port_reset (port_rst),
+    .reset      (rst)
   );
 
   hl_reset_sync u_ring_reset (
-    .clk     (ring_clk),
-    .reset_n (ring_rst_n),
-    .reset   (ring_rst)
+    .clk        (ring_clk),
+    .reset_n    (ring_rst_n),
+    .port_reset (ring_port_rst),
+    .reset      (ring_rst)
   );
 
-  hl_reset_sync u_core_reset_to_ring (
+  hl_reset_catch u_core_reset_to_ring (
     .clk     (ring_clk),
     .reset_n (rst_n),
     .reset   (core_in_reset)
@@ -133,6 +131,7 @@ module handloom
     .LANES (LANES)
   ) u_dispatch (
     .clk            (clk),
+    .port_rst       (port_rst),
     .rst            (rst),
     .scan_en        (scan_en),
     .ingress_tvalid (ingress_tvalid),
@@ -141,7 +140,7 @@ module handloom
     .ingress_tlast  (ingress_tlast),
     .ingress_tid    (ingress_tid),
     .ingress_tuser  (ingress_tuser),
-    .ingress_tready (dispatch_tready),
+    .ingress_tready (ingress_tready),
     .run_enable     (run_enable),
     .flush          (flush),
     .clearing       (clearing),
@@ -231,12 +230,13 @@ module handloom
     .LANES (LANES)
   ) u_event (
     .clk           (clk),
+    .port_rst      (port_rst),
     .rst           (rst),
     .scan_en       (scan_en),
     .token_valid   (token_valid),
     .token         (token),
     .credit_return (credit_return),
-    .egress_tvalid (event_tvalid),
+    .egress_tvalid (egress_tvalid),
     .egress_tdata  (egress_tdata),
     .egress_tkeep  (egress_tkeep),
     .egress_tlast  (egress_tlast),
@@ -276,14 +276,15 @@ module handloom
 
   hl_ring u_ring (
     .ring_clk         (ring_clk),
+    .ring_port_rst    (ring_port_rst),
     .ring_rst         (ring_rst),
     .scan_en          (scan_en),
     .ring_in_valid    (ring_in_valid),
     .ring_in_start    (ring_in_start),
     .ring_in_data     (ring_in_data),
-    .ring_out_valid   (node_out_valid),
-    .ring_out_start   (node_out_start),
-    .ring_out_data    (node_out_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_start   (ring_out_start),
+    .ring_out_data    (ring_out_data),
     .ring_request     (ring_request),
     .ring_write       (ring_write),
     .ring_address     (ring_address),
@@ -294,15 +295,5 @@ module handloom
     .core_read_data   (core_read_data),
     .core_in_reset    (core_in_reset)
   );
-
-  // Port handshakes in reset
-  // The reset synchronizers assert asynchronously, so these gates drop the handshake as soon as a
-  // reset pin falls. The registers behind them clear only at the next clock edge, and a transfer
-  // taken at that edge would be lost.
-  assign ingress_tready = dispatch_tready && !rst;
-  assign egress_tvalid = event_tvalid && !rst;
-  assign ring_out_valid = node_out_valid && !ring_rst;
-  assign ring_out_start = node_out_start && !ring_rst;
-  assign ring_out_data = ring_rst ? '0 : node_out_data;
 
 endmodule

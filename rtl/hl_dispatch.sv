@@ -10,6 +10,7 @@ module hl_dispatch
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
 ) (
   input  logic                          clk,
+  input  logic                          port_rst,
   input  logic                          rst,
   input  logic                          scan_en,
 
@@ -177,7 +178,7 @@ module hl_dispatch
   assign fifo_count_next = 2'(fifo_valid[0]) + 2'(fifo_valid[1]) + 2'(fifo_push) - 2'(fifo_pop);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       ingress_tready <= 1'b0;
     end else begin
       ingress_tready <= (fifo_count_next < 2'd2) && run_enable && !clearing && !flush;

@@ -9,6 +9,7 @@ module hl_event
   parameter int LANES = 4
 ) (
   input  logic                   clk,
+  input  logic                   port_rst,
   input  logic                   rst,
   input  logic                   scan_en,
   input  logic [LANES-1:0]       token_valid,
@@ -199,7 +200,7 @@ module hl_event
   assign lane_pop = head_mask & {LANES{order_pop}};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       egress_tvalid <= 1'b0;
     end else if (load) begin
       egress_tvalid <= head_valid;

@@ -6,6 +6,7 @@ module hl_ring
   import hl_pkg::*;
 (
   input  logic                ring_clk,
+  input  logic                ring_port_rst,
   input  logic                ring_rst,
   input  logic                scan_en,
   input  logic                ring_in_valid,
@@ -234,7 +235,7 @@ module hl_ring
 
   // ring output
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_port_rst) begin
       ring_out_valid <= 1'b0;
       ring_out_start <= 1'b0;
       ring_out_data <= '0;

@@ -43,6 +43,7 @@ module dispatch_tb;
     .LANES (LANES)
   ) dut (
     .clk            (clk),
+    .port_rst       (rst),
     .rst            (rst),
     .scan_en        (1'b0),
     .ingress_tvalid (ingress_tvalid),

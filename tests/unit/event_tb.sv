@@ -23,6 +23,7 @@ module event_tb;
     .LANES (LANES)
   ) dut (
     .clk           (clk),
+    .port_rst      (rst),
     .rst           (rst),
     .scan_en       (1'b0),
     .token_valid   (token_valid),

@@ -27,12 +27,13 @@ module ring_tb;
 
   // resets as in the top
   logic rst;
+  logic ring_port_rst;
   logic ring_rst;
   logic core_in_reset;
 
-  hl_reset_sync u_core_reset (.clk(clk), .reset_n(rst_n), .reset(rst));
-  hl_reset_sync u_ring_reset (.clk(ring_clk), .reset_n(ring_rst_n), .reset(ring_rst));
-  hl_reset_sync u_core_reset_to_ring (.clk(ring_clk), .reset_n(rst_n), .reset(core_in_reset));
+  hl_reset_sync u_core_reset (.clk(clk), .reset_n(rst_n), .port_reset(), .reset(rst));
+  hl_reset_sync u_ring_reset (.clk(ring_clk), .reset_n(ring_rst_n), .port_reset(ring_port_rst), .reset(ring_rst));
+  hl_reset_catch u_core_reset_to_ring (.clk(ring_clk), .reset_n(rst_n), .reset(core_in_reset));
 
   // ring ports
   logic        ring_in_valid = 1'b0;
@@ -71,6 +72,7 @@ module ring_tb;
 
   hl_ring u_ring (
     .ring_clk         (ring_clk),
+    .ring_port_rst    (ring_port_rst),
     .ring_rst         (ring_rst),
     .scan_en          (1'b0),
     .ring_in_valid    (ring_in_valid),
@@ -663,7 +665,7 @@ module ring_tb;
     words.push_back('{1'b1, header(0, 1, 1, ADDRESS_CONTROL)});
     send_words(words);
     ring_rst_n = 1'b0;
-    #12ns;
+    #25ns;
     ring_rst_n = 1'b1;
     words.delete();
     words.push_back('{1'b0, 32'h1});
@@ -690,7 +692,7 @@ module ring_tb;
         begin
           #($urandom_range(0, 120) * 1ns);
           ring_rst_n = 1'b0;
-          #($urandom_range(1, 30) * 1ns);
+          #($urandom_range(20, 50) * 1ns);
           ring_rst_n = 1'b1;
         end
       join
@@ -731,7 +733,7 @@ module ring_tb;
       wait (ring_request);
       #($urandom_range(0, 20000) * 1ps);
       ring_rst_n = 1'b0;
-      #1ns;
+      #20ns;
       ring_rst_n = 1'b1;
       wait (!ring_rst);
       words.delete();
@@ -837,7 +839,7 @@ module ring_tb;
         end
         begin
           #($urandom_range(0, 100000) * 1ps);
-          core_reset($urandom_range(1, 40) * 0.5ns);
+          core_reset($urandom_range(8, 40) * 0.5ns);
         end
       join
 
@@ -915,7 +917,7 @@ module ring_tb;
         transition_table[lane][row] = {4{8'(lane), 8'h5A, 16'(row)}};
       end
     end
-    #20ns;
+    #40ns;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     #30ns;

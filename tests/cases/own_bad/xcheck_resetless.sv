@@ -30,8 +30,8 @@ module handloom (
   logic rst;
   logic ring_rst;
 
-  hl_reset_sync u_core_reset (.clk(clk), .reset_n(rst_n), .reset(rst));
-  hl_reset_sync u_ring_reset (.clk(ring_clk), .reset_n(ring_rst_n), .reset(ring_rst));
+  hl_reset_sync u_core_reset (.clk(clk), .reset_n(rst_n), .port_reset(), .reset(rst));
+  hl_reset_sync u_ring_reset (.clk(ring_clk), .reset_n(ring_rst_n), .port_reset(), .reset(ring_rst));
 
   assign scan_out = '0;
 
