@@ -41,10 +41,10 @@ set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 set resets [get_ports {rst_n ring_rst_n}]
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
-# Both resets are asserted asynchronously and only reach hl_reset_sync
-# clears, so they get a bound of one core period instead of a port budget.
+# Both reset pins are asynchronous to the clocks and only reach the first flops of the reset
+# synchronizers and the core reset's catch in the ring domain, so they get a bound of one core
+# period instead of a port budget, and no hold check.
 set_max_delay $crossing_bound -ignore_clock_latency -from $resets
-# Reset release is retimed by hl_reset_sync, so the pin has no hold relation to either clock.
 set_false_path -hold -from $resets
 
 # scan

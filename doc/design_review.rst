@@ -164,8 +164,8 @@ Later findings
    * - L-7
      - ``ingress_tready`` is registered with a synchronous reset, so at the first ``clk`` edge after ``rst_n`` falls it still holds its old value, and a beat handed over at that edge is accepted and lost
      - Minor
-     - None yet. The rule that no port accepts a transfer while in reset stands
-     - Open. The bench judges outputs only from the first edge in reset, so it does not see this edge
+     - Fixed. Each reset pin passes two plain flops, and the port registers take 0 one edge before the logic behind them (the third and the fourth edge that see the pin low), so the last transfer, at the third edge, is taken before that logic is cleared. The earlier repair, gates from the asynchronously asserted reset on every output, let the outputs change between clock edges and is gone
+     - ``test=core_reset`` offers beats as ``rst_n`` falls and fails on a beat accepted from the fourth edge on; ``test=core_reset`` and ``test=ring_reset`` let each reset pin fall between edges and fail on any output that changes between edges of its clock
    * - L-8
      - The models check P1, P2 and P5 in the form they were written in, which differs from the RTL (P5 counts leaving slots in the model, the RTL spaces swaps three cycles apart)
      - Minor

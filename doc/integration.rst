@@ -183,12 +183,12 @@ The budgets below are the outside's share of the period: an input arrives that l
 
 In ``shift`` every port is held to 4 ns in and out of the 10 ns period, with 4 fF on every output. The ring ports, ``ring_rst_n``, ``scan_in[31]`` and ``scan_out[31]`` count from ``ring_clk``, because chain 31 is stitched through the ring domain, and every other port counts from ``clk``.
 
-Every output comes from a flop through one port buffer. ``ingress_tvalid`` and ``ingress_tkeep[0]`` pass a few gates into the skid FIFO's write enable, and the other ingress inputs go straight to its registers, so the budgets hold at any abutment that meets them. With three lanes ``egress_tdata[127:96]`` and ``egress_tkeep[15:12]`` are always 0.
+Every output comes from a flop through one port buffer, also in reset, since the resets act at clock edges. ``ingress_tvalid and ``ingress_tkeep[0]`` pass a few gates into the skid FIFO's write enable, and the other ingress inputs go straight to its registers, so the budgets hold at any abutment that meets them. With three lanes ``egress_tdata[127:96]`` and ``egress_tkeep[15:12]`` are always 0.
 
 Resets
 ======
 
-``rst_n`` resets the core domain (``clk``) and ``ring_rst_n`` the ring domain (``ring_clk``). Both are active low, may be asserted asynchronously and may be applied alone. Each passes a two-flop synchronizer that asserts as soon as the pin falls and releases on the second clock edge after the pin rises, and every other register takes a synchronous reset from it. The domain's clock must therefore run while its reset is low.
+``rst_n`` resets the core domain (``clk``) and ``ring_rst_n`` the ring domain (``ring_clk``). Both are active low, asynchronous to the clocks, and may be applied alone. Each pin passes two plain flops of its domain's clock, and every other register takes a synchronous reset from them, so each reset asserts and releases at clock edges. The port registers take 0 at the third edge that sees the pin low and the rest of the domain at the fourth, and both leave reset at the third edge after the pin rises (handloom interface, section Resets at the ports). The domain's clock must therefore run while its reset is low.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -200,18 +200,18 @@ Resets
    * - ``rst_n``
      - 4 ``clk`` cycles
      - ``ingress_tready`` and ``egress_tvalid`` low, ring accesses to core registers answered BUSY, the ring node still forwards frames for other engines. Tokens in the event unit are lost
-     - The clear walk writes all 512 flow contexts in 256 ``clk`` cycles. Counting ``clk`` edges after ``rst_n`` rises, edge 258 is the last inside the walk. From edge 259 ring accesses are performed, and the engine waits stopped for a CONTROL write that sets ``run_enable``
+     - The clear walk writes all 512 flow contexts in 256 ``clk`` cycles. Counting ``clk`` edges after ``rst_n`` rises, edge 259 is the last inside the walk. From edge 260 ring accesses are performed, and the engine waits stopped for a CONTROL write that sets ``run_enable``
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - ``ring_out_*`` at 0, the core goes on parsing
-     - The ring node takes words from the third ``ring_clk`` edge and ignores them until the first ``ring_in_start``. Its first access to the core is answered about 15 ring cycles later than usual
+     - The ring node takes words from the fourth ``ring_clk`` edge and ignores them until the first ``ring_in_start``. Its first access to the core is answered about 15 ring cycles later than usual
 
-The table image survives a core reset, so a core reset needs only a CONTROL write to restart. A ring reset drops the response of an access in progress, and the access may have been performed in full, in part or not at all. Note that ``ingress_tready`` is a register and falls only at the first ``clk`` edge that sees the reset, so a beat handed over on that edge is accepted and lost (handloom design review, section Later findings). The reassembly unit should stop offering beats when it is reset together with the engine.
+The table image survives a core reset, so a core reset needs only a CONTROL write to restart. A ring reset drops the response of an access in progress, and the access may have been performed in full, in part or not at all. A beat handed over at one of the first three ``clk`` edges that see ``rst_n`` low is accepted before the core is cleared, and the reset then discards it with every other beat in the engine. The reassembly unit should stop offering beats when it is reset together with the engine.
 
 Register ring
 =============
 
-The engines are chained ``ring_out`` to ``ring_in`` between a ring master's output and input. A frame is addressed by hop count, so the first engine after the master is hop 0 and no engine needs an ID strap. The ring master must keep at most one request outstanding and wait for its response, because a node drops every word, frames for other engines included, while it handles its own request. It should also give up after a time-out, because a ring reset can lose a response. Loading one table image takes 320 four-word write frames per engine, and the loader writes the same image into every lane.
+The engines are chained ``ring_out`` to ``ring_in`` between a ring master's output and input. A frame is addressed by hop count, so the first engine after the master is hop 0 and no engine needs an ID strap. The ring master must keep at most one request outstanding and wait for its response, because a node drops every word, frames for other engines included, while it handles its own request. It should also give up after a time-out, because a ring reset can lose a response. At the rated clocks a response starts at most 16 ring cycles after the request's last word, and at most 32 for the first access after a ring reset or an abandoned handshake. Loading one table image takes 320 four-word write frames per engine, and the loader writes the same image into every lane.
 
 Power
 =====
@@ -253,7 +253,7 @@ With pads the block uses 95% of the VDD budget and 67% of the VSS budget. The ch
 Scan
 ====
 
-There are 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, each within one clock domain and at most 1,000 flops long. Chains 0 to 30 are on ``clk`` and chain 31 on ``ring_clk``. In run place-4, 27,785 flops were stitched as 30 chains of 886 and one of 871 on ``clk`` and one of 334 on ``ring_clk``. The six flops of the reset synchronizers have an asynchronous clear and are not on any chain.
+There are 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, each within one clock domain and at most 1,000 flops long. Chains 0 to 30 are on ``clk`` and chain 31 on ``ring_clk``. In run place-4, 27,785 flops were stitched as 30 chains of 886 and one of 871 on ``clk`` and one of 334 on ``ring_clk``. The catch flop of the core reset in the ring domain has an asynchronous clear and is on no chain. The reset synchronizers' plain flops are on the chains.
 
 Lane count
 ==========

@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - Core reset, active low, asynchronous assertion
+     - Core reset, active low, asynchronous to ``clk`` and taken at ``clk`` edges
    * - ``ring_clk``
      - in
      - 1
@@ -34,7 +34,7 @@ Ports
      - in
      - 1
      -
-     - Ring reset, active low, asynchronous assertion
+     - Ring reset, active low, asynchronous to ``ring_clk`` and taken at ``ring_clk`` edges
    * - ``ingress_tvalid``
      - in
      - 1
@@ -148,7 +148,7 @@ Ingress
 
 A beat is transferred in a cycle where ``ingress_tvalid`` and ``ingress_tready`` are both high. Its byte count is the number of leading ones in ``ingress_tkeep`` (1 to 32). A beat with ``ingress_tkeep[0]`` low carries no bytes and is accepted and dropped. Beats of different flows may interleave in any order, beat by beat, and the beats of one flow are parsed in the order they are accepted. ``ingress_tuser`` on a beat makes its first byte start from the initial context, so a reused flow ID does not inherit the old connection's state.
 
-``ingress_tready`` is low from the first ``clk`` edge of a core reset, during the clear walk, during a flush and while ``run_enable`` is 0. It also falls when the two-entry skid FIFO is full. It is registered, so it follows these conditions one cycle late, and a beat accepted in that cycle is kept in the FIFO. The dispatcher places at most one beat every two cycles, so the engine parses at its full rate only while beats average 6 bytes or more.
+``ingress_tready`` is low from the third ``clk`` edge that sees ``rst_n`` low, during the clear walk, during a flush and while ``run_enable`` is 0. It also falls when the two-entry skid FIFO is full. It is registered, so it follows these conditions one cycle late, and a beat accepted in that cycle is kept in the FIFO. The dispatcher places at most one beat every two cycles, so the engine parses at its full rate only while beats average 6 bytes or more.
 
 Tokens and egress
 =================
@@ -308,9 +308,9 @@ A node that receives a request header with a hop count other than 0 passes the f
      - BAD_FRAME
      - count outside 1 to 4, nothing performed
 
-A frame is checked word by word before anything is done, and it is performed only if every word is allowed, so a frame of several words is performed whole or not at all. The status follows this priority: BUSY if the core is in reset or clearing when the request arrives, else BAD_ADDRESS if any word's address is illegal, else REFUSED if any word is a table access that is not open. A table read that names a lane the engine does not have (CONTROL bits 5:4 at ``LANES`` or above) is illegal. A table read that gets no answer from its lane within 15 ``clk`` cycles is answered BAD_ADDRESS as well. The one exception to whole frames is a reset in the middle of performing one, see Where requests meet.
+A frame is checked word by word before anything is done, and it is performed only if every word is allowed, so a frame of several words is performed whole or not at all. The node answers BAD_FRAME itself, whatever the state of the core. For other frames the status follows this priority: BUSY if the core is in reset or clearing when the request arrives, else BAD_ADDRESS if any word's address is illegal, else REFUSED if any word is a table access that is not open. A table read that names a lane the engine does not have (CONTROL bits 5:4 at ``LANES`` or above) is illegal. A table read that gets no answer from its lane within 15 ``clk`` cycles is answered BAD_ADDRESS as well. The one exception to whole frames is a reset in the middle of performing one, see Where requests meet.
 
-The ring master keeps one request outstanding at a time and waits for its response before it sends the next. A node is busy from the last word of a frame for itself until the last word of its response has left, and every word that reaches it in that time is dropped, frames for other engines included. After the response the node ignores words until the next ``ring_in_start``. A ``ring_in_start`` in the middle of a frame ends that frame, which is dropped. If that frame was being passed on, its first part has already left, and the next node drops it when it sees the new start. After a ring reset the node takes words from the third ``ring_clk`` edge after ``ring_rst_n`` rises, and it ignores every word until the first ``ring_in_start``.
+The ring master keeps one request outstanding at a time and waits for its response before it sends the next. A node is busy from the last word of a frame for itself until the last word of its response has left, and every word that reaches it in that time is dropped, frames for other engines included. After the response the node ignores words until the next ``ring_in_start``. A ``ring_in_start`` in the middle of a frame ends that frame, which is dropped. If that frame was being passed on, its first part has already left, and the next node drops it when it sees the new start. After a ring reset the node takes words from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, and it ignores every word until the first ``ring_in_start``.
 
 After a ring reset, or after the node gave up on a core in reset, the node raises its next request to the core only when the core's acknowledge has been low for 15 ring cycles. The first access after a ring reset is therefore answered about 15 ring cycles later than usual. Frames for other engines pass at once.
 
@@ -377,7 +377,7 @@ Addresses are word addresses. A WRITE to a read-only register and a READ of SNAP
    * - ``0x0005``
      - CYCLES
      - RO
-     - Core cycles with ``run_enable`` set, 32 bits, wraps
+     - ``clk`` edges that find ``run_enable`` set (the edge of the CONTROL write that clears it counts, the edge of the write that sets it does not), 32 bits, wraps
    * - ``0x0006``
      - SNAPSHOT
      - WO
@@ -399,7 +399,7 @@ Addresses are word addresses. A WRITE to a read-only register and a READ of SNAP
      - RW
      - Word w of transition-table row r, w = 0 is bits 31:0
 
-A core reset clears CONTROL, STATUS bits 2 and 4, REFUSED, PARSED_BYTES, CYCLES and the two SNAP registers. ``all_slots_used`` is set once every slot has held a flow since the last reset or flush. ``lanes_idle`` is set only after ``run_enable`` has been 0 for 16 cycles and the lanes have no turn in flight, and it is clear whenever ``run_enable`` is set. A running engine therefore reads STATUS ``0x01`` in bits 3:0.
+A core reset clears CONTROL, STATUS bits 2 and 4, REFUSED, PARSED_BYTES, CYCLES and the two SNAP registers. ``all_slots_used`` is set once every slot has held a flow since the last reset or flush. ``lanes_idle`` is set at the 17th ``clk`` edge after the one at which a CONTROL write clears ``run_enable``, or later while a lane still has a turn in flight, and it is clear whenever ``run_enable`` is set. A running engine therefore reads STATUS ``0x01`` in bits 3:0.
 
 PARSED_BYTES lags the lanes' parse turns by 2 cycles, while CYCLES counts in the cycle itself. A SNAPSHOT write copies both in the same cycle, so a window between two snapshots is off by at most the bytes of 2 cycles at its ends.
 
@@ -456,4 +456,19 @@ Where requests meet
 Resets at the ports
 ===================
 
-While ``rst_n`` is low and during the clear walk after it, no port of the core accepts a transfer: ``ingress_tready`` and ``egress_tvalid`` are low and ring accesses to core registers get BUSY, while the ring node goes on passing frames for other engines. Tokens still in the event unit are lost. Note that ``ingress_tready`` is a register with a synchronous reset, so it falls only at the first ``clk`` edge that sees the reset. A beat that a source hands over on that edge is accepted and lost. This misses the rule above and is open (handloom design review, section Later findings). From the first ``ring_clk`` edge that sees ``ring_rst_n`` low the ring outputs are 0, and the core goes on parsing. A beat or a ring word offered in the first cycle after a reset ends is handled by the ordinary rules: the beat waits for ``ingress_tready``, and the ring word is ignored unless it starts a frame and reaches the node from the third ``ring_clk`` edge after release. The minimum length of each reset is given in the handloom specification, section Minimum reset lengths.
+Each reset pin is sampled by two flops of its domain's clock, so every output changes only at an edge of its own clock, also when a pin falls in the middle of a cycle. Counting the edges that see the pin low, the port registers take 0 at edge 3 and the logic behind them takes its reset at edge 4, so the domain is in reset from edge 4.
+
+.. list-table:: Outputs in reset
+   :header-rows: 1
+
+   * - Reset
+     - Outputs at 0 from
+     - Domain in reset from
+   * - ``rst_n``
+     - ``ingress_tready`` and ``egress_tvalid``: the third ``clk`` edge that sees ``rst_n`` low
+     - The fourth ``clk`` edge
+   * - ``ring_rst_n``
+     - Every ``ring_out_*`` output: the third ``ring_clk`` edge that sees ``ring_rst_n`` low
+     - The fourth ``ring_clk`` edge
+
+A transfer can therefore still complete at edges 1 to 3, before the logic behind the port is cleared, and none completes from edge 4 on. While the core is in reset and during the clear walk after it, no port of the core accepts a transfer: ``ingress_tready`` and ``egress_tvalid`` are low and ring accesses to core registers get BUSY, while the ring node goes on passing frames for other engines. Tokens still in the event unit are lost. While the ring domain is in reset the ring outputs are 0, and the core goes on parsing. Both domains leave reset at the third edge after the pin rises, the port registers with the logic. A beat or a ring word offered in the first cycles after a reset ends is handled by the ordinary rules: the beat waits for ``ingress_tready``, and the ring word is ignored unless it starts a frame and reaches the node from the fourth ``ring_clk`` edge after release. The minimum length of each reset is given in the handloom specification, section Minimum reset lengths.

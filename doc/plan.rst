@@ -403,18 +403,20 @@ Each reset can be applied alone.
      - Ring node registers, ``ring_out_*``, a frame in progress, the ring side of the CDC. The handshake guard is set
      - Everything in the core domain, the CDC request payload
 
-While a domain is in reset, and the core also while clearing, its ports accept nothing: ``ingress_tready`` and ``egress_tvalid`` are low, and ring accesses to core registers are answered BUSY. The ring node keeps forwarding frames for other engines during a core reset. The RTL meets this rule from the first clock edge that sees the reset. ``ingress_tready`` is a register and can still be high at that edge, which is open (handloom design review, section Later findings).
+While a domain is in reset, and the core also in the clear walk after its reset, its ports accept nothing: ``ingress_tready`` and ``egress_tvalid`` are low, and ring accesses to core registers are answered BUSY. In the clear walk after a flush ``ingress_tready`` is low and ring accesses get BUSY, while the tokens that the event unit kept go on leaving. The ring node keeps forwarding frames for other engines during a core reset.
+
+Each reset pin passes two plain flops of its domain's clock, so a reset asserts and releases only at clock edges and no output changes between them. The synchronizer gives two resets. The port reset clears ``ingress_tready`` and ``egress_tvalid`` (or every ``ring_out_*`` register) at the third edge that sees the pin low, and the domain's reset clears every other register at the fourth. A port therefore takes its last transfer at the third edge, while the logic behind it still runs, and the domain is in reset from the fourth edge. Both resets are released at the third edge after the pin rises.
 
 Minimum reset lengths
 ---------------------
 
-``rst_n`` must be low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. The clear walk then takes 256 ``clk`` cycles after the core's reset is released. Counting the ``clk`` edges after ``rst_n`` rises, the synchronizer releases the reset at edge 2 and the walk writes row ``r`` in the cycle after edge ``r`` + 2, so edge 258 is the last edge inside the walk. From edge 259 on the loader performs ring accesses, and ``ingress_tready`` can rise at that edge once ``run_enable`` is set.
+``rst_n`` must be low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. The clear walk then takes 256 ``clk`` cycles after the core's reset is released. Counting the ``clk`` edges after ``rst_n`` rises, the synchronizer releases the reset at edge 3 and the walk writes row ``r`` in the cycle after edge ``r`` + 3, so edge 259 is the last edge inside the walk. From edge 260 on the loader performs ring accesses, and ``ingress_tready`` can rise at that edge once ``run_enable`` is set.
 
-Each reset synchronizer asserts its reset as soon as the pin falls and releases it on the second clock edge after the pin rises. With the pin low for 4 cycles, every register of the domain sees at least 5 edges with its synchronous reset asserted. A gated register with a reset needs two of them, one for its clock gate to latch an enable that includes the reset and one for the register itself, so the rest is margin. The lanes, the pool and the FIFOs clear on the first such edge because their valid bits carry the reset, and SRAM chip enables are low from that edge on. The ring node takes words from the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+With the pin low for 4 cycles, every register of the domain sees 4 edges with its synchronous reset asserted, from the fourth edge that sees the pin low. A gated register with a reset needs two of them, one for its clock gate to latch an enable that includes the reset and one for the register itself, so the rest is margin. The lanes, the pool and the FIFOs clear on the first such edge because their valid bits carry the reset, and SRAM chip enables are low from that edge on. The ring node takes words from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
 
-The CDC handshake is covered as follows. During a core reset the ring side sees ``core_in_reset`` because its synchronizer also asserts at once and holds for two ring edges after release. A request that has not yet been acknowledged is then abandoned: the node answers BUSY, drops its request and sets its guard. A request that reaches the core after release meets the clear walk, whose 256 cycles (241 ns, about 48 ring cycles) outlast the ring side's reaction by far, so it is answered BUSY and nothing is performed.
+The CDC handshake is covered as follows. During a core reset the ring side sees ``core_in_reset``, a flop with an asynchronous clear that catches ``rst_n`` low, followed by two plain ``ring_clk`` flops, so a core reset shorter than a ring cycle is still seen and ring logic reads only a ``ring_clk`` register. ``core_in_reset`` rises at the second ``ring_clk`` edge after ``rst_n`` falls and falls at the third edge after it rises. A request that has not yet been acknowledged is then abandoned: the node answers BUSY, drops its request and sets its guard. A request that reaches the core after release meets the clear walk, whose 256 cycles (241 ns, about 48 ring cycles) outlast the ring side's reaction by far, so it is answered BUSY and nothing is performed.
 
-The request path has a fixed latency. Once its guard has run out, the node raises its request at the ``ring_clk`` edge after the one that takes a read's header (for a write, its last data word). The request passes two ``clk`` flops, and the loader decides at the third ``clk`` edge after the request rises. A read decided at edge 258 after ``rst_n`` rises is therefore answered BUSY, and one decided at edge 259 is performed. ``test=core_reset`` and ``test=reset_min`` time a core reset so that a read is decided at one of these two edges, and keep the ``clk`` edge after the request at least 100 ps away from it.
+The request path has a fixed latency. Once its guard has run out, the node raises its request at the ``ring_clk`` edge after the one that takes a read's header (for a write, its last data word). The request passes two ``clk`` flops, and the loader decides at the third ``clk`` edge after the request rises. It performs word k (from 0) of an n-word frame at the (n + 1 + k)th edge after the decision, so a one-word CONTROL write takes effect at the second. A read decided at edge 259 after ``rst_n`` rises is therefore answered BUSY, and one decided at edge 260 is performed. ``test=core_reset`` and ``test=reset_min`` time a core reset so that a read is decided at one of these two edges, and keep the ``clk`` edge after the request at least 100 ps away from it.
 
 After an abandoned handshake or a ring reset, the node raises no new request until the acknowledge has stayed low for 15 ring cycles with the core out of reset. The core may still answer the old request after its reset ends, and this late acknowledge must not be taken for the next request. When the request falls before its answer, the loader stops at once, because the ring node may soon load a new frame into the request payload. Without this, a ring reset in the middle of a table read could let the core pick up the next frame's payload and perform the read as a table write. The response payload in the core is not reset, so a ring side that saw the acknowledge before a core reset still reads a valid response.
 
@@ -431,7 +433,9 @@ Clocking and modes
    Shift        10 ns        Both clocks in mode ``shift``, ``scan_en`` at 1
    ============ ============ ============================================================
 
-Uncertainty is 28 ps for setup and 8 ps for hold, with 5% derates on cells and nets and 10% on the SRAM macros. The two domains meet only at the CDC handshake and the reset synchronizers. Request, acknowledge and ``core_in_reset`` pass two-flop synchronizers, and the payloads are held stable for the whole handshake, so every crossing path is bounded by a maximum delay of one core period (943 ps) and has no hold check. Every functional register uses a synchronous reset from its domain's synchronizer, because ASAP7 scan flops have no asynchronous reset. The six flops of the three reset synchronizers are the only ones with an asynchronous clear, and they stay out of the scan chains. Every clock gate in front of a register with a reset ORs its domain's reset into its enable. Payload registers (beat data, contexts, token data) have no reset, and their valid bits are reset instead. The CDC payloads in both directions have no reset term, so they hold their value through a reset of their own domain.
+``clk`` may run at any period from 943 ps to 8 ns and ``ring_clk`` at any period of 5 ns or more, and ``ring_clk`` may stop while no access to the engine is under way. Each clock must run while its reset is low. The bound on ``clk`` keeps the loader's view of a dropped request ahead of the next frame's payload after a ring reset: the loader sees the request fall within two ``clk`` edges, and the next header can be taken about 25 ns after it falls.
+
+Uncertainty is 28 ps for setup and 8 ps for hold, with 5% derates on cells and nets and 10% on the SRAM macros. The two domains meet only at the CDC handshake and the reset synchronizers. Request, acknowledge and ``core_in_reset`` pass two-flop synchronizers, and the payloads are held stable for the whole handshake, so every crossing path is bounded by a maximum delay of one core period (943 ps) and has no hold check. Every functional register uses a synchronous reset from its domain's synchronizer, because ASAP7 scan flops have no asynchronous reset. The catch flop of ``core_in_reset`` is the only one with an asynchronous clear, and it stays out of the scan chains. Every clock gate in front of a register with a reset ORs its domain's reset into its enable. Payload registers (beat data, contexts, token data) have no reset, and their valid bits are reset instead. The CDC payloads in both directions have no reset term, so they hold their value through a reset of their own domain.
 
 The clock enters at the southwest corner from the chip spine. The tree must meet an insertion delay of at most 350 ps and a skew of at most 80 ps at every corner, measured by our own script on the final layout. Most flops sit east and north of the entry, and the farthest ones are about 400 um of Manhattan path away, so the distribution is designed rather than left to the tree builder. It has four levels:
 
