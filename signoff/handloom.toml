@@ -24,7 +24,7 @@ sdc = ["constraints/handloom_func.sdc"]
 name = "shift"
 sdc = ["constraints/handloom_shift.sdc"]
 
-# Reset synchronizers: the raw pins reach only their two-flop chains.
+# Reset synchronizers: the raw pins reach only their two-flop chains and the core reset's catch.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -33,9 +33,9 @@ reason = "asynchronous resets, asserted at the pin and released through a two-fl
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "the same reset synchronizers; scan shift leaves them as they are"
+reason = "the core reset's catch flop in the ring domain; the shift constraints time rst_n from clk and ring_rst_n from ring_clk, so ring_rst_n crosses nothing there"
 
 # Register-ring handshake
 [[crossing]]
@@ -51,7 +51,7 @@ reason = "held stable while the request (or acknowledge) is high and taken only 
 # The last scan chain runs through the ring_clk flops and ends on scan_out[31].
 [[crossing]]
 scheme = "other"
-from = ["node_out_data[30]"]
+from = ["ring_out_*"]
 to = ["scan_out[31]"]
 modes = ["func"]
 reason = "scan_out[31] ends the ring_clk scan chain; in functional mode nothing reads it and it has a false path, and the shift mode times it against ring_clk"
