@@ -7,13 +7,21 @@ module handloom_tb;
   localparam int MAX_LANES = 5;
   localparam int EGRESS_WORDS = 4;
   localparam int FLOWS = 512;
-  localparam int WALK_LAST_EDGE = 258;
+  localparam int WALK_LAST_EDGE = 259;
   localparam int POOL_ENTRIES = 32;
   localparam int SLOTS_PER_LANE = 8;
   localparam int SKID_ENTRIES = 2;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int RING_RESET_CYCLES = 4;
   localparam real RING_PERIOD_NS = 5.0;
+
+  // edges of a reset, counted from the first edge of the domain's clock that sees its pin low
+  localparam int CORE_PORTS_LOW_EDGE = 3;
+  localparam int CORE_IN_RESET_EDGE = 4;
+  localparam int RING_PORTS_LOW_EDGE = 3;
+
+  // the node takes words from this ring_clk edge after ring_rst_n rises
+  localparam int RING_FIRST_WORD_EDGE = 4;
 
   // register map
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
@@ -199,10 +207,11 @@ module handloom_tb;
   always @(posedge clk) if (!rst_n) core_reset_edges++;
   always @(posedge ring_clk) if (!ring_rst_n) ring_reset_edges++;
 
-  // Core outputs must stay quiet from the first edge in reset until the clear walk can have ended
+  // Core outputs must stay quiet from the edge that clears the port registers until the clear
+  // walk can have ended
   function automatic bit core_quiet();
     if (!rst_n)
-      return core_reset_edges >= 1;
+      return core_reset_edges >= CORE_PORTS_LOW_EDGE;
     return core_cycle - core_release_cycle <= WALK_LAST_EDGE;
   endfunction
 
@@ -259,16 +268,15 @@ module handloom_tb;
     #(random_phase_permille() * RING_PERIOD_NS / 1000.0);
   endtask
 
-  // The node samples its first word at the third ring_clk edge after ring_rst_n rises
-  // (two synchronizer stages, then one edge with the internal reset low).
+  // Returns at the ring_clk edge before the first one at which the node can take a word
   task automatic ring_wait_node_ready();
-    while (ring_cycle - ring_release_cycle < 2)
+    while (ring_cycle - ring_release_cycle < RING_FIRST_WORD_EDGE - 1)
       @(posedge ring_clk);
   endtask
 
   // clear walk end
-  // The synchronizer releases the core reset at the second clk edge after rst_n rises and
-  // the walk takes the next 256 cycles, so edge 258 is the last one inside it. A read's
+  // The synchronizer releases the core reset at the third clk edge after rst_n rises and
+  // the walk takes the next 256 cycles, so edge 259 is the last one inside it. A read's
   // request rises at the ring_clk edge after the one that takes its header, and the loader
   // decides at the third clk edge after that. The release is placed so that the decision
   // falls on the given edge, with the clk edge after the request kept 100 ps clear of it.
@@ -332,6 +340,49 @@ module handloom_tb;
       note($sformatf("%s: read decided at clk edge %0d answered %s", label, decision_edge,
                      status_text(expected)));
   endtask
+
+  // output timing
+  // Every output comes from a flop of its own domain, so it may change only at an edge of that
+  // domain's clock, in reset or not.
+
+  logic [146:0] core_outputs_seen = '0;
+  logic [33:0] ring_outputs_seen = '0;
+
+  function automatic string changed_core_outputs();
+    string names [$];
+    string text = "";
+    if (ingress_tready != core_outputs_seen[146])
+      names.push_back($sformatf("ingress_tready to %0b", ingress_tready));
+    if (egress_tvalid != core_outputs_seen[145])
+      names.push_back($sformatf("egress_tvalid to %0b", egress_tvalid));
+    if (egress_tlast != core_outputs_seen[144])
+      names.push_back("egress_tlast");
+    if (egress_tkeep != core_outputs_seen[143:128])
+      names.push_back("egress_tkeep");
+    if (egress_tdata != core_outputs_seen[127:0])
+      names.push_back("egress_tdata");
+    foreach (names[i])
+      text = (i == 0) ? names[i] : {text, ", ", names[i]};
+    return text;
+  endfunction
+
+  always @(ingress_tready or egress_tvalid or egress_tlast or egress_tkeep or egress_tdata) begin
+    if (core_armed && $realtime != core_edge_ns)
+      fail($sformatf("%s changed between clk edges, %0.3f ns after the edge at %0.3f ns (rst_n %0b)",
+                     changed_core_outputs(), $realtime - core_edge_ns, core_edge_ns,
+                     rst_n));
+    core_outputs_seen = {ingress_tready, egress_tvalid, egress_tlast, egress_tkeep, egress_tdata};
+  end
+
+  always @(ring_out_valid or ring_out_start or ring_out_data) begin
+    if (ring_armed && $realtime != ring_edge_ns)
+      fail({$sformatf("ring_out changed from %0b/%0b/%08h to %0b/%0b/%08h between ring_clk edges, ",
+                      ring_outputs_seen[33], ring_outputs_seen[32], ring_outputs_seen[31:0],
+                      ring_out_valid, ring_out_start, ring_out_data),
+            $sformatf("%0.3f ns after the edge at %0.3f ns (ring_rst_n %0b, rst_n %0b)",
+                      $realtime - ring_edge_ns, ring_edge_ns, ring_rst_n, rst_n)});
+    ring_outputs_seen = {ring_out_valid, ring_out_start, ring_out_data};
+  end
 
   // vectors
 
@@ -683,7 +734,7 @@ module handloom_tb;
 
   always @(negedge ring_clk) begin
     if (ring_armed) begin
-      if (!ring_rst_n && ring_reset_edges >= 1) begin
+      if (!ring_rst_n && ring_reset_edges >= RING_PORTS_LOW_EDGE) begin
         if (ring_out_valid || ring_out_start || ring_out_data != '0)
           fail("ring_out active during ring reset");
       end else if (ring_out_valid) begin
@@ -1173,6 +1224,126 @@ module handloom_tb;
                      set_bytes));
   endtask
 
+  // core reset against live ports
+
+  // A first beat of a connection whose request line makes tokens within a few bytes
+  function automatic logic [303:0] request_beat(int flow);
+    string text = "GET / HTTP/1.1\r\nHost: example1\r\n";
+    logic [255:0] data = '0;
+    for (int i = 0; i < 32; i++)
+      data[8*i +: 8] = text.getc(i);
+    return {12'(flow), 4'b0010, 32'hFFFF_FFFF, data};
+  endfunction
+
+  task automatic drive_beat(logic [303:0] beat);
+    ingress_tvalid = 1'b1;
+    ingress_tdata = beat[255:0];
+    ingress_tkeep = beat[287:256];
+    ingress_tlast = beat[288];
+    ingress_tuser = beat[289];
+    ingress_tid = beat[300:292];
+  endtask
+
+  // A token waits at egress with egress_tready low, ingress_tready is high, and from the clk
+  // edge before rst_n falls a beat is offered in every cycle. rst_n falls lead_ns before the
+  // next edge, in the middle of a forwarded ring frame. Both handshakes must hold until
+  // CORE_PORTS_LOW_EDGE, and no beat may be taken from CORE_IN_RESET_EDGE on. Transfers are
+  // sampled at the clk edge itself, so a handshake that moves between edges is judged as the
+  // edge saw it.
+  task automatic core_reset_trial(real lead_ns, int first_flow);
+    real period = core_high_ns + core_low_ns;
+    int flow = first_flow;
+    int low_edges = 0;
+    int early_taken = 0;
+    int tries = 0;
+    bit taken = 1'b0;
+    logic [31:0] value;
+    longint start_cycle;
+
+    // running, with a token held at egress
+    ring_write(ADDRESS_CONTROL, 32'd1);
+    @(negedge clk);
+    drive_beat(request_beat(flow++));
+    do begin
+      @(posedge clk);
+      taken = ingress_tready;
+      @(negedge clk);
+      tries++;
+    end while (!taken && tries < 100);
+    ingress_tvalid = 1'b0;
+    start_cycle = core_cycle;
+    while (!(egress_tvalid && ingress_tready) && core_cycle - start_cycle < 1000)
+      @(negedge clk);
+    if (!(egress_tvalid && ingress_tready)) begin
+      fail($sformatf("no token at egress with ingress_tready high before a core reset (%0d tries)",
+                     tries));
+      return;
+    end
+
+    fork
+      ring_forward_check(4'd1, 4);
+      begin
+        realtime fall_time;
+        ring_wait(2);
+        @(negedge clk);
+        drive_beat(request_beat(flow++));
+        fall_time = $realtime + core_low_ns + period - lead_ns;
+        fork
+          begin
+            #(fall_time - $realtime);
+            if (!ingress_tready || !egress_tvalid || egress_tready)
+              fail($sformatf("handshakes not live as rst_n falls (tready %0b, tvalid %0b/%0b)",
+                             ingress_tready, egress_tvalid, egress_tready));
+            assert_core_reset();
+          end
+          repeat (CORE_IN_RESET_EDGE + 5) begin
+            @(posedge clk);
+            taken = ingress_tvalid && ingress_tready;
+            if (!rst_n)
+              low_edges++;
+            if (taken && !rst_n) begin
+              if (low_edges >= CORE_IN_RESET_EDGE)
+                fail($sformatf("beat of flow %0d taken at edge %0d of a core reset (in reset from %0d)",
+                               flow - 1, low_edges, CORE_IN_RESET_EDGE));
+              else
+                early_taken++;
+            end
+            @(negedge clk);
+            if (!rst_n && low_edges < CORE_PORTS_LOW_EDGE && !egress_tvalid)
+              fail($sformatf("egress_tvalid fell after edge %0d of a core reset, before edge %0d",
+                             low_edges, CORE_PORTS_LOW_EDGE));
+            if (taken)
+              drive_beat(request_beat(flow++));
+          end
+        join
+        ingress_tvalid = 1'b0;
+        core_random_phase();
+        release_core_reset();
+      end
+    join
+
+    // a trial in which no beat went in would not have tested the ingress handshake
+    if (CORE_IN_RESET_EDGE > 1 && early_taken == 0)
+      fail($sformatf("no beat taken between rst_n falling %0.3f ns before a clk edge and edge %0d",
+                     lead_ns, CORE_IN_RESET_EDGE - 1));
+    note($sformatf("core reset %0.3f ns before a clk edge: %0d beats taken at edges 1 to %0d",
+                   lead_ns, early_taken, CORE_IN_RESET_EDGE - 1));
+    ring_read_when_ready(ADDRESS_ID, value);
+    if (value != id_value)
+      fail($sformatf("ID %08h after a core reset against live ports", value));
+  endtask
+
+  // rst_n at 300 ps before an edge, just before one, and early in the high and the low phase
+  task automatic core_reset_port_trials();
+    real period = core_high_ns + core_low_ns;
+    real leads [4] = '{0.3, 0.06 * period, 0.55 * period, 0.93 * period};
+    clear_expectations();
+    egress_ready_percent = 0;
+    foreach (leads[i])
+      core_reset_trial(leads[i], 300 + 16 * i);
+    egress_ready_percent = 100;
+  endtask
+
   task automatic test_core_reset();
     logic [2:0] status;
     logic [127:0] data;
@@ -1261,6 +1432,8 @@ module handloom_tb;
 
     // core reset alone, first access at the walk's end
     check_walk_end(WALK_LAST_EDGE + 1, 1'b0, "core reset");
+
+    core_reset_port_trials();
   endtask
 
   // Send a frame with a hop count, expect it forwarded with hop - 1 one ring cycle later
@@ -1297,6 +1470,37 @@ module handloom_tb;
       fail($sformatf("%0d extra words after a forwarded frame, first %08h", ring_rx_queue.size(),
                      ring_rx_queue[0][31:0]));
     ring_flush_rx();
+  endtask
+
+  // A four-word read of ID is answered, and ring_rst_n falls phase_ns after the ring_clk edge
+  // that puts the response header on ring_out.
+  task automatic ring_reset_trial(real phase_ns);
+    int waited = 0;
+    ring_flush_rx();
+    ring_tx_words.delete();
+    ring_tx_words.push_back({1'b1, ring_header(4'd0, OP_READ, 8'd4, ADDRESS_ID)});
+    ring_send();
+    do begin
+      @(posedge ring_clk);
+      #(0.1);
+      waited++;
+    end while ((!ring_out_valid || !ring_out_start || ring_out_data != 32'h0204_0000) &&
+               waited < RING_TIMEOUT);
+    if (waited >= RING_TIMEOUT) begin
+      fail("no response header 0204_0000 to a four-word read of ID");
+      return;
+    end
+    #(ring_edge_ns + phase_ns - $realtime);
+    assert_ring_reset();
+    ring_wait(RING_RESET_CYCLES + 2);
+    ring_random_phase();
+    release_ring_reset();
+    ring_wait_node_ready();
+    ring_wait(2);
+    note($sformatf("ring reset %0.1f ns after the response header, %0d response words seen",
+                   phase_ns, ring_rx_queue.size()));
+    ring_flush_rx();
+    ring_expect(ADDRESS_ID, id_value);
   endtask
 
   task automatic test_ring_reset();
@@ -1371,6 +1575,11 @@ module handloom_tb;
     wait_ingress(20000);
     wait_tokens(20000);
     ring_expect(ADDRESS_CONTROL, 32'd1, 32'h1);
+
+    // ring reset in the middle of a cycle with a response on ring_out, then near either edge
+    ring_reset_trial(0.52 * RING_PERIOD_NS);
+    ring_reset_trial(0.08 * RING_PERIOD_NS);
+    ring_reset_trial(0.92 * RING_PERIOD_NS);
   endtask
 
   // Check one access whose transfer a reset may cut: OK with the true value, or BUSY
