@@ -1235,6 +1235,14 @@ module handloom_tb;
     return {12'(flow), 4'b0010, 32'hFFFF_FFFF, data};
   endfunction
 
+  // With empty beats between them (taken and dropped) the skid FIFO never fills, so
+  // ingress_tready stays high until the reset clears it.
+  function automatic logic [303:0] trial_beat(int flow, bit alternate);
+    if (alternate && flow[0])
+      return {12'(flow), 292'd0};
+    return request_beat(flow);
+  endfunction
+
   task automatic drive_beat(logic [303:0] beat);
     ingress_tvalid = 1'b1;
     ingress_tdata = beat[255:0];
@@ -1250,7 +1258,7 @@ module handloom_tb;
   // CORE_PORTS_LOW_EDGE, and no beat may be taken from CORE_IN_RESET_EDGE on. Transfers are
   // sampled at the clk edge itself, so a handshake that moves between edges is judged as the
   // edge saw it.
-  task automatic core_reset_trial(real lead_ns, int first_flow);
+  task automatic core_reset_trial(real lead_ns, bit alternate, int first_flow);
     real period = core_high_ns + core_low_ns;
     int flow = first_flow;
     int low_edges = 0;
@@ -1259,6 +1267,10 @@ module handloom_tb;
     bit taken = 1'b0;
     logic [31:0] value;
     longint start_cycle;
+    string beat_kind = "all beats with bytes";
+
+    if (alternate)
+      beat_kind = "every second beat empty";
 
     // running, with a token held at egress
     ring_write(ADDRESS_CONTROL, 32'd1);
@@ -1286,7 +1298,7 @@ module handloom_tb;
         realtime fall_time;
         ring_wait(2);
         @(negedge clk);
-        drive_beat(request_beat(flow++));
+        drive_beat(trial_beat(flow++, alternate));
         fall_time = $realtime + core_low_ns + period - lead_ns;
         fork
           begin
@@ -1313,7 +1325,7 @@ module handloom_tb;
               fail($sformatf("egress_tvalid fell after edge %0d of a core reset, before edge %0d",
                              low_edges, CORE_PORTS_LOW_EDGE));
             if (taken)
-              drive_beat(request_beat(flow++));
+              drive_beat(trial_beat(flow++, alternate));
           end
         join
         ingress_tvalid = 1'b0;
@@ -1326,8 +1338,8 @@ module handloom_tb;
     if (CORE_IN_RESET_EDGE > 1 && early_taken == 0)
       fail($sformatf("no beat taken between rst_n falling %0.3f ns before a clk edge and edge %0d",
                      lead_ns, CORE_IN_RESET_EDGE - 1));
-    note($sformatf("core reset %0.3f ns before a clk edge: %0d beats taken at edges 1 to %0d",
-                   lead_ns, early_taken, CORE_IN_RESET_EDGE - 1));
+    note($sformatf("core reset %0.3f ns before a clk edge, %0s: %0d beats taken at edges 1 to %0d",
+                   lead_ns, beat_kind, early_taken, CORE_IN_RESET_EDGE - 1));
     ring_read_when_ready(ADDRESS_ID, value);
     if (value != id_value)
       fail($sformatf("ID %08h after a core reset against live ports", value));
@@ -1339,8 +1351,10 @@ module handloom_tb;
     real leads [4] = '{0.3, 0.06 * period, 0.55 * period, 0.93 * period};
     clear_expectations();
     egress_ready_percent = 0;
-    foreach (leads[i])
-      core_reset_trial(leads[i], 300 + 16 * i);
+    foreach (leads[i]) begin
+      core_reset_trial(leads[i], 1'b0, 256 + 32 * i);
+      core_reset_trial(leads[i], 1'b1, 272 + 32 * i);
+    end
     egress_ready_percent = 100;
   endtask
 
