@@ -525,7 +525,7 @@ LVT is the base flavor. SLVT may be used for at most 32% of cells, and our own s
 Verification
 ============
 
-The Python reference model in ``model/`` compiles the grammar into the table image and turns each flow's bytes into the expected tokens, and ``tests/gen_cases.py`` writes the vector sets and both table images into ``tests/cases/``. The self-checking testbench reads the lane count from the ID register, loads the tables over the ring, drives the ingress, and compares the tokens of each flow in order, leaving the order between flows free. It also checks that egress beats hold until taken, that ``egress_tkeep`` marks whole words of existing lanes only, that ``egress_tlast`` matches the tokens, and that ``ingress_tready`` and ``egress_tvalid`` are low during a core reset and the clear walk. Its runs are the bench plusargs of ``design.json``:
+The Python reference model in ``model/`` compiles the grammar into the table image and turns each flow's bytes into the expected tokens, and ``tests/gen_cases.py`` writes the vector sets and both table images into ``tests/cases/``. The self-checking testbench reads the lane count from the ID register, loads the tables over the ring, drives the ingress, and compares the tokens of each flow in order, leaving the order between flows free. It also checks that egress beats hold until taken, that ``egress_tkeep`` marks whole words of existing lanes only, that ``egress_tlast`` matches the tokens, that ``ingress_tready`` and ``egress_tvalid`` are low during a core reset and the clear walk and ``ring_out_*`` is 0 during a ring reset, from the edge that clears them, and that no output changes except at an edge of its own clock. Its runs are the bench plusargs of ``design.json``:
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -535,9 +535,9 @@ The Python reference model in ``model/`` compiles the grammar into the table ima
    * - ``test=workload``
      - 64 flows in 32 shuffled rounds of full header beats, the throughput figure of section Throughput (window of at least 10,000 cycles, no lost turn), and PARSED_BYTES against the set's bytes
    * - ``test=core_reset``
-     - A power-on release timed so that a read is decided at the walk's last edge (BUSY), a core reset in mid-traffic with tokens held at egress and a STATUS read in its handshake, forwarding and BUSY during the reset, a beat offered from the first cycle after release, BUSY through the clear walk, zero counters and a stopped engine, then a core reset alone with a read decided at the first edge after the walk (OK)
+     - A power-on release timed so that a read is decided at the walk's last edge (BUSY), a core reset in mid-traffic with tokens held at egress and a STATUS read in its handshake, forwarding and BUSY during the reset, a beat offered from the first cycle after release, BUSY through the clear walk, zero counters and a stopped engine, then a core reset alone with a read decided at the first edge after the walk (OK). Last come eight core resets whose ``rst_n`` falls 300 ps, 0.06, 0.55 or 0.93 of a period before a ``clk`` edge, each with a token held at egress, ``ingress_tready`` high, a forwarded frame on the ring and a beat offered in every cycle (all with bytes, or every second one empty so that the skid FIFO never fills). A beat taken from the fourth edge fails, and so does ``egress_tvalid`` falling before the third
    * - ``test=ring_reset``
-     - A ring reset inside a frame, words without a start ignored after it, a ring reset during a read handshake and one while idle, each followed by an access at once, while traffic runs
+     - A ring reset inside a frame, words without a start ignored after it, a ring reset during a read handshake and one while idle, each followed by an access at once, while traffic runs. Then three ring resets fall 0.4, 2.6 and 4.6 ns after the ``ring_clk`` edge that puts the response header ``0x0204_0000`` of a four-word read of ID on ``ring_out``
    * - ``test=reset_min``
      - Both resets at their minimum lengths from the random start, then the core reset, the ring reset and both together at every ring cycle of a transfer, a core reset between the header and the data word of a frame, and two minimum core resets with a read decided at the walk's last edge and at the edge after it
    * - ``test=backpressure +seed=3``
