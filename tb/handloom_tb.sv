@@ -83,7 +83,11 @@ module handloom_tb;
   logic [31:0]  scan_in = '0;
   logic [31:0]  scan_out;
 
-  handloom dut (
+  handloom
+`ifdef HANDLOOM_LANES
+    #(.LANES(`HANDLOOM_LANES))
+`endif
+    dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -1095,7 +1099,57 @@ module handloom_tb;
 
   // runs
 
-  task automatic test_workload();
+  // throughput
+  bit rate_flow [FLOWS];
+  int rate_end_cycles = 0;
+
+  // Shuffled rounds of the workload set's first flows, each round in a new random order.
+  // Every pass starts each flow again with ingress_tuser, so the set may be sent several times.
+  task automatic load_rate_set(int flows, int passes);
+    int flow_beats [FLOWS][$];
+    int chosen [$];
+    int position = 0;
+    clear_expectations();
+    load_beats("workload");
+    set_repeats = passes;
+    load_tokens("workload", 1'b0);
+    set_repeats = 1;
+    for (int flow = 0; flow < FLOWS; flow++)
+      rate_flow[flow] = 1'b0;
+    for (int i = 0; i < beat_count; i++) begin
+      int flow = int'(beats[i][300:292]);
+      if (flow_beats[flow].size() == 0 && chosen.size() < flows) begin
+        chosen.push_back(flow);
+        rate_flow[flow] = 1'b1;
+      end
+      if (rate_flow[flow])
+        flow_beats[flow].push_back(i);
+    end
+    if (chosen.size() != flows) begin
+      fail($sformatf("the workload set has %0d flows, %0d asked for", chosen.size(), flows));
+      finish_run();
+    end
+    for (int flow = 0; flow < FLOWS; flow++)
+      if (!rate_flow[flow]) begin
+        expected_left -= expect_queue[flow].size();
+        expect_queue[flow].delete();
+      end
+    while (flow_beats[chosen[0]].size() != 0) begin
+      int round [$] = chosen;
+      round.shuffle();
+      foreach (round[k])
+        beat_order[position++] = flow_beats[round[k]].pop_front();
+    end
+    beat_count = position;
+    set_bytes = 0;
+    for (int i = 0; i < beat_count; i++)
+      set_bytes += keep_count(beats[beat_order[i]][287:256]);
+    set_bytes *= passes;
+    set_repeats = passes;
+  endtask
+
+  // One figure, from all_slots_used to the last accepted beat, both ends read through SNAPSHOT
+  task automatic measure_rate(int flows, output real figure);
     logic [127:0] data;
     logic [2:0] status;
     bit responded;
@@ -1105,17 +1159,17 @@ module handloom_tb;
     logic [31:0] close_bytes;
     logic [31:0] close_cycles;
     logic [31:0] window;
-    logic [31:0] parsed_total;
+    logic [31:0] parsed;
     longint open_sent;
     longint close_sent;
+    int passes;
     int polls = 0;
 
-    standard_start();
-    clear_expectations();
-    load_beats("workload");
-    load_tokens("workload", 1'b0);
+    passes = (lane_count * 10000 + 4096 + flows * 1024 - 1) / (flows * 1024);
+    load_rate_set(flows, passes);
     egress_ready_percent = 100;
     start_ingress(0);
+    set_repeats = 1;
 
     // window opens once every slot has held a flow
     do begin
@@ -1144,18 +1198,20 @@ module handloom_tb;
     close_bytes = data[31:0];
     close_cycles = data[63:32];
     window = close_cycles - open_cycles;
-    $display("FIGURE header_bytes_per_cycle %0.4f", window == 0 ? 0.0 :
-             real'(close_bytes - open_bytes) / real'(window));
-    note($sformatf("window %0d cycles, %0d bytes parsed", window, close_bytes - open_bytes));
+    parsed = close_bytes - open_bytes;
+    figure = (window == 0) ? 0.0 : real'(parsed) / real'(window);
+    $display("FIGURE header_bytes_per_cycle_%0d %0.4f", flows, figure);
+    note($sformatf("%0d flows, %0d passes: window %0d cycles, %0d bytes parsed", flows, passes,
+                   window, parsed));
     if (window < 10000)
       fail($sformatf("measurement window of %0d cycles is under 10000", window));
-    if (close_bytes - open_bytes > lane_count * window)
+    if (parsed > lane_count * window)
       fail("PARSED_BYTES rose faster than one byte per lane per cycle");
 
     // The target equals the peak of one byte per lane per cycle, so any lost turn fails
-    if (close_bytes - open_bytes < lane_count * window)
-      fail($sformatf("%0d bytes parsed in %0d cycles, under the target of %0d per cycle",
-                     close_bytes - open_bytes, window, lane_count));
+    if (longint'(parsed) < longint'(lane_count) * (longint'(window) - rate_end_cycles))
+      fail($sformatf("%0d flows: %0d bytes parsed in %0d cycles, under the target of %0d per cycle",
+                     flows, parsed, window, lane_count));
 
     // Both snapshots pass the same synchronizers, so their spacing matches ours within
     // a few ring cycles of jitter.
@@ -1165,12 +1221,53 @@ module handloom_tb;
                      close_sent - open_sent));
 
     wait_tokens(20000);
+  endtask
+
+  // A table write makes the next start flush every flow, which clears all_slots_used
+  task automatic restart_with_flush();
+    logic [2:0] status;
+    logic [127:0] data;
+    bit responded;
+    stop_engine();
+    ring_access(1'b1, ADDRESS_STATE_TABLE, 4,
+                {state_image[3], state_image[2], state_image[1], state_image[0]},
+                status, data, responded);
+    if (status != RESPONSE_OK)
+      fail($sformatf("state table write before the restart answered %s", status_text(status)));
+    start_engine();
+  endtask
+
+  // The figure is the lower of 32 and 64 flows, or the one count that +flows names
+  task automatic test_workload();
+    int counts [$];
+    int flows;
+    real figure;
+    real lowest = 0.0;
+    longint sent_bytes = 0;
+    logic [31:0] parsed_total;
+
+    if ($value$plusargs("flows=%d", flows))
+      counts.push_back(flows);
+    else
+      counts = '{32, 64};
+    void'($value$plusargs("end_cycles=%d", rate_end_cycles));
+
+    standard_start();
+    foreach (counts[i]) begin
+      if (i != 0)
+        restart_with_flush();
+      measure_rate(counts[i], figure);
+      sent_bytes += set_bytes;
+      if (i == 0 || figure < lowest)
+        lowest = figure;
+    end
+    $display("FIGURE header_bytes_per_cycle %0.4f", lowest);
 
     // headers only, so every byte is a parse turn
     ring_read(ADDRESS_PARSED_BYTES, parsed_total);
-    if (longint'(parsed_total) != set_bytes)
-      fail($sformatf("PARSED_BYTES %0d after the workload, the set holds %0d bytes", parsed_total,
-                     set_bytes));
+    if (longint'(parsed_total) != sent_bytes)
+      fail($sformatf("PARSED_BYTES %0d after the workload, %0d bytes were sent", parsed_total,
+                     sent_bytes));
   endtask
 
   task automatic test_core_reset();
