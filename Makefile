@@ -11,6 +11,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 -include flow/flow.mk
 -include formal/model.mk
 -include scripts/own/own.mk
+-include scripts/own/rate.mk
 -include eco/eco.mk
 
 .PHONY: all ci lock signoff signoff-run handoff cases models clean
