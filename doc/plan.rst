@@ -100,7 +100,20 @@ The dispatcher registers each lane's offer one cycle ahead, for the slot that re
 Throughput
 ----------
 
-The target of ``LANES`` bytes per cycle is stated for shuffled rounds of 32 or more active flows: every round, each active flow sends one beat, in random order within the round. The bench run ``test=workload`` uses 64 flows with full 32-byte beats of headers. Its figure is the number of bytes parsed divided by the cycles of a window that opens when STATUS shows ``all_slots_used`` and closes when the last beat is accepted, both read from SNAPSHOT. The window must be at least 10,000 cycles long. Any lost turn in the window shows, because the target is the peak. The bench run ``test=workload`` measures 3.0000 bytes per cycle, which meets the three-lane target. Its record is not yet kept under ``runs/``.
+The target of ``LANES`` bytes per cycle is stated for shuffled rounds of 32 or more active flows: every round, each active flow sends one beat, in random order within the round. The figure is the number of bytes parsed divided by the cycles of a window that opens when STATUS shows ``all_slots_used`` and closes when the last beat is accepted, both read from SNAPSHOT. The window must be at least 10,000 cycles long. A count of flows meets the target when the bytes parsed are at least ``LANES`` times the window's cycles, less the bytes of two cycles for the window's ends (6 bytes at three lanes). Because the target is the peak, any lost turn in the window shows.
+
+The bench run ``test=workload`` sends full 32-byte beats of headers, first from 32 of its flows (two passes of 32 rounds, so that the window passes 10,000 cycles) and then, after a restart with a flush, from all 64 flows in 32 rounds. It reports both figures, and the sign-off figure is the lower one. ``make own-rate`` repeats the measurement at 32, 36, 40, 48 and 64 flows with three seeds each, at three lanes and at four.
+
+.. table:: Header rate of the bench run ``test=workload`` (three lanes, seed 1)
+
+   ===== ============================ ===============
+   Flows Bytes parsed / window cycles Bytes per cycle
+   ===== ============================ ===============
+   32    63,975 / 21,527              2.9718
+   64    64,311 / 21,437              3.0000
+   ===== ============================ ===============
+
+The design misses the target at 32 flows. With a few more active flows than slots, nearly every flow stays resident in one slot, so a slot that holds two flows gets twice the beats of a slot that holds one. Their queued beats fill the pool, the FIFO head then waits for a free entry, and the next beat of a slot that is about to run dry waits behind it. At four lanes ``make own-rate`` gives 3.77 to 3.81 at 36 flows and 3.96 at 48 flows, and 4.0000 at 32 flows, where every flow has a slot of its own.
 
 Before the RTL, a cycle model of the dispatcher gave the estimates below for four lanes. The model is a quick Python study that is not part of the repository. With three lanes the same model gave exactly 3.0 for shuffled rounds.
 
@@ -529,7 +542,7 @@ The Python reference model in ``model/`` compiles the grammar into the table ima
    * - Run
      - What it checks
    * - ``test=workload``
-     - 64 flows in 32 shuffled rounds of full header beats, the throughput figure of section Throughput (window of at least 10,000 cycles, no lost turn), and PARSED_BYTES against the set's bytes
+     - The throughput figures of section Throughput at 32 and at 64 flows of full header beats in shuffled rounds, with a restart and flush between them, and PARSED_BYTES against the bytes sent
    * - ``test=core_reset``
      - A power-on release timed so that a read is decided at the walk's last edge (BUSY), a core reset in mid-traffic with tokens held at egress and a STATUS read in its handshake, forwarding and BUSY during the reset, a beat offered from the first cycle after release, BUSY through the clear walk, zero counters and a stopped engine, then a core reset alone with a read decided at the first edge after the walk (OK)
    * - ``test=ring_reset``
