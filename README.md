@@ -56,8 +56,8 @@ the base flow changed in its clock distribution and its hold repair, and the RTL
 
 | target (the specification's) | release 1.0, base (release-2; final-7) | release 1.0, ECO revision (eco-17) | release 1.1, base (release-3) | release 1.1, ECO revision (release-3) |
 |---|---|---|---|---|
-| core clock 1.06 GHz (943 ps), setup at SS | +27.2 ps, met | +11.0 ps, met | +5.7 ps, met | +7.8 ps, met |
-| hold, 8 ps uncertainty, SS to FF | +5.0 ps FF, +12.7 ps TT, +23.1 ps SS, both modes, met | +5.1 ps FF, +12.9 ps TT, +23.0 ps SS, met | +5.4 ps FF, +17.2 ps TT, +26.4 ps SS, both modes, met | +7.0 ps FF, +17.9 ps TT, +31.3 ps SS, met |
+| core clock 1.06 GHz (943 ps), setup at SS (estimate) | +27.2 ps, met | +11.0 ps, met | +5.7 ps, met | +7.8 ps, met |
+| hold, 8 ps uncertainty, SS to FF (estimate) | +5.0 ps FF, +12.7 ps TT, +23.1 ps SS, both modes, met | +5.1 ps FF, +12.9 ps TT, +23.0 ps SS, met | +5.4 ps FF, +17.2 ps TT, +26.4 ps SS, both modes, met | +7.0 ps FF, +17.9 ps TT, +31.3 ps SS, met |
 | reset removal (shift) | met | met | met | met |
 | clock insertion at most 350 ps (own check) | 424.8 ps SS, 280.0 ps FF (open) | 431.6 ps SS, 284.0 ps FF (open) | 358.2 ps SS, 254.1 ps FF (open) | 357.2 ps SS, 255.4 ps FF (open) |
 | clock skew at most 80 ps (own check) | 77.7 ps SS, 57.5 ps FF | 80.0 ps SS (at the limit), 59.1 ps FF | 63.4 ps SS, 52.0 ps FF | 61.8 ps SS, 52.9 ps FF |
@@ -65,7 +65,7 @@ the base flow changed in its clock distribution and its hold repair, and the RTL
 | port-register skew at most 47.15 ps | 37.5 ps | 37.7 ps | 36.4 ps | 36.3 ps |
 | slew, capacitance, fanout | none over | none over | none over | none over |
 | routing, DRC, LVS | clean (0 markers) | clean (0 markers) | clean (0 markers) | clean (0 markers) |
-| static IR drop at most 2% (bump pads) | 0.84% (5.9 mV), worst rail | 0.84% (5.9 mV) | 1.06% (7.4 mV), worst rail | 1.09% (7.6 mV) |
+| static IR drop at most 2% (bump pads) (estimate) | 0.84% (5.9 mV), worst rail | 0.84% (5.9 mV) | 1.06% (7.4 mV), worst rail | 1.09% (7.6 mV) |
 | header rate, 3 bytes per cycle at three lanes | 3.0000 (bench `test=workload`) | 3.0000 | 3.0000 | 3.0000 |
 | outline at most 44,723 um2, 3:2 | 257.580 x 171.720 um, 44,231 um2 (1.500) | the base's | 257.580 x 171.720 um, 44,231 um2 (1.500) | the base's |
 | starting utilization 52% (own check) | 52.59% | the base's | 52.59% | the base's |
@@ -73,8 +73,10 @@ the base flow changed in its clock distribution and its hold repair, and the RTL
 | scan chains of at most about 1,000 flops | 32 chains, 334 to 886 flops, all flushed (own check) | 32 chains, all flushed (own check) | 32 chains, 334 to 886 flops, reordered by leaf, all flushed (own check) | 32 chains, all flushed (own check) |
 | bench, coverage, mutants | 12 runs, 98.1% lines, 97.7% branches; mutants 26 of 30 | ECO bench passes; mutants 26 of 30 | 12 runs, 98.1% lines, 97.7% branches; mutants 26 of 30 | ECO bench passes; mutants 26 of 30 |
 | ECO disturbance: at most 1% of cells moved, about 120 gates a lane | | 47 cells moved (0.037%); 1,376 added, 1,018 removed, 358 net against at most 360 | | 27 cells moved (0.022%); 1,369 added, 1,065 removed, 304 net against at most 360 |
-| power on the workload | 54.2 mW | 54.4 mW | 53.4 mW | 53.5 mW |
+| power on the workload (estimate) | 54.2 mW | 54.4 mW | 53.4 mW | 53.5 mW |
 | placed cells | 125,517 (8 of them RVT, from the hold stage) | 125,875 | 113,516 | 113,820 |
+
+Rows marked estimate rest on the SRAM macros' typical-only Liberty views, which are derated by 10% for timing, so their figures are estimates.
 
 `signoff run --release` (the release bars, under which nothing may be open):
 
