@@ -40,6 +40,9 @@ TOKEN_MESSAGE_END = 8
 TOKEN_ERROR = 9
 TOKEN_SMUGGLE = 10
 
+# ID of a method that is not listed, like field ID 0
+OTHER_METHOD = 0
+
 METHOD_IDS = {
     "GET": 1,
     "HEAD": 2,
@@ -71,6 +74,7 @@ HTAB = 0x09
 CR = 0x0D
 LF = 0x0A
 COLON = ord(":")
+COMMA = ord(",")
 DIGITS = frozenset(b"0123456789")
 HEX_DIGITS = frozenset(b"0123456789abcdefABCDEF")
 VISIBLE = frozenset(range(0x21, 0x7F))
@@ -131,18 +135,27 @@ class Grammar:
         self._trailer()
 
     def _request_line(self):
-        # methods are case-sensitive
+        # Methods are case-sensitive tokens, and the listed ones share a trie.
+        # As in the field name trie, START and the trie states send unlisted
+        # bytes to "method other" rather than ERROR to keep their rows small.
+        # START rejects only white space and line ends, and the trie states
+        # only line ends, since SP ends a method there. So one odd byte at the
+        # start ("@GET") or after a listed prefix ("G@T") starts an unlisted
+        # method.
+        other = self.state("method other", OP_METHOD, OTHER_METHOD)
+        other.on(TCHAR, other.name)
+        other.on([SP], "target first")
+        start = self.states["START"]
+        start.other = other.name
+        start.on([SP, HTAB, CR, LF], "ERROR")
         for method, method_id in self.method_ids.items():
             previous = "START"
             for length in range(1, len(method) + 1):
                 name = "method " + method[:length]
-                self.state(name)
+                self._method_prefix(name)
                 self.states[previous].on([ord(method[length - 1])], name)
                 previous = name
-            final = self.states[previous]
-            final.op = OP_METHOD
-            final.arg = method_id
-            final.on([SP], "target first")
+            self.states[previous].arg = method_id
 
         self.state("target first").on(VISIBLE, "target")
         target = self.state("target", OP_TARGET)
@@ -162,12 +175,23 @@ class Grammar:
 
         self.state("line CR").on([LF], "header line")
 
+    def _method_prefix(self, name):
+        node = self.state(name, OP_METHOD, OTHER_METHOD)
+        node.other = "method other"
+        node.on([CR, LF], "ERROR")
+        node.on([SP], "target first")
+        return node
+
     def _status_line(self):
-        # "HEAD" and "HTTP/" share the first state
+        # "HEAD" and "HTTP/" share the first state, and "HT" to "HTTP" can
+        # still be unlisted methods
         previous = "method H"
         for length, character in enumerate("TTP/1.", start=2):
             name = "status " + "HTTP/1."[:length]
-            self.state(name)
+            if length <= len("HTTP"):
+                self._method_prefix(name)
+            else:
+                self.state(name)
             self.states[previous].on([ord(character)], name)
             previous = name
         self.states[previous].on(b"01", "status version")
@@ -183,9 +207,7 @@ class Grammar:
             two.on(DIGITS, three.name)
             three.on([SP], "reason")
 
-        reason = self.state("reason")
-        reason.on(VISIBLE | WHITESPACE, "reason")
-        reason.on([CR], "line CR")
+        self._field_value("reason", "line CR")
 
     def _field_value(self, name, line_end):
         value = self.state(name)
@@ -237,35 +259,51 @@ class Grammar:
         space.on(WHITESPACE, "length space")
         space.on([CR], "line CR")
 
-        # A Transfer-Encoding value that is not exactly "chunked" falls
-        # through to the plain value states and is skipped. The states inside
-        # the word reject only CR and LF to keep their rows small, and the
-        # states around it reject every control byte, so a control byte next
-        # to the word never hides it.
+        # Transfer-Encoding holds a list of codings, and chunked framing needs
+        # chunked as the last one ("gzip, chunked"). Any other coding is
+        # skipped up to the next comma. The states after the word keep the op,
+        # so its CR sets the flag unless another coding follows, and empty
+        # list elements are ignored. The states inside the word and those of
+        # other codings reject only CR and LF to keep their rows small, and the
+        # states around the word reject every control byte, so a control byte
+        # next to the word never hides it.
         word = "chunked"
-        previous = self._field_value("coding first", "line CR")
-        previous.other = "field value"
-        previous.on(WHITESPACE, "coding first")
+        first = self._field_value("coding first", "line CR")
+        first.other = "coding other"
+        first.on(WHITESPACE | {COMMA}, first.name)
+        inner = [self.state("coding other")]
+        previous = first
         for length in range(1, len(word)):
             node = self.state("coding " + word[:length])
-            node.other = "field value"
+            previous.on(both_cases(word[length - 1]), node.name)
+            inner.append(node)
+            previous = node
+        for node in inner:
+            node.other = "coding other"
             node.on([CR], "line CR")
             node.on([LF], "ERROR")
-            previous.on(both_cases(word[length - 1]), node.name)
-            previous = node
+            node.on([COMMA], first.name)
         for name in ("coding " + word, "coding space"):
             node = self._field_value(name, "line CR")
             node.op = OP_TRANSFER_CHUNKED
-            node.other = "field value"
-            node.on(WHITESPACE, "coding space")
+            node.other = "coding other"
+            node.on(WHITESPACE | {COMMA}, "coding space")
         previous.on(both_cases(word[-1]), "coding " + word)
+
+        # "coding space" follows the word and the comma after it, so it also
+        # starts the next coding, and "chunked chunked" reads as chunked
+        self.states["coding space"].on(both_cases(word[0]), "coding " + word[0])
 
     def _chunked_body(self):
         self.states["CHUNK_SIZE"].on(HEX_DIGITS, "chunk size")
         size = self.state("chunk size", OP_CHUNK_SIZE)
         size.on(HEX_DIGITS, "chunk size")
         size.on([ord(";")], "chunk extension")
+        size.on(WHITESPACE, "chunk space")
         size.on([CR], "chunk line CR")
+        space = self.state("chunk space")
+        space.on(WHITESPACE, "chunk space")
+        space.on([ord(";")], "chunk extension")
         extension = self._field_value("chunk extension", "chunk line CR")
         extension.op = OP_CHUNK_EXTENSION
         self.state("chunk line CR", OP_CHUNK_EXTENSION)

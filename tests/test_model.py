@@ -113,6 +113,45 @@ class Tokens(unittest.TestCase):
             self.assertEqual(tokens[0], (grammar.TOKEN_METHOD, method_id, len(method)))
             self.assertEqual(tokens[2][:2], (grammar.TOKEN_VERSION, 0))
 
+    def test_unlisted_methods(self):
+        for method in (b"PROPFIND", b"MKCOL", b"REPORT", b"LINK", b"GeT", b"GE", b"HTTP", b"POSTS", b"M-SEARCH"):
+            tokens = run(method + b" /x HTTP/1.1\r\nHost: a\r\n\r\n")
+            self.assertEqual([token[:2] for token in tokens],
+                             [(grammar.TOKEN_METHOD, grammar.OTHER_METHOD), (2, 0), (3, 1), (5, 1), (6, 0)], method)
+            self.assertEqual(tokens[0][2], len(method))
+        for bad in (b" GET", b"GE\r\n", b"PROP\nFIND", b"FET@CH"):
+            tokens = run(bad + b" / HTTP/1.1\r\n\r\n")
+            self.assertEqual(tokens[0][0], grammar.TOKEN_ERROR, bad)
+
+    def test_coding_lists(self):
+        head = b"POST / HTTP/1.1\r\nContent-Length: 3\r\nTransfer-Encoding: "
+        for value, framing in ((b"gzip, chunked", 2), (b"deflate ,gzip,\tChunked ", 2),
+                               (b"gzip;level=9, , chunked,", 2), (b"chunked, chunked", 2),
+                               (b"chunked, gzip", 1), (b"gzip", 1), (b"gzip, chunkedx", 1),
+                               (b"chunk, gzip", 1), (b"chunked;x=1", 1)):
+            tokens = run(head + value + b"\r\n\r\n")
+            self.assertEqual(tokens[-1][:2], (grammar.TOKEN_HEADERS_END, framing), value)
+        self.assertEqual(run(head + b"gzip, \x0bchunked\r\n")[-1][0], grammar.TOKEN_ERROR)
+
+        # the stricter framing rule reads the same flag
+        flow = engine.Flow(MAIN, 1, engine.ECO)
+        words = flow.feed(head + b"gzip, chunked\r\n\r\n0", restart=True)
+        self.assertEqual([engine.split_token(word)[1:3] for word in words[-2:]],
+                         [(grammar.TOKEN_SMUGGLE, 1), (grammar.TOKEN_ERROR, grammar.CHUNK_SIZE)])
+
+    def test_reason_with_obs_text(self):
+        tokens = run(b"HTTP/1.1 200 Tr\xe8s bien\r\nContent-Length: 0\r\n\r\n")
+        self.assertEqual([token[:2] for token in tokens], [(4, 2), (5, 2), (6, 0)])
+        self.assertEqual(run(b"HTTP/1.1 200 \x80\xff\t \r\n\r\n")[-1][:2], (6, 0))
+        self.assertEqual(run(b"HTTP/1.1 200 O\x7fK\r\n")[-1][0], grammar.TOKEN_ERROR)
+
+    def test_chunk_extension_after_white_space(self):
+        head = b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n"
+        for size in (b"5 ;ext=1", b"5\t; ext = 1", b"5  ;a;b=\"q\""):
+            tokens = run(head + size + b"\r\nhello\r\n0 ;last\r\n\r\n")
+            self.assertEqual([token[:2] for token in tokens[4:]], [(6, 2), (7, 0), (7, 1), (8, 0)], size)
+        self.assertEqual(run(head + b"5 \r\n")[-1][0], grammar.TOKEN_ERROR)
+
     def test_content_length_body_is_skipped(self):
         flow = engine.Flow(MAIN, 1)
         words = flow.feed(b"POST / HTTP/1.1\r\nContent-Length: 12\r\n\r\n" + b"GET / HTTP/1.1\r\n\r\n"[:12]
