@@ -103,7 +103,7 @@
    // main
  
    initial begin
-@@ -2061,6 +2063,7 @@
+@@ -2063,6 +2065,7 @@
        end
        "race": test_race();
        "ring_frames": test_ring_frames();

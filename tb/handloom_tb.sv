@@ -2058,6 +2058,8 @@ module handloom_tb;
       "flows512", "body", "malformed", "framing": begin
         standard_start();
         run_set(test_name, 85, 5);
+        if (test_name == "malformed")
+          run_set("valid_forms", 85, 5);
       end
       "race": test_race();
       "ring_frames": test_ring_frames();

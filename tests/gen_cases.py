@@ -272,9 +272,8 @@ def body_set(rng):
 
 
 MALFORMED = (
-    b"GeT / HTTP/1.1\r\n\r\n",
-    b"G@T / HTTP/1.1\r\n\r\n",
-    b"FETCH / HTTP/1.1\r\n\r\n",
+    b"FET@CH / HTTP/1.1\r\n\r\n",
+    b"GE\r\nT / HTTP/1.1\r\n\r\n",
     b"GET  / HTTP/1.1\r\n\r\n",
     b"GET / HTTP/2.0\r\n\r\n",
     b"GET / HTTP/1.2\r\n\r\n",
@@ -297,8 +296,10 @@ MALFORMED = (
     b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n\n",
     b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n5\n",
     b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n2\r\nabX\r\n",
-    # the name trie takes one odd byte into an unknown name
+    # the name trie takes one odd byte into an unknown name, and the method trie into an
+    # unlisted method
     b"GET / HTTP/1.1\r\nContent-Length\x0b: 5\r\n\r\nGET /z HTTP/1.1\r\n\r\n\x7f",
+    b"G@T / HTTP/1.1\r\n\r\n",
 )
 
 
@@ -311,6 +312,46 @@ def malformed_set(rng):
         queue = flow_beats(rng, flow, split(rng, bad, 6, 32))
         queue += flow_beats(rng, flow, split(rng, good, 10, 32))
         queues.append(queue)
+    return interleave(rng, queues)
+
+
+# Valid forms next to the malformed ones, each followed by a message on the same connection
+VALID_FORMS = (
+    # codings ahead of chunked
+    (request(b"POST", b"/", [(b"Transfer-Encoding", b"gzip, chunked")], b"5\r\nhello\r\n0\r\n\r\n"), True),
+    (request(b"POST", b"/deflate", [(b"Transfer-Encoding", b"deflate ,gzip,\tChunked ")],
+             chunked([b"abc", b"de"])), True),
+    (request(b"POST", b"/empty", [(b"Transfer-Encoding", b"gzip;level=9, , chunked,")],
+             chunked([b"xyz"])), True),
+    (response(200, b"OK", [(b"Transfer-Encoding", b"br, chunked")], chunked([b"r" * 12])), False),
+    # obs-text in a reason phrase
+    (response(200, b"Tr\xe8s bien", [(b"Content-Length", b"0")]), False),
+    (response(404, b"\x80\xff \tgone", [(b"Content-Length", b"2")], b"no"), False),
+    # white space before a chunk extension and around its value
+    (request(b"POST", b"/", [(b"Transfer-Encoding", b"chunked")], b"5 ;ext=1\r\nhello\r\n0\r\n\r\n"), True),
+    (request(b"PUT", b"/ext", [(b"Transfer-Encoding", b"chunked")],
+             b"3\t; a = 1 ;b\r\nabc\r\n0  ;last\r\n\r\n"), True),
+    # unlisted methods, among them prefixes and extensions of listed ones
+    (request(b"PROPFIND", b"/x", [(b"Host", b"a")]), True),
+    (request(b"MKCOL", b"/x", [(b"Host", b"a")]), True),
+    (request(b"REPORT", b"/x", [(b"Host", b"a")]), True),
+    (request(b"LINK", b"/x", [(b"Host", b"a")]), True),
+    (request(b"GeT", b"/", [(b"Host", b"a")]), True),
+    (request(b"FETCH", b"/", [(b"Host", b"a")]), True),
+    (request(b"GE", b"/", [(b"Host", b"a")]) + request(b"HTTP", b"/", [(b"Host", b"a")]), True),
+    (request(b"POSTS", b"/", [(b"Host", b"a")]) + request(b"M-SEARCH", b"*", [(b"Host", b"a")]), True),
+)
+
+
+def valid_forms_set(rng):
+    flows = rng.sample(range(FLOWS), len(VALID_FORMS))
+    queues = []
+    for flow, (stream, is_request) in zip(flows, VALID_FORMS):
+        if is_request:
+            stream += request(b"GET", b"/next", [(b"Host", b"n")])
+        else:
+            stream += response(204, b"No Content")
+        queues.append(flow_beats(rng, flow, split(rng, stream, 8, 32)))
     return interleave(rng, queues)
 
 
@@ -337,6 +378,8 @@ def framing_set(rng):
         response(200, b"OK", [(b"Content-Length", b"4"), (b"Transfer-Encoding", b"chunked")],
                  chunked([b"resp"])) + response(200, b"OK", [(b"Content-Length", b"2")], b"ok"),
         request(b"POST", b"/space", [(b"Content-Length", b"\t3 \t")], b"xyz") + request(b"GET", b"/11"),
+        request(b"POST", b"/list-cl", [(b"Transfer-Encoding", b"gzip, chunked"), (b"Content-Length", b"3")],
+                chunked([b"abc"])) + request(b"GET", b"/12"),
     ]
     flows = rng.sample(range(FLOWS), len(streams))
     queues = [flow_beats(rng, flow, split(rng, stream, 8, 32)) for flow, stream in zip(flows, streams)]
@@ -557,6 +600,7 @@ SETS = {
     "race_return_mixed": (race_return_mixed_set, 1018),
     "stop_binds": (stop_binds_set, 1019),
     "pool_fill": (pool_fill_set, 1020),
+    "valid_forms": (valid_forms_set, 1021),
 }
 
 # sets that the bench may send several times over, so each flow restarts at its first beat
@@ -589,7 +633,7 @@ def check_set(name, beats, tokens):
     if name in ("workload", "basic_a", "basic_b", "backpressure", "framing", "race",
                 "race_bind_during_swap", "race_place_during_swap", "race_forward_twice",
                 "writeback_burst", "flush_before", "flush_after", "race_return_bank",
-                "race_return_mixed", "stop_binds", "pool_fill"):
+                "race_return_mixed", "stop_binds", "pool_fill", "valid_forms"):
         assert grammar.TOKEN_ERROR not in kinds, "%s: unexpected ERROR token" % name
     if name in REPLAYED_SETS:
         first = {}
@@ -663,6 +707,7 @@ ECO_TRIGGERS = (
     (post([(CL, b"5"), (CL, b"5"), (CL, b"7")]) + follow(6), 1),
     (post([(TE, b"chunked"), (CL, b"4"), (CL, b"9")], chunked([b"wxyz"])) + follow(7), 1),
     (response(200, b"OK", [(CL, b"4"), (TE, b"chunked")], chunked([b"resp"])) + follow(8), 1),
+    (post([(TE, b"gzip, chunked"), (CL, b"3")], chunked([b"abc"])) + follow(10), 1),
     # the forced byte would commit the last chunk, or would be a CR
     (post([(CL, b"3"), (TE, b"chunked")]) + b"\n" + follow(9), 1),
     (post([(CL, b"3"), (TE, b"chunked")]) + b"\r\n0\r\n\r\n", 1),
