@@ -9,7 +9,7 @@ The change sits in two places of every lane. The length unit decodes the rule at
 The rule
 ========
 
-The rule reads three flags that the base revision already keeps per flow for the header block being parsed (handloom specification, section Flow context). ``cl_seen`` is set by a Content-Length commit, ``chunked`` by a Transfer-Encoding value that the grammar reads as the single coding ``chunked`` (any case, with white space around it), and ``cl_conflict`` by a Content-Length commit whose value differs from one committed earlier in the same block. Values are compared as 32-bit numbers. These flags are set exactly as in the base revision.
+The rule reads three flags that the base revision already keeps per flow for the header block being parsed (handloom specification, section Flow context). ``cl_seen`` is set by a Content-Length commit, ``chunked`` by a Transfer-Encoding value whose last coding the grammar reads as ``chunked``, and ``cl_conflict`` by a Content-Length commit whose value differs from one committed earlier in the same block. Values are compared as 32-bit numbers. These flags are set exactly as in the base revision.
 
 At the LF that ends the header block (op HEADER_END), the block is flagged if ``chunked`` and ``cl_seen`` are both set, or if ``cl_conflict`` is set. For a flagged block the length unit does the following:
 
@@ -27,7 +27,7 @@ Because the flags are read only at the end of the block, the order of the header
    * - Header block
      - Base revision
      - ECO revision
-   * - Transfer-Encoding chunked and Content-Length, in either order
+   * - Transfer-Encoding whose last coding is chunked (``chunked``, ``gzip, chunked``) and Content-Length, in either order
      - HEADERS_END(2), chunked body
      - SMUGGLE(1), then ERROR(1) on the next byte
    * - Two differing Content-Length values (5 and 12, or 7 and 0)
@@ -42,7 +42,7 @@ Because the flags are read only at the end of the block, the order of the header
    * - Two equal Content-Length values (6 and 6, or 6 and 006)
      - HEADERS_END(1)
      - Unchanged
-   * - Content-Length with a Transfer-Encoding that is not exactly chunked (``gzip``, ``chunked, gzip``, ``chunkedx``)
+   * - Content-Length with a Transfer-Encoding whose last coding is not chunked (``gzip``, ``chunked, gzip``, ``chunkedx``)
      - HEADERS_END(1)
      - Unchanged
    * - Transfer-Encoding chunked twice, or a field named ``Content-Lengths``
@@ -55,7 +55,7 @@ Because the flags are read only at the end of the block, the order of the header
      - Not matched, the trailer is a plain field
      - Unchanged
 
-Two equal Content-Length values are not flagged. The rule names only differing values, and HTTP Semantics (RFC 9110, section 8.6 Content-Length) lets a recipient accept a repeated identical value, which is what the base revision already does. A list of codings in one Transfer-Encoding field is not read as chunked by the grammar that the standard tables are compiled from, so such a message takes the Content-Length framing in both revisions.
+Two equal Content-Length values are not flagged. The rule names only differing values, and HTTP Semantics (RFC 9110, section 8.6 Content-Length) lets a recipient accept a repeated identical value, which is what the base revision already does. The grammar that the standard tables are compiled from reads a Transfer-Encoding field as a list of codings (any case, white space around the commas, empty elements ignored) and sets ``chunked`` when its last coding is chunked, which is the chunked framing of HTTP/1.1 (RFC 9112, section 6.3 Message Body Length). Each field is read on its own, so chunked at the end of one field sets the flag even when a later field names another coding.
 
 SMUGGLE token
 =============
@@ -205,8 +205,12 @@ The ECO design keeps eleven base runs and replaces ``test=framing`` by ``test=ec
      - Content-Length 4, Transfer-Encoding chunked
      - HEADERS_END(2), chunk and the next response parsed
      - SMUGGLE(1), ERROR(1)
+   * - ``POST /list-cl``
+     - Transfer-Encoding ``gzip, chunked``, Content-Length 3
+     - HEADERS_END(2), chunk and ``GET /12`` parsed
+     - SMUGGLE(1), ERROR(1)
 
-The other six rows of ``framing`` (``/same``, ``/gzip``, ``/list``, ``/near``, ``/comma``, ``/space``) keep their tokens. Run with the base run list on the ECO revision, ``test=framing`` fails on exactly these six flows (13 errors: twelve token mismatches and the wait for the tokens that the forced ERROR removes), and the other eleven base runs pass.
+The other six rows of ``framing`` (``/same``, ``/gzip``, ``/list``, ``/near``, ``/comma``, ``/space``) keep their tokens. Run with the base run list on the ECO revision, ``test=framing`` fails on exactly these seven flows (15 errors: fourteen token mismatches and the wait for the tokens that the forced ERROR removes), and the other eleven base runs pass.
 
 Each check that the ECO adds was seen to fail on a bad input. The ECO testbench on the base RTL fails ``test=eco_framing`` on the first SMUGGLE. With the write-back register clearing bit 12, ``eco_framing`` and ``eco_triggers`` still pass and ``eco_swap`` fails on the flows whose forced byte came after a swap. With ``eco_triggers`` sent in place of ``eco_swap``, the lane watch fails because no ERROR left in another lane than its SMUGGLE. ``make eco-design`` fails on a design that lacks one RTL file or names a missing testbench, and the generator fails when ``framing`` is left out of its list of changed sets or a stream makes another number of SMUGGLE tokens than it states.
 

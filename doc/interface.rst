@@ -184,7 +184,7 @@ A token word has four fields:
    * - 1
      - METHOD
      - SP after the method
-     - Method ID: GET 1, HEAD 2, POST 3, PUT 4, DELETE 5, CONNECT 6, OPTIONS 7, TRACE 8, PATCH 9
+     - Method ID: GET 1, HEAD 2, POST 3, PUT 4, DELETE 5, CONNECT 6, OPTIONS 7, TRACE 8, PATCH 9, any other 0
    * - 2
      - TARGET
      - SP after the request target
