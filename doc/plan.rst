@@ -104,13 +104,13 @@ The target of ``LANES`` bytes per cycle is stated for shuffled rounds of 32 or m
 
 The bench run ``test=workload`` sends full 32-byte beats of headers, first from 32 of its flows (two passes of 32 rounds, so that the window passes 10,000 cycles) and then, after a restart with a flush, from all 64 flows in 32 rounds. It reports both figures, and the sign-off figure is the lower one. ``make own-rate`` repeats the measurement at 32, 36, 40, 48 and 64 flows with three seeds each, at three lanes and at four.
 
-.. table:: Header rate of the bench run ``test=workload`` (three lanes, seed 1)
+.. table:: Header rate of the bench run ``test=workload`` (three lanes, seed 1, standard image of run bench-2)
 
    ===== ============================ ===============
    Flows Bytes parsed / window cycles Bytes per cycle
    ===== ============================ ===============
-   32    63,975 / 21,527              2.9718
-   64    64,311 / 21,437              3.0000
+   32    63,971 / 21,522              2.9724
+   64    64,326 / 21,442              3.0000
    ===== ============================ ===============
 
 The design misses the target at 32 flows. With a few more active flows than slots, nearly every flow stays resident in one slot, so a slot that holds two flows gets twice the beats of a slot that holds one. Their queued beats fill the pool, the FIFO head then waits for a free entry, and the next beat of a slot that is about to run dry waits behind it. At four lanes ``make own-rate`` gives 3.77 to 3.81 at 36 flows and 3.96 at 48 flows, and 4.0000 at 32 flows, where every flow has a slot of its own.
