@@ -562,7 +562,7 @@ The Python reference model in ``model/`` compiles the grammar into the table ima
    * - ``test=body``
      - Bodies that span beats, the largest Content-Length and chunk size, and the overflow to ERROR
    * - ``test=malformed``
-     - Bad requests and responses, each followed by a restart with a good one
+     - Bad requests and responses, each followed by a restart with a good one, then the set ``valid_forms`` (Transfer-Encoding lists ending in chunked, obs-text in reason phrases, white space before chunk extensions, extension methods)
    * - ``test=framing``
      - Content-Length with chunked, two equal or different Content-Length values, other transfer codings
    * - ``test=race``
