@@ -217,7 +217,7 @@ Each check that the ECO adds was seen to fail on a bad input. The ECO testbench 
 Results
 =======
 
-All twelve runs of the ECO design pass under ``make eco-bench`` but ``test=workload``, which fails at 32 flows as the base's does (handloom specification, section Throughput), in 14.6 s of simulation together. The runs that take longest are ``test=race`` (4.3 s) and ``test=tables`` (4.1 s), and ``test=eco_framing`` takes 0.7 s. In ``eco_swap``, 28 of the 54 SMUGGLE tokens left in another lane than their block's first FIELD, and 21 of the 54 ERROR tokens after them left in another lane than their SMUGGLE, so both the flags and the forced byte crossed swaps.
+All twelve runs of the ECO design pass under ``make eco-bench`` but ``test=workload``, which fails at 32 flows as the base's does (handloom specification, section Throughput), in 15.6 s of simulation together (with a layout run beside them). The runs that take longest are ``test=race`` (4.3 s) and ``test=tables`` (4.1 s), and ``test=eco_framing`` takes 0.7 s. In ``eco_swap``, 28 of the 54 SMUGGLE tokens left in another lane than their block's first FIELD, and 21 of the 54 ERROR tokens after them left in another lane than their SMUGGLE, so both the flags and the forced byte crossed swaps.
 
 ``signoff run signoff/handloom_eco.toml --only bench,coverage,mutants`` gave the figures below on the patched copy.
 
