@@ -284,6 +284,7 @@ checks on it; its output is shown at the end from `build/eco/signoff.log`).
 | `make eco-finish`, `eco-moves`, `eco-signoff` | the physical ECO on the routed base, its move check, its sign-off |
 | `make eco-proof-cases` | the ECO patch's proof on a good and a bad case (in CI) |
 | `make own-checks` | four-state reset check, SLVT share, utilization, clock tree, scan shift |
+| `make own-rate` | header rate at 32, 36, 40, 48 and 64 flows, three seeds, at three and four lanes (outside CI, about 5 minutes) |
 | `make model` | Murphi models (needs `rumur`) |
 | `make cases` | regenerates the vector sets from the reference model |
 
@@ -295,7 +296,7 @@ Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayou
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (the reset synchronizer and the core reset's catch share `hl_reset_sync.sv`) |
 | `tb/` | the self-checking top-level bench |
 | `model/`, `tests/` | reference model and table compiler, vector generator, vector sets, unit benches |
 | `formal/` | Murphi models of the flow-context protocol |
