@@ -113,7 +113,7 @@ The bench run ``test=workload`` sends full 32-byte beats of headers, first from 
    64    64,326 / 21,442              3.0000
    ===== ============================ ===============
 
-The design misses the target at 32 flows. With a few more active flows than slots, nearly every flow stays resident in one slot, so a slot that holds two flows gets twice the beats of a slot that holds one. Their queued beats fill the pool, the FIFO head then waits for a free entry, and the next beat of a slot that is about to run dry waits behind it. At four lanes ``make own-rate`` gives 3.77 to 3.81 at 36 flows and 3.96 at 48 flows, and 4.0000 at 32 flows, where every flow has a slot of its own.
+The design misses the target at 32 flows. With a few more active flows than slots, nearly every flow stays resident in one slot, so a slot that holds two flows gets twice the beats of a slot that holds one. Their queued beats fill the pool, the FIFO head then waits for a free entry, and the next beat of a slot that is about to run dry waits behind it. At four lanes ``make own-rate`` gives 3.77 to 3.81 at 36 flows and 3.96 at 48 flows, and 4.0000 at 32 flows, where every flow has a slot of its own. A flow keeps its slot busy only three quarters of the time at 32 flows on 24 slots (a beat takes 256 cycles, a round 341), so flows must move between slots. A residency change in which a waiting next flow takes its slot at every beat end, and a flow that leaves with queued beats is bound again, still lost 32 to 52 turns a window at 32 flows and three lanes. With a pool of two beats a slot as well it lost none at any count, but the pool's 4,583 more flops would take the starting utilization in the frozen outline to 58.30% and the scan chains to 1,034 flops, so neither is in the RTL.
 
 Before the RTL, a cycle model of the dispatcher gave the estimates below for four lanes. The model is a quick Python study that is not part of the repository. With three lanes the same model gave exactly 3.0 for shuffled rounds.
 
