@@ -595,3 +595,7 @@ Bench, unit-bench and model results are not yet recorded under ``runs/``. The kn
 * No bench sends ring words while the node is busy with its own request, so the rule that drops them is not tested.
 * The models check P1, P2 and P5 in a form that differs from the RTL (section Murphi models).
 * ``LANES`` = 5 does not fit the four-word egress beat, so only three and four lanes can be built, although the legal range is 3 to 5.
+* A beat accepted at one of the first three ``clk`` edges of a core reset is cleared with the engine at the fourth, as any beat held in the engine is, so the source sees it accepted and no token comes of it.
+* The check that no output changes between edges of its clock compares exact simulation times, so it serves the zero-delay runs only and cannot see a change that lands on an edge. A split of ``core_in_reset`` among the ring node's flops cannot show in a zero-delay simulation and rests on the structure (one ``ring_clk`` register read by every ring flop).
+* The ring resets of ``test=ring_reset`` count the response words seen before the outputs fall but do not compare them.
+* To fit the transition table, the grammar accepts more than HTTP in three places: one odd byte at the start of a message or after a listed method prefix starts an unlisted method (``@GET``), control bytes pass inside a transfer coding other than chunked, and ``chunked chunked`` without a comma reads as chunked. Each Transfer-Encoding field is read on its own, so ``chunked`` in one field followed by ``gzip`` in a later one still frames as chunked, and a comma inside a quoted transfer parameter is taken as a list separator.

@@ -1,0 +1,56 @@
+Run release-4: make signoff of the reset repair from a clean checkout (unfinished)
+==================================================================================
+
+``make signoff`` on a fresh clone of commit ``39f4f9b`` in a folder of its own, with build/
+empty, at the pinned 12 threads, started at 01:17:49. Its RTL is the present one: the resets act
+at clock edges, with the port registers cleared one edge ahead of the logic behind them. Its flow
+is release 1.1's, and its bench and table image are older than the present ones (the mended
+grammar and the checks of run bench-2 came later), which changes no layout stage. The machine
+was not to itself: benches, unit benches, a placement of a trial RTL, a sign-off run of mutants
+(load up to 28 on 15 cores) and a CI trial ran beside it. The run had not ended when this record
+was written, so it has no sign-off verdict and no ECO revision yet, and its times are not
+release times.
+
+Stage times
+-----------
+
+From the time stamps of each stage's database in the clone's build/, against release-3:
+
+============================================  ============  ============
+stage (base)                                  release-3     release-4
+============================================  ============  ============
+synthesis to detailed placement               6 min 13 s    14 min 46 s
+clock gates, tree and its repair              6 min         15 min 13 s
+shift hold                                    1 min 35 s    3 min 42 s
+global route and repair                       16 min        25 min 1 s
+detailed route                                24 min 46 s   1 h 12 min 47 s
+post-route stage: extraction, shift, func     6 min 41 s    14 min 55 s
+post-route stage: route of the whole block    27 min 31 s   over 53 min
+============================================  ============  ============
+
+The detailed route ran while the mutants' sign-off run kept the load near 28, and the post-route
+stage's route while a CI trial placed the block at 12 threads.
+
+Figures so far
+--------------
+
+Synthesis gave 68,552 cells (release 1.1: 68,584), with one flop with an asynchronous clear (the
+core reset's catch) in place of six. The tree stage added 6,524 hold buffers and the shift-hold
+stage 515. Global route: no overflow, setup +10.89 ps and hold -5.83 ps at the stage's own timing
+(release-3: 0 overflow). Detailed route: 36,906, 5,351, 3,710, 104, 3, 1 and 0 violations. The
+post-route stage inserted 52 buffers on 38 nets for slew, found one setup endpoint (-2.29 ps
+before its route) and inserted 36 hold buffers on 31 endpoints. Its route of the whole block was
+at its third iteration (37,783 and 5,067 violations) at 04:37.
+
+Before the run, the repaired RTL's placement (the same scripts at 12 threads in the working
+checkout) passed ``signoff run --early`` (lock, placement, exceptions, constrained, sdc) and, with
+the placed database taken as the final netlist, the ``crossings`` check (7 of 7 items) after two
+entries were changed: the reset entry of the shift mode names ``rst_n`` only, since
+``ring_rst_n`` now reaches only ``ring_clk`` flops there, and the entry of the ring chain's end
+names every ``ring_out_*`` register.
+
+Not run
+-------
+
+The base's GDS, its sign-off and our own checks, the ECO half and its sign-off, ``make handoff``
+and ``signoff run --release``. The layout picture and the README's table stay release 1.1's.

@@ -11,18 +11,42 @@ SRAM macros.
 
 ![layout of run release-3, the base of release 1.1](runs/layout.png)
 
-Status: **not signed off.** What keeps the design from being signed off is clock insertion in
-our own clock-tree check: 358.2 ps at SS in the base of release 1.1 and 357.2 ps in its ECO
-revision, against at most 350 ps. It stands in `signoff/pending` with its figures, cause and
-attempts, beside an own row for the ECO's clock wires: release 1.1's ECO revision kept the tree's
-cells but routed its nets again (236 of 3,005 clock nets with the base's wires). The ECO stage
-now keeps them: it holds every kept wire out of the router's reach (below). In run eco-21
-(runs/eco-21.rst; make on eco-19's base, not a release) all 3,005 clock nets kept the base's
-wires and every check of the `signoff` command on the ECO layout passed but `record`, which
-compares with release 1.1's recorded figures and failed because eco-21 was not recorded; that
-stage has not yet run inside a `make signoff` from a clean checkout. Every check of the
-`signoff` command passes on both revisions of release 1.1, with and without the release bars,
-and on the base of eco-19, which repeats release 1.1's base.
+Status: **not signed off.** Three targets are open, each in `signoff/pending` with its figures,
+cause and attempts:
+
+- Header rate at 32 active flows. `test=workload` now measures the rate at 32 flows as well as
+  at 64, and the sign-off figure is the lower: 2.9724 bytes per cycle at 32 flows and 3.0000 at
+  64 (seed 1, three lanes), against 3. Because the workload run fails, the `signoff` command
+  cannot judge coverage, mutants or gatesim on either revision, and they stand in the pending
+  list with it. `make own-rate` fails at 32, 36 and 40 flows (and one seed of three at 48) at
+  three lanes and at 36 to 64 flows at four.
+  A dispatcher that meets the rule was built and measured (no turn lost at any count from 32 to
+  64), but its pool of two beats a slot adds 16% more cells, which in the frozen outline breaks
+  the starting utilization, the floorplan rule's utilization and the scan-chain length, so it is
+  not in the RTL.
+- Clock insertion in our own clock-tree check: 358.2 ps at SS in the base of release 1.1 and 357.2 ps in
+  its ECO revision, against at most 350 ps.
+- The ECO's clock wires (own check `eco_wires`): the ECO stage keeps every clock net's wires
+  (run eco-21), but no release has passed the check yet.
+
+The RTL changed after release 1.1 in its resets. Each reset pin now passes two plain flops of its
+domain's clock, the port registers (`ingress_tready`, `egress_tvalid`, every `ring_out_*`)
+take 0 at the third edge that sees the pin low and the logic behind them at the fourth, and
+`core_in_reset` is a catch flop and two plain `ring_clk` flops. So no output changes between
+clock edges, and no port takes a transfer at an edge at which the logic behind it is cleared
+(handloom interface, section Resets at the ports). Two new bench checks show the fault of the
+earlier gates: every output is watched for a change between edges of its own clock, and beats
+are offered through a core reset. The standard table image is new too (run bench-2): the
+grammar reads a Transfer-Encoding list that ends in chunked as chunked, takes obs-text in a
+reason phrase, white space before a chunk extension and any method token. It is loaded over the
+ring, so it needs no layout.
+
+Run release-4 (runs/release-4.rst) is the first layout of the present RTL: `make signoff` on a
+fresh clone of `39f4f9b` with build/ empty, at the pinned 12 threads, started at 01:17 beside other
+work on the machine. It had not ended when this commit was made (its base was in the post-route
+stage's route of the whole block, after a global route with no overflow and a detailed route
+with no violation), so it has no sign-off figure yet. The table below, the layout picture and the
+hand-off views are release 1.1's, whose RTL differs from the present one in its resets only.
 
 Release 1.1 is run release-3 (runs/release-3.rst): one `make signoff` on a fresh clone of
 commit `a4643a3` with build/ empty, at the pinned 12 threads, with nothing else running on the
@@ -66,7 +90,7 @@ the base flow changed in its clock distribution and its hold repair, and the RTL
 | slew, capacitance, fanout | none over | none over | none over | none over |
 | routing, DRC, LVS | clean (0 markers) | clean (0 markers) | clean (0 markers) | clean (0 markers) |
 | static IR drop at most 2% (bump pads) (estimate) | 0.84% (5.9 mV), worst rail | 0.84% (5.9 mV) | 1.06% (7.4 mV), worst rail | 1.09% (7.6 mV) |
-| header rate, 3 bytes per cycle at three lanes | 3.0000 (bench `test=workload`) | 3.0000 | 3.0000 | 3.0000 |
+| header rate, 3 bytes per cycle at three lanes (present RTL: 2.9724 at 32 flows, 3.0000 at 64) | 3.0000 (bench `test=workload`) | 3.0000 | 3.0000 | 3.0000 |
 | outline at most 44,723 um2, 3:2 | 257.580 x 171.720 um, 44,231 um2 (1.500) | the base's | 257.580 x 171.720 um, 44,231 um2 (1.500) | the base's |
 | starting utilization 52% (own check) | 52.59% | the base's | 52.59% | the base's |
 | SLVT at most 32% of cells (own check) | 0.05% | 0.20% | 0.41% | 0.59% |
