@@ -18,6 +18,20 @@ foreach net [$block getNets] {
 }
 puts "finish: $renamed nets renamed apart from the cells of the same name"
 
+# A port buffer leaves the port on a new net, and the net behind the buffer keeps the port's
+# name when it also feeds other ports, so the netlist would name two nets alike and read as a
+# loop through the port (run release-4: egress_tkeep[8]). Such nets are renamed too.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL" || [$port getNet] eq $net} continue
+  if {[$block findNet ${name}_net] ne "NULL"} { error "finish: ${name}_net exists already" }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from the ports of the same name"
+
 # fill
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
