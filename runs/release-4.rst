@@ -39,8 +39,46 @@ core reset's catch) in place of six. The tree stage added 6,524 hold buffers and
 stage 515. Global route: no overflow, setup +10.89 ps and hold -5.83 ps at the stage's own timing
 (release-3: 0 overflow). Detailed route: 36,906, 5,351, 3,710, 104, 3, 1 and 0 violations. The
 post-route stage inserted 52 buffers on 38 nets for slew, found one setup endpoint (-2.29 ps
-before its route) and inserted 36 hold buffers on 31 endpoints. Its route of the whole block was
-at its third iteration (37,783 and 5,067 violations) at 04:37.
+before its route) and inserted 36 hold buffers on 31 endpoints. Its route of the whole block took 1 h 12 min (37,783, 5,067, 3,457, then down to 8 and 0
+violations), and the base's GDS was written at 05:05:32, 3 h 48 min after the start.
+
+Sign-off of the base
+--------------------
+
+The clone's own sign-off of the base was stopped as it began, because its configuration and
+bench were older than the present ones (its power would have read no activity from the failing
+workload run). ``signoff run signoff/handloom.toml --record -D flow=`` (the clone's build/flow)
+ran instead from a checkout of ``65d7349``, whose RTL and flow are the clone's. By this record
+it had given:
+
+==================  ===========================================================================
+check               result
+==================  ===========================================================================
+lock, size          PASS
+design, placement   PASS (14 of 14, 4 of 4)
+crossings           PASS (7 of 7)
+lvs                 PASS (7 of 7)
+bench               OPEN (the workload run at 32 flows, pending)
+coverage, mutants   OPEN (need every run to pass, pending)
+structure           FAIL: a loop and a net with fighting drivers at ``egress_tkeep[8]``
+equiv               FAIL: ``egress_tkeep[8]`` to ``[11]`` differ from the synthesized netlist
+==================  ===========================================================================
+
+The two failures have one cause. Synthesis merged the four equal flops of ``egress_tkeep[11:8]``,
+so the net ``egress_tkeep[8]`` also fed the port buffers of ports 9 to 11, and ``buffer_ports``
+moved port 8 to a new net while the old one kept the port's name. The netlist therefore named
+two nets alike. The finish stage now renames such a net apart (commit ``d9fe1d6``). Run again
+by hand on this run's hold-stage database with that change, it renamed one net, and
+``signoff run --only structure,equiv`` on its database passed both (7 of 7, 6 of 6). The rest of
+the sign-off (timing, electrical, routing, DRC, power and IR) had not ended by this record.
+
+Our own checks on the base (the clone's ``make own-checks``): SLVT share 0.40% PASS,
+utilization PASS (the scan netlist; the placed design reads 54.15%), clock tree FAIL at SS in
+the func mode (insertion 355.6 ps over 350 ps) and PASS at FF and in the shift mode, and the
+four-state reset check FAIL: ``ingress_tready`` is unknown in 492 of 500 core samples after a
+reset of the minimum 4 cycles, from a start with every flop unknown. Every other output is
+known. The reset synchronizer's flops no longer clear at once, so the core is in reset only from
+the fourth edge; the cause of the unknown ``ingress_tready`` is not yet found.
 
 Before the run, the repaired RTL's placement (the same scripts at 12 threads in the working
 checkout) passed ``signoff run --early`` (lock, placement, exceptions, constrained, sdc) and, with
@@ -52,5 +90,6 @@ names every ``ring_out_*`` register.
 Not run
 -------
 
-The base's GDS, its sign-off and our own checks, the ECO half and its sign-off, ``make handoff``
-and ``signoff run --release``. The layout picture and the README's table stay release 1.1's.
+The rest of the base's sign-off, the scan flush, the ECO half and its sign-off, ``make
+handoff`` and ``signoff run --release``. The layout picture and the README's table stay release
+1.1's.

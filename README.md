@@ -11,7 +11,7 @@ SRAM macros.
 
 ![layout of run release-3, the base of release 1.1](runs/layout.png)
 
-Status: **not signed off.** Three targets are open, each in `signoff/pending` with its figures,
+Status: **not signed off.** Four targets are open, each in `signoff/pending` with its figures,
 cause and attempts:
 
 - Header rate at 32 active flows. `test=workload` now measures the rate at 32 flows as well as
@@ -28,6 +28,9 @@ cause and attempts:
   its ECO revision, against at most 350 ps.
 - The ECO's clock wires (own check `eco_wires`): the ECO stage keeps every clock net's wires
   (run eco-21), but no release has passed the check yet.
+- The four-state reset check (own check `xcheck`) fails on the reset repair's netlist (run
+  release-4): `ingress_tready` stays unknown after a reset of the minimum 4 cycles from a start
+  with every flop unknown. The cause is not yet found.
 
 The RTL changed after release 1.1 in its resets. Each reset pin now passes two plain flops of its
 domain's clock, the port registers (`ingress_tready`, `egress_tvalid`, every `ring_out_*`)
@@ -43,9 +46,13 @@ ring, so it needs no layout.
 
 Run release-4 (runs/release-4.rst) is the first layout of the present RTL: `make signoff` on a
 fresh clone of `39f4f9b` with build/ empty, at the pinned 12 threads, started at 01:17 beside other
-work on the machine. It had not ended when this commit was made (its base was in the post-route
-stage's route of the whole block, after a global route with no overflow and a detailed route
-with no violation), so it has no sign-off figure yet. The table below, the layout picture and the
+work on the machine. Its base reached GDS after 3 h 48 min (global route with no overflow, detailed route with
+no violation). Its sign-off had not ended when this commit was made; by then lock, size,
+design, placement, crossings and LVS had passed, bench, coverage and mutants were open on the
+workload run, and structure and equiv had failed on two nets named `egress_tkeep[8]` in the
+netlist, which the finish stage now renames apart (structure and equiv then passed on that
+run's database). Our own checks on it: SLVT 0.40% and utilization pass, clock insertion 355.6 ps
+at SS (over 350), and the four-state reset check fails (above). The table below, the layout picture and the
 hand-off views are release 1.1's, whose RTL differs from the present one in its resets only.
 
 Release 1.1 is run release-3 (runs/release-3.rst): one `make signoff` on a fresh clone of
