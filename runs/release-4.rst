@@ -78,7 +78,7 @@ the func mode (insertion 355.6 ps over 350 ps) and PASS at FF and in the shift m
 four-state reset check FAIL: ``ingress_tready`` is unknown in 492 of 500 core samples after a
 reset of the minimum 4 cycles, from a start with every flop unknown. Every other output is
 known. The reset synchronizer's flops no longer clear at once, so the core is in reset only from
-the fourth edge; the cause of the unknown ``ingress_tready`` is not yet found.
+the fourth edge; the cause of the unknown ``ingress_tready`` is not yet shown. A copy of the testbench with a reset of 12 cycles gave the same 492 samples. The likely cause is the ring node's ``ring_request``, which now clears only at the fourth ``ring_clk`` edge that sees ``ring_rst_n`` low (about 17.5 ns in), after the core has left its reset (about 7 ``clk`` cycles), so the core's request synchronizer takes an unknown request and the loader's state stays unknown.
 
 Before the run, the repaired RTL's placement (the same scripts at 12 threads in the working
 checkout) passed ``signoff run --early`` (lock, placement, exceptions, constrained, sdc) and, with

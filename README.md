@@ -30,7 +30,8 @@ cause and attempts:
   (run eco-21), but no release has passed the check yet.
 - The four-state reset check (own check `xcheck`) fails on the reset repair's netlist (run
   release-4): `ingress_tready` stays unknown after a reset of the minimum 4 cycles from a start
-  with every flop unknown. The cause is not yet found.
+  with every flop unknown, likely because the ring node's request now clears only at the fourth
+  `ring_clk` edge, after the core has left its reset (not yet shown in a trace).
 
 The RTL changed after release 1.1 in its resets. Each reset pin now passes two plain flops of its
 domain's clock, the port registers (`ingress_tready`, `egress_tvalid`, every `ring_out_*`)
