@@ -62,6 +62,16 @@ bench               OPEN (the workload run at 32 flows, pending)
 coverage, mutants   OPEN (need every run to pass, pending)
 structure           FAIL: a loop and a net with fighting drivers at ``egress_tkeep[8]``
 equiv               FAIL: ``egress_tkeep[8]`` to ``[11]`` differ from the synthesized netlist
+rtl                 FAIL: the same four outputs and loops; 17 registers' next states undecided
+                    (pool clock-gate enables of the dispatcher, among others)
+gatesim             OPEN (the workload run at 32 flows, pending)
+grid, macros        PASS (7 of 7, 11 of 11)
+parasitics          PASS (3 of 3)
+corners, slack      PASS (11 of 11, 45 of 45)
+power               PASS (4 of 4)
+drc                 PASS (3 of 3)
+electrical          FAIL: 5 pins over the slew limit at SS in both modes, the worst 0.253 ns
+                    against 0.25 at the SE pins of clock-gate clones of lane 2's write-back gate
 ==================  ===========================================================================
 
 The two failures have one cause. Synthesis merged the four equal flops of ``egress_tkeep[11:8]``,
@@ -69,8 +79,9 @@ so the net ``egress_tkeep[8]`` also fed the port buffers of ports 9 to 11, and `
 moved port 8 to a new net while the old one kept the port's name. The netlist therefore named
 two nets alike. The finish stage now renames such a net apart (commit ``d9fe1d6``). Run again
 by hand on this run's hold-stage database with that change, it renamed one net, and
-``signoff run --only structure,equiv`` on its database passed both (7 of 7, 6 of 6). The rest of
-the sign-off (timing, electrical, routing, DRC, power and IR) had not ended by this record.
+``signoff run --only structure,equiv`` on its database passed both (7 of 7, 6 of 6). The
+slew misses are on the scan enable net into cloned clock gates, which the post-route stage does
+not repair; they are not yet mended. IR, routing and the rest had not ended by this record.
 
 Our own checks on the base (the clone's ``make own-checks``): SLVT share 0.40% PASS,
 utilization PASS (the scan netlist; the placed design reads 54.15%), clock tree FAIL at SS in

@@ -50,9 +50,10 @@ fresh clone of `39f4f9b` with build/ empty, at the pinned 12 threads, started at
 work on the machine. Its base reached GDS after 3 h 48 min (global route with no overflow, detailed route with
 no violation). Its sign-off had not ended when this commit was made; by then lock, size,
 design, placement, crossings and LVS had passed, bench, coverage and mutants were open on the
-workload run, and structure and equiv had failed on two nets named `egress_tkeep[8]` in the
-netlist, which the finish stage now renames apart (structure and equiv then passed on that
-run's database). Our own checks on it: SLVT 0.40% and utilization pass, clock insertion 355.6 ps
+workload run, setup and hold at every corner (slack), power and DRC had passed, and structure, equiv and
+rtl had failed on two nets named `egress_tkeep[8]` in the netlist, which the finish stage now
+renames apart (structure and equiv then passed on that run's database), and electrical on 5
+pins at 0.253 ns against the slew limit of 0.25 ns (the scan enable at cloned clock gates). Our own checks on it: SLVT 0.40% and utilization pass, clock insertion 355.6 ps
 at SS (over 350), and the four-state reset check fails (above). The table below, the layout picture and the
 hand-off views are release 1.1's, whose RTL differs from the present one in its resets only.
 
