@@ -1,8 +1,9 @@
-// Dispatcher. Ingress beats wait in a shared pool of 32 entries, linked into a list per flow
-// residency. Every slot has a current and a next residency, found by a flow CAM, and one active
-// beat that it offers to its lane a byte per stage-0 turn. One pool beat per cycle moves to an
-// empty active register through a three-stage transfer pipeline (grant, pick, read), and when a
-// slot's current list runs dry its next flow is swapped in.
+// Dispatcher. Ingress beats wait in a shared pool of two entries per slot, linked into a list per
+// flow residency. Every slot has a current and a next residency, found by a flow CAM, and one
+// active beat that it offers to its lane a byte per stage-0 turn. One pool beat per cycle moves to
+// an empty active register through a three-stage transfer pipeline (grant, pick, read). A staged
+// next flow is swapped in at the end of every beat, and a flow swapped out with beats still
+// listed is bound again to the slot that needs a flow most.
 module hl_dispatch
   import hl_pkg::*;
 #(
@@ -50,7 +51,7 @@ module hl_dispatch
   localparam int SLOT_COUNT = LANES * SLOTS;
   localparam int SLOT_BITS = $clog2(SLOT_COUNT);
   localparam int ENTRIES = 2 * SLOT_COUNT;
-  localparam int POOL_ENTRIES = 32;
+  localparam int POOL_ENTRIES = 2 * SLOT_COUNT;
   localparam int POOL_BITS = $clog2(POOL_ENTRIES);
 
   // lowest set bit, with a log-depth prefix OR
@@ -213,7 +214,8 @@ module hl_dispatch
   logic [SLOT_COUNT-1:0] current_nonempty;
   logic [SLOT_COUNT-1:0] next_valid;
   logic [SLOT_COUNT-1:0] next_ready;
-  logic [SLOT_COUNT-1:0][POOL_BITS-1:0] work_head;
+  logic [SLOT_COUNT-1:0][POOL_BITS-1:0] current_head;
+  logic [SLOT_COUNT-1:0][POOL_BITS-1:0] next_head;
 
   always_comb begin
     for (int s = 0; s < SLOT_COUNT; s++) begin
@@ -224,7 +226,8 @@ module hl_dispatch
       current_nonempty[s] = list_nonempty[current];
       next_valid[s] = entry_valid[next];
       next_ready[s] = entry_valid[next] && !entry_leaving[next] && list_nonempty[next];
-      work_head[s] = list_nonempty[current] ? list_head[current] : list_head[next];
+      current_head[s] = list_head[current];
+      next_head[s] = list_head[next];
     end
   end
 
@@ -297,7 +300,20 @@ module hl_dispatch
   logic [ENTRIES-1:0]       bind_entry;
   logic                     append_beat;
   logic                     bind_new;
+  logic                     bind_any;
+  logic [FLOW_BITS-1:0]     bind_flow;
+  logic [POOL_BITS-1:0]     bind_head;
+  logic [POOL_BITS-1:0]     bind_tail;
   logic [SLOT_COUNT-1:0]    request_swap;
+  logic                     rebind_go;
+  logic                     rebind_move;
+  logic                     rebind_self;
+  logic                     bound_previous;
+  logic [SLOT_COUNT-1:0]    rebind_slot;
+  logic [SLOT_BITS-1:0]     rebind_number;
+  logic [FLOW_BITS-1:0]     rebind_flow;
+  logic [POOL_BITS-1:0]     rebind_head;
+  logic [POOL_BITS-1:0]     rebind_tail;
 
   // A swap asked for in this cycle wins over an append to the flow it would swap out. The beat
   // waits at the FIFO head even when the swap then loses arbitration, which costs at most a retry.
@@ -305,13 +321,19 @@ module hl_dispatch
     for (int e = 0; e < ENTRIES; e++) begin
       append_entry[e] = match_valid && free_any && match[e] && entry_valid[e] && !entry_leaving[e]
                         && !(request_swap[e / 2] && ((e % 2) == int'(current_index[e / 2])));
-      bind_entry[e] = bind_new && bind_target[e / 2] && ((e % 2) != int'(current_index[e / 2]));
+      bind_entry[e] = bind_any && bind_target[e / 2] && ((e % 2) != int'(current_index[e / 2]));
     end
   end
 
+  // A parked flow takes the bind port before the FIFO head, and no two binds of either kind
+  // come in consecutive cycles, which the bind search relies on.
   assign append_beat = |append_entry;
   assign bind_new = match_valid && free_any && !(|match) && bind_target_valid && !clearing
-                && (!prefetch_valid || prefetch_ready);
+                && (!prefetch_valid || prefetch_ready) && !rebind_go && !bound_previous;
+  assign bind_any = bind_new || rebind_move;
+  assign bind_flow = rebind_move ? rebind_flow : head_flow;
+  assign bind_head = rebind_move ? rebind_head : free_index;
+  assign bind_tail = rebind_move ? rebind_tail : free_index;
   assign fifo_pop = append_beat || bind_new;
 
   // prefetch request
@@ -321,11 +343,13 @@ module hl_dispatch
       prefetch_flow <= '0;
       prefetch_lane <= '0;
       prefetch_slot <= '0;
-    end else if (bind_new) begin
+    end else if (bind_new || rebind_go) begin
+      logic [SLOT_BITS-1:0] number;
+      number = rebind_self ? rebind_number : bind_target_number;
       prefetch_valid <= 1'b1;
-      prefetch_flow <= head_flow;
-      prefetch_lane <= LANE_BITS'(bind_target_number / SLOT_BITS'(SLOTS));
-      prefetch_slot <= 3'(bind_target_number % SLOT_BITS'(SLOTS));
+      prefetch_flow <= rebind_go ? rebind_flow : head_flow;
+      prefetch_lane <= LANE_BITS'(number / SLOT_BITS'(SLOTS));
+      prefetch_slot <= 3'(number % SLOT_BITS'(SLOTS));
     end else if (prefetch_ready) begin
       prefetch_valid <= 1'b0;
     end
@@ -477,9 +501,11 @@ module hl_dispatch
     if (rst || flush) begin
       bind_mask <= '0;
       last_bound <= '0;
+      bound_previous <= 1'b0;
     end else begin
-      last_bound <= bind_new ? bind_target : '0;
-      if (bind_new) begin
+      last_bound <= bind_any ? bind_target : '0;
+      bound_previous <= bind_any;
+      if (bind_any) begin
         logic [SLOT_COUNT-1:0] seen;
         seen = bind_target;
         for (int step = 1; step < SLOT_COUNT; step = step * 2) begin
@@ -491,8 +517,10 @@ module hl_dispatch
   end
 
   // transfer requests
-  // A swap asked for when its slot index is phase+3 could no longer reach stage 6 in this round,
-  // so it waits a cycle and leaves the port to loads that can still make their turn.
+  // A staged next flow takes the slot even when the current flow has more beats listed, so that
+  // no slot keeps two busy flows while another runs dry. A swap asked for when its slot index is
+  // phase+3 could no longer reach stage 6 in this round, so it waits a cycle and leaves the port
+  // to loads that can still make their turn.
   logic [SLOT_COUNT-1:0]  request;
   logic [2:0]             late_slot;
 
@@ -502,8 +530,7 @@ module hl_dispatch
     for (int s = 0; s < SLOT_COUNT; s++) begin
       logic open;
       open = !active_valid[s] && !transfer_busy[s] && !swap_pending[s];
-      request_swap[s] = open && !current_nonempty[s] && next_ready[s]
-                        && staging_ready[s / SLOTS][s % SLOTS] && run_enable
+      request_swap[s] = open && next_ready[s] && staging_ready[s / SLOTS][s % SLOTS] && run_enable
                         && (3'(s % SLOTS) != late_slot);
       request[s] = (open && current_nonempty[s]) || request_swap[s];
     end
@@ -571,7 +598,9 @@ module hl_dispatch
       grant_valid <= |request;
     end
     grant_slot <= grant;
-    grant_head <= work_head;
+    for (int s = 0; s < SLOT_COUNT; s++) begin
+      grant_head[s] <= request_swap[s] ? next_head[s] : current_head[s];
+    end
   end
 
   // pick stage
@@ -684,22 +713,90 @@ module hl_dispatch
 
   // leaving release
   // A swapped-out flow stays resident until its slot's next stage 0, two cycles after the lane
-  // takes the swap, so that its write-back is queued before any new prefetch of the flow.
-  logic [ENTRIES-1:0] release_entry;
+  // takes the swap, so that its write-back is queued before any new prefetch of the flow. A flow
+  // that still has beats listed is parked there instead, and waits to be bound again.
+  logic [ENTRIES-1:0]    written_back;
+  logic [ENTRIES-1:0]    release_entry;
+  logic [ENTRIES-1:0]    rebind_entry;
+  logic [SLOT_COUNT-1:0] parked;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      release_entry[e] = entry_leaving[e] && !swap_pending[e / 2] && (phase == 3'((e / 2) % SLOTS));
+      written_back[e] = entry_leaving[e] && !swap_pending[e / 2] && (phase == 3'((e / 2) % SLOTS));
+      release_entry[e] = written_back[e] && !list_nonempty[e];
+      rebind_entry[e] = rebind_go && rebind_slot[e / 2] && ((e % 2) != int'(current_index[e / 2]));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      parked <= '0;
+    end else begin
+      for (int s = 0; s < SLOT_COUNT; s++) begin
+        if (written_back[2 * s] && list_nonempty[2 * s]) begin
+          parked[s] <= 1'b1;
+        end
+        if (written_back[2 * s + 1] && list_nonempty[2 * s + 1]) begin
+          parked[s] <= 1'b1;
+        end
+        if (rebind_go && rebind_slot[s]) begin
+          parked[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // rebind of a parked flow
+  // One parked slot is picked a cycle ahead and its entry registered. The flow's list then moves
+  // to the next entry of the slot that the bind search offers, with a new prefetch. With no slot
+  // on offer the flow stays as its own slot's next flow and is fetched back there. A parked entry
+  // is still leaving, so it takes no append and no pop and the registered copy stays exact.
+  logic rebind_valid;
+
+  assign rebind_go = rebind_valid && (!prefetch_valid || prefetch_ready) && !clearing
+                     && !bound_previous;
+  assign rebind_move = rebind_go && bind_target_valid;
+  assign rebind_self = rebind_go && !bind_target_valid;
+
+  always_ff @(posedge clk) begin
+    logic [SLOT_COUNT-1:0] waiting;
+    logic [SLOT_COUNT-1:0] pick;
+    logic [FLOW_BITS-1:0]  flow;
+    logic [POOL_BITS-1:0]  head;
+    logic [POOL_BITS-1:0]  tail;
+    waiting = parked & ~(rebind_go ? rebind_slot : '0);
+    pick = first_slot(waiting);
+    flow = '0;
+    head = '0;
+    tail = '0;
+    for (int s = 0; s < SLOT_COUNT; s++) begin
+      int leaving;
+      leaving = 2 * s + int'(!current_index[s]);
+      if (pick[s]) begin
+        flow = flow | entry_flow[leaving];
+        head = head | list_head[leaving];
+        tail = tail | list_tail[leaving];
+      end
+    end
+    if (rst || flush) begin
+      rebind_valid <= 1'b0;
+    end else begin
+      rebind_valid <= |waiting;
+    end
+    rebind_slot <= pick;
+    rebind_number <= slot_number(pick);
+    rebind_flow <= flow;
+    rebind_head <= head;
+    rebind_tail <= tail;
   end
 
   // entries and lists
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (bind_entry[e]) begin
-        entry_flow[e] <= head_flow;
-        list_head[e] <= free_index;
-        list_tail[e] <= free_index;
+        entry_flow[e] <= bind_flow;
+        list_head[e] <= bind_head;
+        list_tail[e] <= bind_tail;
       end
       if (append_entry[e]) begin
         list_tail[e] <= free_index;
@@ -722,6 +819,14 @@ module hl_dispatch
       for (int e = 0; e < ENTRIES; e++) begin
         if (release_entry[e]) begin
           entry_valid[e] <= 1'b0;
+          entry_leaving[e] <= 1'b0;
+        end
+        if (rebind_entry[e] && rebind_move) begin
+          entry_valid[e] <= 1'b0;
+          entry_leaving[e] <= 1'b0;
+          list_nonempty[e] <= 1'b0;
+        end
+        if (rebind_entry[e] && rebind_self) begin
           entry_leaving[e] <= 1'b0;
         end
         if (swap_grant[e / 2] && ((e % 2) == int'(current_index[e / 2])) && entry_valid[e]) begin

@@ -478,8 +478,8 @@ module dispatch_tb;
         close_binds++;
       end
       for (int e = 0; e < 2 * LANES * SLOTS; e++) begin
-        if (dut.entry_leaving[e] && dut.list_nonempty[e]) begin
-          fail($sformatf("leaving residency %0d (flow %0d) holds a beat", e, dut.entry_flow[e]));
+        if (dut.entry_leaving[e] && dut.append_entry[e]) begin
+          fail($sformatf("beat appended to leaving residency %0d (flow %0d)", e, dut.entry_flow[e]));
         end
       end
       for (int s = 0; s < LANES * SLOTS; s++) begin
@@ -497,31 +497,47 @@ module dispatch_tb;
   end
 
   // lost-turn diagnosis
+  // The offer is registered a cycle ahead, so the state behind it is taken one cycle before the
+  // turn and counted only when the turn then has no offer.
   bit debug;
   int lost_reason [string];
+  string turn_reason [LANES];
 
   always @(posedge clk) begin
     if (debug && !rst && steady_start_cycle >= 0 && window_end_cycle < 0) begin
       for (int lane = 0; lane < LANES; lane++) begin
+        if (!offer_valid[lane] && turn_reason[lane] != "") begin
+          $display("LOSTAT %0d lane %0d slot %0d: %s", cycle, lane, int'(phase), turn_reason[lane]);
+          if (lost_reason.exists(turn_reason[lane])) lost_reason[turn_reason[lane]]++;
+          else lost_reason[turn_reason[lane]] = 1;
+        end
+      end
+    end
+    if (!rst) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         int s;
         string reason;
         s = lane * SLOTS + int'(3'(phase + 3'd1));
-        reason = "";
-        if (dut.active_valid[s] && dut.swap_pending[s]) reason = "swap pending";
-        else if (dut.active_valid[s] || (dut.grant_valid && dut.grant_slot[s])) reason = "";
+        if (dut.swap_pending[s]) reason = "swap pending";
         else if (dut.transfer_busy[s]) reason = "transfer in flight";
         else if (dut.current_nonempty[s]) reason = "current beat not transferred";
         else if (dut.next_ready[s] && !staging_ready[lane][int'(3'(phase + 3'd1))]) reason = "staging not ready";
-        else if (dut.next_ready[s] && !writeback_room[lane]) reason = "no write-back room";
         else if (dut.next_ready[s]) reason = "swap not granted";
+        else if (dut.parked[s]) reason = "parked flow";
         else if (dut.next_valid[s] && dut.entry_leaving[2 * s + int'(!dut.current_index[s])]) reason = "next leaving";
         else if (dut.next_valid[s]) reason = "next flow has no beat";
-        else reason = $sformatf("no next flow (pool free %0d, fifo %0d)", $countones(dut.pool_free), $countones(dut.fifo_valid));
-        if (reason != "") begin
-          $display("LOSTAT %0d lane %0d slot %0d: %s", cycle, lane, int'(3'(phase + 3'd1)), reason);
-          if (lost_reason.exists(reason)) lost_reason[reason]++;
-          else lost_reason[reason] = 1;
+        else begin
+          int head_entry;
+          head_entry = -1;
+          for (int e = 0; e < 2 * LANES * SLOTS; e++) begin
+            if (dut.entry_valid[e] && dut.entry_flow[e] == dut.head_flow) head_entry = e;
+          end
+          reason = $sformatf("no next flow (FIFO head %s, %0d parked, %0d pool entries free)",
+                             !dut.head_valid ? "empty" : head_entry < 0 ? "unbound" :
+                             dut.entry_leaving[head_entry] ? "leaving" : "resident",
+                             $countones(dut.parked), $countones(dut.pool_free));
         end
+        turn_reason[lane] = reason;
       end
     end
   end
@@ -652,8 +668,11 @@ module dispatch_tb;
     debug = $test$plusargs("debug");
     void'($value$plusargs("dump=%d", dump_at));
 
-    flow_count = 64;
-    rounds = 48;
+    // a few more flows than slots, the hardest count for the rate
+    flow_count = 32;
+    rounds = 64;
+    void'($value$plusargs("flows=%d", flow_count));
+    void'($value$plusargs("rounds=%d", rounds));
     random_beats = 1'b0;
     random_stalls = 1'b0;
     short_beats = 1'b0;
@@ -668,6 +687,7 @@ module dispatch_tb;
     end
     // directed cases for the protocol rules: short beats of many flows make swaps frequent
     if (test_name == "race_bind") begin
+      flow_count = 64;
       rounds = 24;
       staging_latency_max = 2;
     end
@@ -680,6 +700,8 @@ module dispatch_tb;
     if (test_name == "writeback_burst") begin
       writeback_interval = 16;
     end
+    void'($value$plusargs("latency_min=%d", staging_latency_min));
+    void'($value$plusargs("latency_max=%d", staging_latency_max));
     if (break_mode == "slow") begin
       staging_latency_min = 60;
       staging_latency_max = 60;
