@@ -42,8 +42,8 @@ The lane count was set from the first synthesis (run synth-1). The same RTL gave
    Slots                    24        ``LANES`` x 8
    Flows                    512       9-bit flow ID
    Residency entries        48        Current and next residency of every slot
-   Pool entries             32        Fixed, shared by all slots
-   Active beat registers    24        One per slot, so 56 beats are held in all
+   Pool entries             48        Two per slot, shared by all slots (see Residency)
+   Active beat registers    24        One per slot, so 72 beats are held in all
    Staging registers        24        One per slot
    Prefetch queue           4         Registered head and three entries behind it
    Write-back queue         2         Per lane
@@ -82,13 +82,24 @@ The bind search is a three-stage pipeline of registers. The first stage sorts th
 Transfer and swap
 -----------------
 
-A slot asks for the transfer port when its active register is empty, no transfer for it is under way and no swap is pending. It asks for a load if its current list holds a beat. If the list is empty, it asks for a swap when its next residency holds a beat, its staging register holds the next flow's context (``staging_ready``) and the engine runs. A swap is not asked for when the slot's index equals ``phase + 3``, because it could no longer reach stage 6 in this round.
+A slot asks for the transfer port when its active register is empty, no transfer for it is under way and no swap is pending. It asks for a swap when its next residency holds a beat, its staging register holds the next flow's context (``staging_ready``) and the engine runs, whether or not its current list still holds beats. Otherwise it asks for a load if its current list holds a beat. A swap is not asked for when the slot's index equals ``phase + 3``, because it could no longer reach stage 6 in this round.
 
 One request is granted per cycle. The order depends on the phase only: slot index ``phase + 4`` comes first, and within one slot index the lowest lane wins. The order is kept as a registered 8 x 8 matrix.
 
 A granted beat moves in three stages. The grant registers the slot and its list head, the pick stage registers the pool entry (one-hot) and frees it, and the beat is then read into the 263-bit transfer register (256 data bits, a 6-bit byte count and the restart flag), which loads the slot's active register. The popped list's new head is read from the entry's link one cycle later, to keep the link lookup off the transfer path. The slot stays busy until its load, so it cannot ask again in between.
 
-A swap grant flips the slot's current bit, marks the old current flow as leaving and sets ``swap_pending``. The swap is sent to the lane in the cycle before the slot's stage 6, and only if the lane's write-back queue has room and no swap was sent to that lane in the two cycles before (P5). Otherwise it waits a round, and the slot's offers stay off meanwhile. The lane takes the swap at stage 6, sends the old context to its write-back queue and loads the staged one. The leaving entry is released at the slot's next stage 0, two cycles later, when the write-back is already queued. A new prefetch of that flow is therefore always sent after its write-back.
+A swap grant flips the slot's current bit, marks the old current flow as leaving and sets ``swap_pending``. The swap is sent to the lane in the cycle before the slot's stage 6, and only if the lane's write-back queue has room and no swap was sent to that lane in the two cycles before (P5). Otherwise it waits a round, and the slot's offers stay off meanwhile. The lane takes the swap at stage 6, sends the old context to its write-back queue and loads the staged one. The leaving entry is released at the slot's next stage 0, two cycles later, when the write-back is already queued. A new prefetch of that flow is therefore always sent after its write-back. If the leaving flow still has beats listed, its entry is parked at that point instead of released (see Residency).
+
+Residency
+---------
+
+A flow keeps its slot only while no other flow is staged there. At the end of every beat a staged next flow takes the slot, even when the current flow has more beats listed, and a flow that leaves with beats listed is bound again to the slot that needs a flow most.
+
+The reason is the steady state of shuffled rounds with a few more flows than slots. Take 32 flows at three lanes. A slot parses a full beat in 256 cycles, and at the peak a round of 32 beats lasts 32 x 256 / 24 = 341 cycles, so one flow keeps a slot busy for only three quarters of the time and every slot must take another flow for about one beat in four. If a flow stayed until its own list ran dry, nearly every flow would stay resident while there are no more flows than the 48 residency entries. A slot holding two flows would then get two beats a round and its queue would grow, while a slot holding one flow would run dry for 85 cycles a round with no free flow to bind. Because the staged flow takes over at every beat end, no slot keeps two busy flows, and a flow with beats queued goes to the slot that runs dry first.
+
+A leaving flow with beats listed is parked at its release point: its entry stays valid and leaving, so it takes no append and no pop, and its beats at the FIFO head wait. One parked slot is picked per cycle and its entry is registered, and in the next cycle the flow's list moves to the next entry of the slot that the bind search offers, with a new prefetch. Only the list's head and tail pointers move, and the beats stay where they are in the pool. If the search offers no slot, the flow becomes the next flow of its own slot again and its context is fetched back there, after its write-back. A rebind takes the bind port and the prefetch request ahead of the FIFO head, and no two binds of either kind come in consecutive cycles.
+
+The pool holds two beats per slot. At the end of a beat a slot needs a beat of its current flow or of its staged next flow, and with the policy above each slot holds about one of each. A smaller pool fills with the queued beats of current flows, the FIFO head then waits for a free entry, and the beat that a slot about to run dry is waiting for stays behind it.
 
 Offers
 ------
@@ -109,11 +120,26 @@ The bench run ``test=workload`` sends full 32-byte beats of headers, first from 
    ===== ============================ ===============
    Flows Bytes parsed / window cycles Bytes per cycle
    ===== ============================ ===============
-   32    63,971 / 21,522              2.9724
-   64    64,326 / 21,442              3.0000
-   ===== ============================ ===============
 
 The design misses the target at 32 flows. With a few more active flows than slots, nearly every flow stays resident in one slot, so a slot that holds two flows gets twice the beats of a slot that holds one. Their queued beats fill the pool, the FIFO head then waits for a free entry, and the next beat of a slot that is about to run dry waits behind it. At four lanes ``make own-rate`` gives 3.77 to 3.81 at 36 flows and 3.96 at 48 flows, and 4.0000 at 32 flows, where every flow has a slot of its own. A flow keeps its slot busy only three quarters of the time at 32 flows on 24 slots (a beat takes 256 cycles, a round 341), so flows must move between slots. A residency change in which a waiting next flow takes its slot at every beat end, and a flow that leaves with queued beats is bound again, still lost 32 to 52 turns a window at 32 flows and three lanes. With a pool of two beats a slot as well it lost none at any count, but the pool's 4,583 more flops would take the starting utilization in the frozen outline to 58.30% and the scan chains to 1,034 flops, so neither is in the RTL.
+=======
+   32    63,594 / 21,198              3.0000
+   64    64,359 / 21,453              3.0000
+   ===== ============================ ===============
+
+In every run of ``make own-rate`` the bytes parsed are exactly ``LANES`` times the window's cycles, so no turn is lost in any window. The windows of its three seeds are given below.
+
+.. table:: Windows of ``make own-rate`` (cycles, seeds 1 to 3), each at exactly ``LANES`` bytes per cycle
+
+   ===== ====================== ======================
+   Flows Three lanes            Four lanes
+   ===== ====================== ======================
+   32    21,198 21,193 21,188   15,557 15,557 15,557
+   36    11,506 11,495 11,511   17,609 17,609 17,609
+   40    12,996 13,001 12,996   19,655 19,671 19,655
+   48    15,605 15,615 15,615   11,469 11,469 11,479
+   64    21,453 21,453 21,453   15,599 15,583 15,588
+   ===== ====================== ======================
 
 Before the RTL, a cycle model of the dispatcher gave the estimates below for four lanes. The model is a quick Python study that is not part of the repository. With three lanes the same model gave exactly 3.0 for shuffled rounds.
 
@@ -349,6 +375,8 @@ Both runs reported no error and took under a minute each. No record of them is k
 
 The models were written before the RTL and have not been changed since, so three rules are checked in a form that differs from the RTL. Model 2 blocks an append when the swap is granted, while the RTL blocks it already on the swap request (P2), which only makes placement wait more often. The models free a slot for binding after its swap (P1), and the RTL also waits for an empty staging register. The models count leaving slots in the write-back room, while the RTL spaces a lane's swaps three cycles apart and checks room at the moment the swap is sent (P5). The models also arbitrate lanes in fixed order, where the RTL uses round-robin.
 
+The residency policy of section Residency is not in the models. They swap only when the current list is empty and release every leaving flow, so a swap with beats still listed, a parked flow and its rebind, with or without a move to another slot, are not model-checked. They rest on the dispatcher unit bench, which checks in every run that a flow is resident in one entry at most, that no beat is appended to a leaving entry, that every prefetch is of a flow that is neither in a slot record nor staged and goes to an empty staging register, and that every byte of every flow is offered once and in order, and on the top-level bench.
+
 The models leave out:
 
 * Bytes within a beat. Every beat is one byte (model 2) or is parsed in one step (model 1), so skip turns, ``body`` and the length unit are absent.
@@ -554,7 +582,7 @@ The Python reference model in ``model/`` compiles the grammar into the table ima
    * - ``test=reset_min``
      - Both resets at their minimum lengths from the random start, then the core reset, the ring reset and both together at every ring cycle of a transfer, a core reset between the header and the data word of a frame, and two minimum core resets with a read decided at the walk's last edge and at the edge after it
    * - ``test=backpressure +seed=3``
-     - ``pool_fill`` twice with egress held, where the engine must take exactly 58 beats (32 pool entries, 24 active beats, 2 skid entries) before ``ingress_tready`` stays low, then egress stalls in a changing pattern with short beats, gaps and reordered ingress, at least one flow moving between lanes, and ``writeback_burst``
+     - ``pool_fill`` twice with egress held, where the engine must take exactly 74 beats (48 pool entries, 24 active beats, 2 skid entries) before ``ingress_tready`` stays low, then egress stalls in a changing pattern with short beats, gaps and reordered ingress, at least one flow moving between lanes, and ``writeback_burst``
    * - ``test=tables``
      - Register values after reset, loading and full readback of every lane, refused table accesses while running (REFUSED, STATUS), a stop in mid-traffic, a second image with readback, restart with flush and BUSY during the walk, ``flush_with_queued_writeback``, a restart while new flows are still being bound (``stop_binds``), and readback of a lane that does not exist
    * - ``test=flows512``
@@ -570,7 +598,7 @@ The Python reference model in ``model/`` compiles the grammar into the table ima
    * - ``test=ring_frames``
      - Multi-word reads, frames for other engines, responses and reserved ops passed on, BAD_ADDRESS and BAD_FRAME, cut frames and a frame with idle cycles between its words
 
-The unit benches under ``tests/unit/`` reach states that the ports cannot force. ``sh tests/unit/dispatch.sh`` runs the dispatcher bench (runs ``workload``, ``random``, ``flush``, ``race_bind``, ``race_place`` and ``writeback_burst``), and the runs ``race_bind``, ``race_place`` and ``writeback_burst`` each fail unless they met their case at least once (a bind within 8 cycles of its slot's swap, an append held for a swap request, a swap held for write-back room). ``make -f tests/unit/Makefile.lane`` runs the lane, context, event and ring benches. The context bench has cases for P3 and P4, and the ring bench covers the loader and the ring node, including a ring reset during a slow request (``test_ring_reset_race``). The Murphi models run with ``make model``, outside CI.
+The unit benches under ``tests/unit/`` reach states that the ports cannot force. ``sh tests/unit/dispatch.sh`` runs the dispatcher bench (runs ``workload``, ``random``, ``flush``, ``race_bind``, ``race_place`` and ``writeback_burst``). Run ``workload`` sends 32 flows in shuffled rounds and fails on any turn without an offer in its steady window, and the runs ``race_bind``, ``race_place`` and ``writeback_burst`` each fail unless they met their case at least once (a bind within 8 cycles of its slot's swap, an append held for a swap request, a swap held for write-back room). ``make -f tests/unit/Makefile.lane`` runs the lane, context, event and ring benches. The context bench has cases for P3 and P4, and the ring bench covers the loader and the ring node, including a ring reset during a slow request (``test_ring_reset_race``). The Murphi models run with ``make model``, outside CI.
 
 Our own checks (``make own-checks``) cover the targets that sign-off does not measure. Each one fails on its own bad input under ``tests/cases/own_bad`` (``make own-bad``), and the floorplan and scan rules do the same with ``tests/cases/floorplan_bad``.
 
@@ -593,7 +621,7 @@ Bench, unit-bench and model results are not yet recorded under ``runs/``. The kn
 * The top-level bench never reached write-back forwarding or a full write-back queue, so P3 and P5 rest on the models and the unit benches.
 * The state that P4 guards cannot be reached from the ports (the ring frames between a stop, a table write and the restart take far longer than the queues need to drain), so ``test=tables`` checks only the outcome.
 * No bench sends ring words while the node is busy with its own request, so the rule that drops them is not tested.
-* The models check P1, P2 and P5 in a form that differs from the RTL (section Murphi models).
+* The models check P1, P2 and P5 in a form that differs from the RTL, and they do not cover the residency policy (section Murphi models).
 * ``LANES`` = 5 does not fit the four-word egress beat, so only three and four lanes can be built, although the legal range is 3 to 5.
 * A beat accepted at one of the first three ``clk`` edges of a core reset is cleared with the engine at the fourth, as any beat held in the engine is, so the source sees it accepted and no token comes of it.
 * The check that no output changes between edges of its clock compares exact simulation times, so it serves the zero-delay runs only and cannot see a change that lands on an edge. A split of ``core_in_reset`` among the ring node's flops cannot show in a zero-delay simulation and rests on the structure (one ``ring_clk`` register read by every ring flop).
