@@ -113,17 +113,16 @@ Throughput
 
 The target of ``LANES`` bytes per cycle is stated for shuffled rounds of 32 or more active flows: every round, each active flow sends one beat, in random order within the round. The figure is the number of bytes parsed divided by the cycles of a window that opens when STATUS shows ``all_slots_used`` and closes when the last beat is accepted, both read from SNAPSHOT. The window must be at least 10,000 cycles long. A count of flows meets the target when the bytes parsed are at least ``LANES`` times the window's cycles, less the bytes of two cycles for the window's ends (6 bytes at three lanes). Because the target is the peak, any lost turn in the window shows.
 
-The bench run ``test=workload`` sends full 32-byte beats of headers, first from 32 of its flows (two passes of 32 rounds, so that the window passes 10,000 cycles) and then, after a restart with a flush, from all 64 flows in 32 rounds. It reports both figures, and the sign-off figure is the lower one. ``make own-rate`` repeats the measurement at 32, 36, 40, 48 and 64 flows with three seeds each, at three lanes and at four.
+The bench run ``test=workload`` sends full 32-byte beats of GET headers, each header but the last of a flow ending with ``Content-Length: 0``, first from 32 of its flows (two passes of 32 rounds, so that the window passes 10,000 cycles) and then, after a restart with a flush, from all 64 flows in 32 rounds. It reports both figures, and the sign-off figure is the lower one. ``make own-rate`` repeats the measurement at 32, 36, 40, 48 and 64 flows with three seeds each, at three lanes and at four.
 
 .. table:: Header rate of the bench run ``test=workload`` (three lanes, seed 1, standard image of run bench-2)
 
    ===== ============================ ===============
    Flows Bytes parsed / window cycles Bytes per cycle
    ===== ============================ ===============
-
-The design misses the target at 32 flows. With a few more active flows than slots, nearly every flow stays resident in one slot, so a slot that holds two flows gets twice the beats of a slot that holds one. Their queued beats fill the pool, the FIFO head then waits for a free entry, and the next beat of a slot that is about to run dry waits behind it. At four lanes ``make own-rate`` gives 3.77 to 3.81 at 36 flows and 3.96 at 48 flows, and 4.0000 at 32 flows, where every flow has a slot of its own. A flow keeps its slot busy only three quarters of the time at 32 flows on 24 slots (a beat takes 256 cycles, a round 341), so flows must move between slots. A residency change in which a waiting next flow takes its slot at every beat end, and a flow that leaves with queued beats is bound again, still lost 32 to 52 turns a window at 32 flows and three lanes. With a pool of two beats a slot as well it lost none at any count, but the pool's 4,583 more flops would take the starting utilization in the frozen outline to 58.30% and the scan chains to 1,034 flops, so neither is in the RTL.
-=======
    32    63,594 / 21,198              3.0000
+=======
+   32    63,564 / 21,188              3.0000
    64    64,359 / 21,453              3.0000
    ===== ============================ ===============
 
@@ -134,11 +133,11 @@ In every run of ``make own-rate`` the bytes parsed are exactly ``LANES`` times t
    ===== ====================== ======================
    Flows Three lanes            Four lanes
    ===== ====================== ======================
-   32    21,198 21,193 21,188   15,557 15,557 15,557
-   36    11,506 11,495 11,511   17,609 17,609 17,609
-   40    12,996 13,001 12,996   19,655 19,671 19,655
-   48    15,605 15,615 15,615   11,469 11,469 11,479
-   64    21,453 21,453 21,453   15,599 15,583 15,588
+   32    21,188 21,193 21,188   15,557 15,557 15,557
+   36    11,506 11,501 11,511   17,609 17,609 17,614
+   40    13,001 13,001 13,006   19,655 19,671 19,666
+   48    15,605 15,620 15,615   11,463 11,463 11,479
+   64    21,453 21,453 21,453   15,599 15,588 15,588
    ===== ====================== ======================
 
 Before the RTL, a cycle model of the dispatcher gave the estimates below for four lanes. The model is a quick Python study that is not part of the repository. With three lanes the same model gave exactly 3.0 for shuffled rounds.

@@ -157,6 +157,8 @@ def padded_get(rng, size):
 
 
 def workload_set(rng):
+    # Every request but the last ends its header with "Content-Length: 0", so a flow that changes
+    # slot inside a header carries its digit accumulator through the swap, and no body is sent.
     rounds = 32
     flows = sorted(rng.sample(range(FLOWS), 64))
     streams = {}
@@ -164,7 +166,8 @@ def workload_set(rng):
         total = rounds * BEAT_BYTES
         stream = b""
         while total - len(stream) > 400:
-            stream += random_request_get(rng)
+            headers = random_headers(rng, rng.randint(2, 7)) + [(b"Content-Length", b"0")]
+            stream += request(b"GET", b"/" + random_text(rng, 1, 40), headers)
         stream += padded_get(rng, total - len(stream))
         assert len(stream) == total
         streams[flow] = [stream[index:index + BEAT_BYTES] for index in range(0, total, BEAT_BYTES)]
