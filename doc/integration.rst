@@ -9,7 +9,7 @@ Ports, registers and ring frames are specified in the handloom interface. These 
 Outline
 =======
 
-All coordinates are in block coordinates, with the lower left corner of the die at (0, 0). The core is sized from the synthesized area at 52% utilization. Its row count moves in steps of 8 rows so that the flipped SRAMs keep their M4 pins on track, and the die is held at 3:2 and no larger than the die of the sized core. The die adds a margin of 8 rows (2.16 um) on every side of the core.
+All coordinates are in block coordinates, with the lower left corner of the die at (0, 0). The core was sized at RTL freeze from the synthesized area at 52% utilization and keeps that outline. Its row count moves in steps of 8 rows so that the flipped SRAMs keep their M4 pins on track, and the die is held at 3:2 and no larger than the die of the sized core. The die adds a margin of 8 rows (2.16 um) on every side of the core.
 
 .. list-table:: Outline (run place-4)
    :header-rows: 1

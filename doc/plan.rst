@@ -521,7 +521,7 @@ Skew comes from inside the taps, since the taps are balanced to within 10 ps of 
 Floorplan
 =========
 
-The outline is a 3:2 rectangle, long side east-west, at 52% starting utilization, fixed at RTL freeze. The floorplan script derives it from the synthesized area: standard cells, the growth of the scan swap and the macros, divided by 0.52. The row count is rounded so that the flipped SRAMs put their M4 pins on track, and the die adds eight rows (2.16 um) on every side of the core. The die is then held at 3:2 within one site, with the most rows whose die is no larger than that of the sized core, which is the locked outline of 44,723 um2.
+The outline is a 3:2 rectangle, long side east-west, at 52% starting utilization, fixed at RTL freeze. The floorplan script derives it from the synthesized area: standard cells, the growth of the scan swap and the macros, divided by 0.52. The row count is rounded so that the flipped SRAMs put their M4 pins on track, and the die adds eight rows (2.16 um) on every side of the core. The die is then held at 3:2 within one site, with the most rows whose die is no larger than that of the sized core, which is the locked outline of 44,723 um2. Since RTL freeze the outline stays as it was sized then (620 core rows, ``CORE_ROWS``), whatever the synthesized area. The dispatcher's pool of two beats a slot, which came after freeze, raised the synthesized area from 20,104 to 22,192 um2 and the starting utilization in that outline to 58.30%, outside the 52% target (see ``signoff/pending``).
 
 The macro columns, orientations and channel widths of the current floorplan, with the figures that decided them, are given in the handloom floorplan notes.
 

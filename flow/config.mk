@@ -15,6 +15,9 @@ SYNTH_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 CORE_UTILIZATION = 52
 CORE_ASPECT = 1.5
 CORE_MARGIN_ROWS = 8
+# Rows of the outline fixed at RTL freeze (257.580 x 171.720 um die); empty sizes the core
+# from the synthesized area at CORE_UTILIZATION.
+CORE_ROWS = 620
 SCAN_FLOP_FROM = DFFHQNx1 DFFHQNx2 DFFHQNx3
 SCAN_FLOP_TO = SDFHx1 SDFHx2 SDFHx3
 MACRO_HALO = 2.0

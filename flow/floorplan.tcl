@@ -53,6 +53,14 @@ while 1 {
   if {$die_width * $die_height <= $sized_die} break
   incr rows -8
 }
+
+# The outline is fixed at RTL freeze, so a later RTL change fills the same core.
+if {$::env(CORE_ROWS) ne ""} {
+  set rows $::env(CORE_ROWS)
+  set die_height [expr {($rows + 2 * $margin_rows) * $row_height}]
+  set sites [expr {int(round(($aspect * $die_height - 2 * $margin) / $site_width))}]
+  set die_width [expr {$sites * $site_width + 2 * $margin}]
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 
