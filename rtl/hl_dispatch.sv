@@ -1,5 +1,5 @@
-// Dispatcher. Ingress beats wait in a shared pool of two entries per slot, linked into a list per
-// flow residency. Every slot has a current and a next residency, found by a flow CAM, and one
+// Dispatcher. Ingress beats wait in a shared pool of one entry per slot and 16 more, linked into a
+// list per flow residency. Every slot has a current and a next residency, found by a flow CAM, and one
 // active beat that it offers to its lane a byte per stage-0 turn. One pool beat per cycle moves to
 // an empty active register through a three-stage transfer pipeline (grant, pick, read). A staged
 // next flow is swapped in at the end of every beat, and a flow swapped out with beats still
@@ -51,7 +51,9 @@ module hl_dispatch
   localparam int SLOT_COUNT = LANES * SLOTS;
   localparam int SLOT_BITS = $clog2(SLOT_COUNT);
   localparam int ENTRIES = 2 * SLOT_COUNT;
-  localparam int POOL_ENTRIES = 2 * SLOT_COUNT;
+  // 16 beats beyond one a slot: the fewest that loses no turn at 32 to 64 flows (section
+  // Residency of the specification)
+  localparam int POOL_ENTRIES = SLOT_COUNT + 16;
   localparam int POOL_BITS = $clog2(POOL_ENTRIES);
 
   // lowest set bit, with a log-depth prefix OR

@@ -8,7 +8,7 @@ module handloom_tb;
   localparam int EGRESS_WORDS = 4;
   localparam int FLOWS = 512;
   localparam int WALK_LAST_EDGE = 259;
-  localparam int POOL_BEATS_PER_SLOT = 2;
+  localparam int POOL_SPARE_BEATS = 16;
   localparam int SLOTS_PER_LANE = 8;
   localparam int SKID_ENTRIES = 2;
   localparam int CORE_RESET_CYCLES = 4;
@@ -2067,7 +2067,7 @@ module handloom_tb;
   // one active beat per slot and the skid FIFO. pool_fill binds one flow to every slot and
   // stops every lane for credits inside its first beats, so no beat is used up meanwhile.
   task automatic check_beat_capacity();
-    int held = (POOL_BEATS_PER_SLOT + 1) * SLOTS_PER_LANE * lane_count + SKID_ENTRIES;
+    int held = 2 * SLOTS_PER_LANE * lane_count + POOL_SPARE_BEATS + SKID_ENTRIES;
     int taken = 0;
     longint moved;
     clear_expectations();
