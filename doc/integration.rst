@@ -188,7 +188,7 @@ Every output comes from a flop through one port buffer, also in reset, since the
 Resets
 ======
 
-``rst_n`` resets the core domain (``clk``) and ``ring_rst_n`` the ring domain (``ring_clk``). Both are active low, asynchronous to the clocks, and may be applied alone. Each pin passes two plain flops of its domain's clock, and every other register takes a synchronous reset from them, so each reset asserts and releases at clock edges. The port registers take 0 at the third edge that sees the pin low and the rest of the domain at the fourth, and both leave reset at the third edge after the pin rises (handloom interface, section Resets at the ports). The domain's clock must therefore run while its reset is low.
+``rst_n`` resets the core domain (``clk``) and ``ring_rst_n`` the ring domain (``ring_clk``). Both are active low, asynchronous to the clocks, and may be applied alone. Each pin passes two plain flops of its domain's clock, and every other register takes a synchronous reset from them, so each reset asserts and releases at clock edges. The port registers take 0 at the third edge that sees the pin low and the rest of the domain at the fourth, and both leave reset at the third edge after the pin rises (handloom interface, section Resets at the ports). The domain's clock must therefore run while its reset is low. At power-on, release ``rst_n`` no earlier than ``ring_rst_n``: until the ring reset has acted, the ring node's request to the core is unknown, and a core that leaves its reset first can take it for a request, which it answers BUSY inside the clear walk.
 
 .. list-table:: Resets
    :header-rows: 1

@@ -60,8 +60,13 @@ module xcheck_tb;
   endtask
 
   // core domain
+  // At power-on the ring node's request to the core is unknown until the ring reset has acted,
+  // and a core that left its reset first would take it as a request (in silicon a 0 or a 1, and a
+  // 1 is answered BUSY in the clear walk). The integration notes therefore release rst_n no
+  // earlier than ring_rst_n, and so does this check: the core reset lasts at least RESET_CYCLES.
   initial begin
     repeat (RESET_CYCLES) @(posedge clk);
+    wait (ring_rst_n === 1'b1);
     @(negedge clk);
     rst_n = 1'b1;
     repeat (CORE_SETTLE) @(negedge clk);
