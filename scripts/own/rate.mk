@@ -8,6 +8,7 @@ RATE_SEEDS := 1 2 3
 RATE_END_CYCLES := 2
 
 $(RATE_BUILD)/lanes%/Vhandloom_tb: $(BENCH_RTL) tb/handloom_tb.sv $(BENCH_DIR)/models/.stamp
+	@mkdir -p $(RATE_BUILD)
 	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module handloom_tb -Mdir $(RATE_BUILD)/lanes$* -o Vhandloom_tb -DHANDLOOM_LANES=$* \
 	  $(BENCH_DIR)/models/*.v $(BENCH_RTL) tb/handloom_tb.sv > $(RATE_BUILD)/lanes$*.build.log
