@@ -92,14 +92,38 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set margin $::env(ROUTE_REPAIR_HOLD_MARGIN_PS)
 
-# The routed extraction at every loaded corner
+# The routed extraction at every loaded corner, and the placement estimate on
+# every net that is not as routed. read_spef drops every estimate made before
+# it, and a net that the extraction lacks is then timed with no wire: in run
+# release-4 a scan-enable buffer that this stage inserted for slew drove ten
+# clock-gate SE pins over about 120 um, was timed at the pins' load alone, and
+# left them at 0.253 ns against the 0.25 ns limit at sign-off. The placement
+# estimate of the whole block ahead of the extraction also leaves the repair
+# estimating the nets that it changes itself. The wire RC of set_flow_limits
+# must be set before it.
 proc read_routed_parasitics {corners} {
-  global build
+  global build block
+  estimate_parasitics -placement
   if {[llength $corners] == 1} {
     read_spef $build/detail_route.spef
   } else {
     foreach corner $corners { read_spef -corner $corner $build/detail_route.spef }
   }
+  set routed [dict create]
+  set file [open $build/route_repair_nets.txt]
+  while {[gets $file line] >= 0} { dict set routed [lindex $line 0] [lindex $line 1] }
+  close $file
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [net_key $net]} continue
+    set sta_net [get_nets -quiet $name]
+    if {$sta_net eq ""} { error "route_repair: net $name not found for its estimate" }
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+  }
+  puts "route_repair: routed extraction read, $estimated nets not as routed estimated from placement"
 }
 
 # Keys that tell which cells and nets the repair changed: a cell's master,
@@ -131,9 +155,9 @@ if {$mode in {shift_slow shift_fast}} {
 
   # The parasitics go in ahead of the constraints, as at sign-off, so that the
   # port budgets count from the routed clock arrival.
+  set_flow_limits
   read_routed_parasitics $corners
   read_mode shift
-  set_flow_limits
   set_slvt_limits
   report_worst_slack -min
   repair_timing -hold -hold_margin $margin
@@ -143,9 +167,9 @@ if {$mode in {shift_slow shift_fast}} {
 }
 
 # func session
+set_flow_limits
 read_routed_parasitics $corners
 read_mode func 1
-set_flow_limits
 set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
 set_slvt_limits
 report_worst_slack -max
@@ -260,6 +284,9 @@ foreach inst [$block getInsts] {
 }
 puts "route_repair: $resized tree buffers made larger for their output slew"
 
+# The clock edits above leave their nets' estimates invalid, which the repair
+# refuses (EST-0104), so the parasitics are read and estimated again.
+read_routed_parasitics $corners
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 6
 repair_timing -hold -hold_margin $margin
