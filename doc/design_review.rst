@@ -97,7 +97,7 @@ Further cases
      - With two beat buffers per slot and no pool, a beat for a slot whose buffers are full stops all ingress, the other lanes run dry, and the peak is out of reach (2.56 of 4.0 bytes per cycle in a four-lane cycle model under random flow choice)
      - Serious
      - Fixed. A shared pool with binding at arrival, and the throughput is stated for shuffled rounds
-     - ``test=workload`` (3.0000 bytes per cycle at three lanes), ``test=backpressure`` (exactly 74 beats held with egress stopped), dispatcher unit bench run ``workload``
+     - ``test=workload`` (3.0000 bytes per cycle at three lanes), ``test=backpressure`` (exactly 66 beats held with egress stopped), dispatcher unit bench run ``workload``
    * - R2-2
      - Flows saved under an old table image continue under a new one after a restart
      - Serious

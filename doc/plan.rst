@@ -42,8 +42,8 @@ The lane count was set from the first synthesis (run synth-1). The same RTL gave
    Slots                    24        ``LANES`` x 8
    Flows                    512       9-bit flow ID
    Residency entries        48        Current and next residency of every slot
-   Pool entries             48        Two per slot, shared by all slots (see Residency)
-   Active beat registers    24        One per slot, so 72 beats are held in all
+   Pool entries             40        One per slot and 16 more, shared by all slots (see Residency)
+   Active beat registers    24        One per slot, so 64 beats are held in all
    Staging registers        24        One per slot
    Prefetch queue           4         Registered head and three entries behind it
    Write-back queue         2         Per lane
@@ -99,7 +99,7 @@ The reason is the steady state of shuffled rounds with a few more flows than slo
 
 A leaving flow with beats listed is parked at its release point: its entry stays valid and leaving, so it takes no append and no pop, and its beats at the FIFO head wait. One parked slot is picked per cycle and its entry is registered, and in the next cycle the flow's list moves to the next entry of the slot that the bind search offers, with a new prefetch. Only the list's head and tail pointers move, and the beats stay where they are in the pool. If the search offers no slot, the flow becomes the next flow of its own slot again and its context is fetched back there, after its write-back. A rebind takes the bind port and the prefetch request ahead of the FIFO head, and no two binds of either kind come in consecutive cycles.
 
-The pool holds two beats per slot. At the end of a beat a slot needs a beat of its current flow or of its staged next flow, and with the policy above each slot holds about one of each. A smaller pool fills with the queued beats of current flows, the FIFO head then waits for a free entry, and the beat that a slot about to run dry is waiting for stays behind it.
+The pool holds one beat per slot and 16 more: 40 entries at three lanes, 48 at four. At the end of a beat a slot needs a beat of its current flow or of its staged next flow, and with the policy above each slot holds about one queued beat; the spare entries take the beats that pile up where a round's flows arrive unevenly. A smaller pool fills with the queued beats of current flows, the FIFO head then waits for a free entry, and the beat that a slot about to run dry is waiting for stays behind it. Over the 30 runs of ``make own-rate``, trials with 8 spare entries missed the target in 13 runs and with 12 in 7, and 16 met it in all 30. Two entries a slot (24 spare at three lanes) lost no turn at all, for 16% more cells, against 11% for 16 spare entries.
 
 Offers
 ------
@@ -120,25 +120,23 @@ The bench run ``test=workload`` sends full 32-byte beats of GET headers, each he
    ===== ============================ ===============
    Flows Bytes parsed / window cycles Bytes per cycle
    ===== ============================ ===============
-   32    63,594 / 21,198              3.0000
-=======
-   32    63,564 / 21,188              3.0000
-   64    64,359 / 21,453              3.0000
+   32    63,642 / 21,214              3.0000
+   64    64,341 / 21,447              3.0000
    ===== ============================ ===============
 
-In every run of ``make own-rate`` the bytes parsed are exactly ``LANES`` times the window's cycles, so no turn is lost in any window. The windows of its three seeds are given below.
+Every run of ``make own-rate`` meets the target. The table gives each run's window and the bytes by which it fell short of ``LANES`` times the window's cycles, against the allowance of 6 bytes at three lanes and 8 at four.
 
-.. table:: Windows of ``make own-rate`` (cycles, seeds 1 to 3), each at exactly ``LANES`` bytes per cycle
+.. table:: Windows of ``make own-rate`` (cycles / bytes short, seeds 1 to 3)
 
-   ===== ====================== ======================
-   Flows Three lanes            Four lanes
-   ===== ====================== ======================
-   32    21,188 21,193 21,188   15,557 15,557 15,557
-   36    11,506 11,501 11,511   17,609 17,609 17,614
-   40    13,001 13,001 13,006   19,655 19,671 19,666
-   48    15,605 15,620 15,615   11,463 11,463 11,479
-   64    21,453 21,453 21,453   15,599 15,588 15,588
-   ===== ====================== ======================
+   ===== ================================== ==================================
+   Flows Three lanes                        Four lanes
+   ===== ================================== ==================================
+   32    21,214 / 0  21,209 / 2  21,214 / 3 15,785 / 0  15,785 / 0  15,785 / 0
+   36    11,718 / 0  11,718 / 0  11,718 / 0 17,831 / 0  17,831 / 0  17,831 / 0
+   40    13,022 / 0  13,017 / 0  13,022 / 0 19,883 / 3  19,878 / 0  19,883 / 0
+   48    15,817 / 0  15,833 / 0  15,817 / 0 11,686 / 0  11,707 / 0  11,691 / 0
+   64    21,453 / 0  21,453 / 0  21,453 / 0 15,822 / 0  15,827 / 0  15,822 / 0
+   ===== ================================== ==================================
 
 Before the RTL, a cycle model of the dispatcher gave the estimates below for four lanes. The model is a quick Python study that is not part of the repository. With three lanes the same model gave exactly 3.0 for shuffled rounds.
 
@@ -521,7 +519,7 @@ Skew comes from inside the taps, since the taps are balanced to within 10 ps of 
 Floorplan
 =========
 
-The outline is a 3:2 rectangle, long side east-west, at 52% starting utilization, fixed at RTL freeze. The floorplan script derives it from the synthesized area: standard cells, the growth of the scan swap and the macros, divided by 0.52. The row count is rounded so that the flipped SRAMs put their M4 pins on track, and the die adds eight rows (2.16 um) on every side of the core. The die is then held at 3:2 within one site, with the most rows whose die is no larger than that of the sized core, which is the locked outline of 44,723 um2. Since RTL freeze the outline stays as it was sized then (620 core rows, ``CORE_ROWS``), whatever the synthesized area. The dispatcher's pool of two beats a slot, which came after freeze, raised the synthesized area from 20,104 to 22,192 um2 and the starting utilization in that outline to 58.30%, outside the 52% target (see ``signoff/pending``).
+The outline is a 3:2 rectangle, long side east-west, at 52% starting utilization, fixed at RTL freeze. The floorplan script derives it from the synthesized area: standard cells, the growth of the scan swap and the macros, divided by 0.52. The row count is rounded so that the flipped SRAMs put their M4 pins on track, and the die adds eight rows (2.16 um) on every side of the core. The die is then held at 3:2 within one site, with the most rows whose die is no larger than that of the sized core, which is the locked outline of 44,723 um2. Since RTL freeze the outline stays as it was sized then (620 core rows, ``CORE_ROWS``), whatever the synthesized area. The dispatcher's residency policy and its pool of 40 entries, which came after freeze, raised the cell area with the scan growth from 14,219 to 15,638 um2 and the starting utilization in that outline from 52.59% to 55.93%, above the 52% of the sizing rule; placed, it is 58.18%, within the floorplan rule's 60% (run place-5).
 
 The macro columns, orientations and channel widths of the current floorplan, with the figures that decided them, are given in the handloom floorplan notes.
 
@@ -581,7 +579,7 @@ The Python reference model in ``model/`` compiles the grammar into the table ima
    * - ``test=reset_min``
      - Both resets at their minimum lengths from the random start, then the core reset, the ring reset and both together at every ring cycle of a transfer, a core reset between the header and the data word of a frame, and two minimum core resets with a read decided at the walk's last edge and at the edge after it
    * - ``test=backpressure +seed=3``
-     - ``pool_fill`` twice with egress held, where the engine must take exactly 74 beats (48 pool entries, 24 active beats, 2 skid entries) before ``ingress_tready`` stays low, then egress stalls in a changing pattern with short beats, gaps and reordered ingress, at least one flow moving between lanes, and ``writeback_burst``
+     - ``pool_fill`` twice with egress held, where the engine must take exactly 66 beats (40 pool entries, 24 active beats, 2 skid entries) before ``ingress_tready`` stays low, then egress stalls in a changing pattern with short beats, gaps and reordered ingress, at least one flow moving between lanes, and ``writeback_burst``
    * - ``test=tables``
      - Register values after reset, loading and full readback of every lane, refused table accesses while running (REFUSED, STATUS), a stop in mid-traffic, a second image with readback, restart with flush and BUSY during the walk, ``flush_with_queued_writeback``, a restart while new flows are still being bound (``stop_binds``), and readback of a lane that does not exist
    * - ``test=flows512``
