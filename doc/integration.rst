@@ -9,7 +9,7 @@ Ports, registers and ring frames are specified in the handloom interface. These 
 Outline
 =======
 
-All coordinates are in block coordinates, with the lower left corner of the die at (0, 0). The core is sized from the synthesized area at 52% utilization. Its row count moves in steps of 8 rows so that the flipped SRAMs keep their M4 pins on track, and the die is held at 3:2 and no larger than the die of the sized core. The die adds a margin of 8 rows (2.16 um) on every side of the core.
+All coordinates are in block coordinates, with the lower left corner of the die at (0, 0). The core was sized at RTL freeze from the synthesized area at 52% utilization and keeps that outline. Its row count moves in steps of 8 rows so that the flipped SRAMs keep their M4 pins on track, and the die is held at 3:2 and no larger than the die of the sized core. The die adds a margin of 8 rows (2.16 um) on every side of the core.
 
 .. list-table:: Outline (run place-4)
    :header-rows: 1
@@ -188,7 +188,7 @@ Every output comes from a flop through one port buffer, also in reset, since the
 Resets
 ======
 
-``rst_n`` resets the core domain (``clk``) and ``ring_rst_n`` the ring domain (``ring_clk``). Both are active low, asynchronous to the clocks, and may be applied alone. Each pin passes two plain flops of its domain's clock, and every other register takes a synchronous reset from them, so each reset asserts and releases at clock edges. The port registers take 0 at the third edge that sees the pin low and the rest of the domain at the fourth, and both leave reset at the third edge after the pin rises (handloom interface, section Resets at the ports). The domain's clock must therefore run while its reset is low.
+``rst_n`` resets the core domain (``clk``) and ``ring_rst_n`` the ring domain (``ring_clk``). Both are active low, asynchronous to the clocks, and may be applied alone. Each pin passes two plain flops of its domain's clock, and every other register takes a synchronous reset from them, so each reset asserts and releases at clock edges. The port registers take 0 at the third edge that sees the pin low and the rest of the domain at the fourth, and both leave reset at the third edge after the pin rises (handloom interface, section Resets at the ports). The domain's clock must therefore run while its reset is low. At power-on, release ``rst_n`` no earlier than ``ring_rst_n``: until the ring reset has acted, the ring node's request to the core is unknown, and a core that leaves its reset first can take it for a request, which it answers BUSY inside the clear walk.
 
 .. list-table:: Resets
    :header-rows: 1
