@@ -623,6 +623,6 @@ Bench, unit-bench and model results are not yet recorded under ``runs/``. The kn
 * A beat accepted at one of the first three ``clk`` edges of a core reset is cleared with the engine at the fourth, as any beat held in the engine is, so the source sees it accepted and no token comes of it.
 * The check that no output changes between edges of its clock compares exact simulation times, so it serves the zero-delay runs only and cannot see a change that lands on an edge. A split of ``core_in_reset`` among the ring node's flops cannot show in a zero-delay simulation and rests on the structure (one ``ring_clk`` register read by every ring flop).
 * The ring resets of ``test=ring_reset`` count the response words seen before the outputs fall but do not compare them.
-* Three of the sign-off's 30 drawn mutants survive the bench (sign-off run of ``lock,design,bench,coverage,mutants`` on the pool of 40 entries), and none changes what the ports carry, so no bench run can catch them within the bench's rules (no reach inside the design). Mutant 0 starts lane 2's write-back queue head at the wrong entry: the first write-back then waits for the second, and a prefetch of its flow meanwhile takes the queued data, so only bank timing changes. Mutant 2 resets the first flop of the loader's request synchronizer to 1: the loader answers a request that no node made with BUSY inside the clear walk, while the node is not waiting. Mutant 17 lets slot 13 append a beat to its current flow in the cycle in which the slot asks for a swap: the flow then leaves with that beat listed, is parked and bound again, so the beat is parsed in order. An assertion in the RTL would catch each, and none is written yet.
+* Three of the sign-off's 30 drawn mutants survive the bench (sign-off run of ``lock,design,bench,coverage,mutants`` on the pool of 40 entries), and by a reading of the RTL (not by a proof) none changes what the ports carry, so no bench run can catch them within the bench's rules (no reach inside the design). Mutant 0 starts lane 2's write-back queue head at the wrong entry: the first write-back then waits for the second, and a prefetch of its flow meanwhile takes the queued data, so only bank timing changes. Mutant 2 resets the first flop of the loader's request synchronizer to 1: the loader answers a request that no node made with BUSY inside the clear walk, while the node is not waiting. Mutant 17 lets slot 13 append a beat to its current flow in the cycle in which the slot asks for a swap: the flow then leaves with that beat listed, is parked and bound again, so the beat is parsed in order. An assertion in the RTL would catch each, and none is written yet.
 * Since the reset repair the ring node's request to the core has no asynchronous clear, so at power-on it is unknown until the ring reset has acted. The four-state check releases the core with the ring reset, as the integration notes require; a core released earlier is not checked in four states.
 * To fit the transition table, the grammar accepts more than HTTP in three places: one odd byte at the start of a message or after a listed method prefix starts an unlisted method (``@GET``), control bytes pass inside a transfer coding other than chunked, and ``chunked chunked`` without a comma reads as chunked. Each Transfer-Encoding field is read on its own, so ``chunked`` in one field followed by ``gzip`` in a later one still frames as chunked, and a comma inside a quoted transfer parameter is taken as a list separator.
