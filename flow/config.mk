@@ -86,6 +86,10 @@ HOLD_MARGIN_PS = 10
 # 0.3% of the func pins at FF (at most 32.9 ps, 7.3 ps at the 1% quantile),
 # which the post-route stage then repairs.
 ROUTE_HOLD_MARGIN_PS = 10
+# Repair rounds of the global-route stage, each on the last routing and then
+# routed again, until setup is met on the routing or this many have run
+# (release-5: -69.29 ps after the first, -21.42 and +0.92 ps after two more).
+GR_REPAIR_ROUNDS = 3
 # Hold margin of the post-route stage (flow/route_repair.tcl), both modes. Its
 # route session routes every net again. Measured on final-8 at FF over the
 # pins that the stage left without a buffer, the stage took up to 65 ps of hold

@@ -50,4 +50,31 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# further rounds
+# The repair times the nets that it changes on their old guides (EST-0026,
+# missing route), so the second routing can read far worse than the repair
+# did: in run release-5 the repair ended at +0.52 ps and the second routing
+# read -69.29 ps, TNS -18.9 ns, at 411 dispatcher endpoints, 367 of them behind
+# the run_enable register. Each further round repairs on the last routing and
+# routes again, until setup is met there or GR_REPAIR_ROUNDS rounds have run.
+# On release-5's database two more rounds read -21.42 ps and then +0.92 ps.
+set round 1
+while {[sta::worst_slack_cmd max] < 0 && $round < $::env(GR_REPAIR_ROUNDS)} {
+  incr round
+  puts "global_route: repair round $round"
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -repair_tns 100 -max_passes 6
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $build/reports/congestion_round_$round.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+puts "global_route: $round repair rounds"
 write_db $build/global_route.odb
