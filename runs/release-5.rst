@@ -31,7 +31,7 @@ dispatcher, and the capture clock 49 ps earlier than the launch). The other wors
 at ``active_pointer`` (-43.0 ps, 2 endpoints) and ``fifo_read_pointer`` (-7.3 ps, 38).
 
 Cause: the stage repairs outside the incremental router, so every net that the repair changes
-is timed on its old guides, and the estimate reported 1,000 pins with a missing route
+is timed on its old guides, and the estimate reported a missing route at 1,000 pins before its message limit
 (EST-0026). The repair read +0.52 ps at its end, and the routing of its result read -69.29 ps.
 Release-4 had the same blind spot and came out at +10.89 ps.
 
