@@ -87,9 +87,11 @@ HOLD_MARGIN_PS = 10
 # which the post-route stage then repairs.
 ROUTE_HOLD_MARGIN_PS = 10
 # Repair rounds of the global-route stage, each on the last routing and then
-# routed again, until setup is met on the routing or this many have run
-# (release-5: -69.29 ps after the first, -21.42 and +0.92 ps after two more).
-GR_REPAIR_ROUNDS = 3
+# routed again, until setup is met on the routing or this many have run. On
+# release-5's database a session by hand read -69.29 ps after the first,
+# -21.42 and +0.92 ps after two more; run route-6, the stage itself, read
+# -69.29, -31.34 and -16.32 ps, still converging at its limit of three.
+GR_REPAIR_ROUNDS = 5
 # Hold margin of the post-route stage (flow/route_repair.tcl), both modes. Its
 # route session routes every net again. Measured on final-8 at FF over the
 # pins that the stage left without a buffer, the stage took up to 65 ps of hold
