@@ -31,3 +31,13 @@ it at the head of a 14-stage cone into the pool's links and free bits. A dispatc
 of the register would shorten that net, but a copy with equal inputs is merged again by
 synthesis (a ``keep`` on the wire does not stop it, tried on a small module), so it needs a
 kept cell or a different function.
+
+Onward (times from the databases): detailed route 09:14 to 10:25, 0 violations after 43,123,
+6,519, 4,730, 123 and 2. Post-route stage: shift hold at SS -66.71 ps before its repair (80 hold
+buffers, then +21.13 ps) and at FF -12.50 ps (1,797 hold buffers, then +4.69 ps); the func
+session read -3.76 ps of setup (TNS -31.65 ps) and +4.69 ps of hold on the routed extraction,
+cloned 11 clock gates, estimated the 35,955 nets not as routed, inserted 59 buffers for slew and
+101 hold buffers and found 24 setup endpoints to repair; its route of the whole block was in
+post-processing at 12:24, when the session's time ended the run. So the routed extraction reads
+the global route's -16.32 ps as -3.76 ps, and no figure after the route of the post-route stage
+exists yet.
