@@ -87,11 +87,10 @@ HOLD_MARGIN_PS = 10
 # which the post-route stage then repairs.
 ROUTE_HOLD_MARGIN_PS = 10
 # Repair rounds of the global-route stage, each on the last routing and then
-# routed again, until setup is met on the routing or this many have run. On
-# release-5's database a session by hand read -69.29 ps after the first,
-# -21.42 and +0.92 ps after two more; run route-6, the stage itself, read
-# -69.29, -31.34 and -16.32 ps, still converging at its limit of three.
-GR_REPAIR_ROUNDS = 5
+# routed again, until setup is met on the routing or this many have run. Run
+# route-6 read -69.29, -31.34 and -16.32 ps after its three and routed clean;
+# the post-route stages close the rest.
+GR_REPAIR_ROUNDS = 3
 # Hold margin of the post-route stage (flow/route_repair.tcl), both modes. Its
 # route session routes every net again. Measured on final-8 at FF over the
 # pins that the stage left without a buffer, the stage took up to 65 ps of hold
@@ -116,6 +115,16 @@ CLOCK_PIN_SLEW_PS = 62
 # size larger: the two functional hold misses of final-5 at FF were captured
 # behind leaf buffers at 60.2 and 57.2 ps, where most leaves are under 50.
 CLOCK_BUFFER_SLEW_PS = 57
+# Distance from a clock driver over CLOCK_PIN_SLEW_PS beyond which its sinks
+# get a clone of it (flow/closure.tcl). A wire of 80 um on the lower layers
+# gave 109 ps at SS behind a BUFx24 (route-6), and the clusters of one leaf
+# span about 20 um.
+CLOCK_CLONE_DISTANCE_UM = 40
+# Setup margin at SS to which the last stage gives cells their SLVT twins, and
+# its limit on swaps. Sign-off read route-6's setup within 0.01 ps of the
+# stage's own timing, so a few ps cover the hold stage's RVT swaps.
+CLOSURE_SETUP_MARGIN_PS = 3
+CLOSURE_MAX_SWAPS = 400
 # Hold margin of the functional ECO's repair (flow/eco.tcl). The repair sees
 # the whole block, and at 10 ps it put 539 hold buffers into eco-2, nearly all
 # at endpoints that the patch does not reach, against a budget of 360 cells

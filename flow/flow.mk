@@ -25,6 +25,7 @@ export SCAN_CHAINS SCAN_MAX_CHAIN SCAN_SYNC_FIRST_STAGE
 export UTIL_BELOW UTIL_ABOVE
 export CLOCK_TRUNK_LAYERS CLOCK_TRUNK_RES CLOCK_TRUNK_CAP CLOCK_TAPS CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPACING CLOCK_TAP_STEP_PS CLOCK_LEAF_BUFFER CLOCK_BUFFERS HOLD_MARGIN_PS ROUTE_HOLD_MARGIN_PS GR_REPAIR_ROUNDS SHIFT_HOLD_MARGIN_PS ROUTE_REPAIR_HOLD_MARGIN_PS HOLD_SWAP_MARGIN_PS HOLD_SWAP_SETUP_MARGIN_PS CLOCK_PIN_SLEW_PS CLOCK_BUFFER_SLEW_PS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_REFINE_ROUNDS ECO_FIX_SLEW_MARGIN_PCT ECO_FIX_SETUP_MARGIN_PS ECO_FIX_MAX_BUFFERS ECO_FIX_BUFFER_CELL CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
 export DETAIL_ROUTE_ITERATIONS ECO_HELD_ROUTE_ITERATIONS ECO_HELD_ROUTE_ATTEMPTS ECO_RELEASE_RADIUS_UM FILL_CELLS
+export CLOCK_CLONE_DISTANCE_UM CLOSURE_SETUP_MARGIN_PS CLOSURE_MAX_SWAPS
 
 # A stage's digest holds the checksums of its inputs and its settings. It is
 # rewritten only when they change, so make sees a new time stamp only then.
@@ -35,7 +36,7 @@ define digest
 endef
 
 .PHONY: synth floorplan pdn scan global-place stitch place place-report early check-floorplan check-floorplan-bad flow-clean FORCE
-.PHONY: route-repair hold-swap cts cts-report global-route global-route-report detail-route finish final final-report gds layout-image power-sources handoff
+.PHONY: route-repair closure closure-route hold-swap cts cts-report global-route global-route-report detail-route finish final final-report gds layout-image power-sources handoff
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -49,6 +50,7 @@ cts: $(FLOW_BUILD)/cts.odb cts-report
 global-route: $(FLOW_BUILD)/global_route.odb global-route-report
 detail-route: $(FLOW_BUILD)/detail_route.odb
 route-repair: $(FLOW_BUILD)/route_repair.odb
+closure: $(FLOW_BUILD)/closure.odb
 hold-swap: $(FLOW_BUILD)/hold_swap.odb
 finish: $(FLOW_BUILD)/final.odb final-report
 final: finish
@@ -137,10 +139,28 @@ $(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/route_repair.sum $(FLOW_BUILD)/det
 	REPAIR_MODE=func $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair.log flow/route_repair.tcl
 	REPAIR_MODE=route $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/route_repair_route.log flow/route_repair.tcl
 
+# Last fixes on the routed design: far clock sinks get a cloned driver, whose
+# nets the ECO's held route (eco/eco_flow.mk) routes with every other wire
+# kept, then setup by SLVT twins. Each step is a session (flow/closure.tcl).
+$(FLOW_BUILD)/closure.sum: FORCE
+	$(call digest,flow/closure.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_splice.tcl flow/nets.tcl flow/icg_views.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(CLOCK_PIN_SLEW_PS) $(CLOCK_CLONE_DISTANCE_UM) $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_MAX_SWAPS) $(DETAIL_ROUTE_ITERATIONS) $(ECO_HELD_ROUTE_ITERATIONS) $(ECO_HELD_ROUTE_ATTEMPTS) $(ECO_RELEASE_RADIUS_UM))
+$(FLOW_BUILD)/closure.odb: $(FLOW_BUILD)/closure.sum $(FLOW_BUILD)/route_repair.odb
+	rm -f $(FLOW_BUILD)/closure_cloned.txt $(FLOW_BUILD)/closure_clock.odb
+	CLOSURE_MODE=extract $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/closure_extract.log flow/closure.tcl
+	CLOSURE_MODE=clock $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/closure_clock.log flow/closure.tcl
+	if [ -s $(FLOW_BUILD)/closure_cloned.txt ]; then $(MAKE) --no-print-directory closure-route; \
+	else cp $(FLOW_BUILD)/closure_placed.odb $(FLOW_BUILD)/closure_clock.odb; fi
+	CLOSURE_MODE=extract_clock $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/closure_extract_clock.log flow/closure.tcl
+	CLOSURE_MODE=setup $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/closure_setup.log flow/closure.tcl
+
+closure-route: ECO_FLOW = $(FLOW_BUILD)
+closure-route:
+	$(call eco_route,closure_placed,closure_clock,closure_route)
+
 # Hold repair by threshold voltage on the routed design: extraction, hold
 # at FF in func and in shift mode, setup at SS through each swapped cell,
 # each a session. No wire changes. The ECO runs it on its eco.odb.
-HOLD_SWAP_INPUT ?= route_repair
+HOLD_SWAP_INPUT ?= closure
 $(FLOW_BUILD)/hold_swap.sum: FORCE
 	$(call digest,flow/hold_swap.tcl flow/nets.tcl flow/rvt.tcl flow/icg_views.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(HOLD_SWAP_INPUT) $(HOLD_SWAP_MARGIN_PS) $(HOLD_SWAP_SETUP_MARGIN_PS))
 $(FLOW_BUILD)/hold_swap.odb: $(FLOW_BUILD)/hold_swap.sum $(FLOW_BUILD)/$(HOLD_SWAP_INPUT).odb
