@@ -919,7 +919,7 @@ for {set round 1} {$round <= $refine_rounds && [llength $failed]} {incr round} {
   name_layout_registers
   set db_driver [simulate db]
   index_layout_words
-  changed_endpoints
+  set differing [changed_endpoints]
   set shown 0
   foreach index $failed {
     set key [lindex $keys $index]
@@ -927,13 +927,22 @@ for {set round 1} {$round <= $refine_rounds && [llength $failed]} {incr round} {
     set net [expr {$cell eq "port" ? $pin : [dict get $db_pins($cell) $pin]}]
     if {$db_words($net) ne [dict get $wanted $key]} { incr shown }
   }
-  puts $report "refinement round $round: [llength $examples] counterexamples ($proved rejected endpoints proved by sat alone), $words words, $shown of [llength $failed] rejected endpoints now differ in the words"
+
+  # Endpoints outside the proof that differ on the new words are patched and
+  # proved with the rejected ones. The patch never reached them, and their
+  # change was too rare to show on the first words.
+  set exposed {}
+  foreach endpoint $differing {
+    set key "[lindex $endpoint 2] [lindex $endpoint 1]"
+    if {$key ni $keys} { lappend exposed $key }
+  }
+  puts $report "refinement round $round: [llength $examples] counterexamples ($proved rejected endpoints proved by sat alone), $words words, $shown of [llength $failed] rejected endpoints now differ in the words, [llength $exposed] endpoints outside the proof now differ"
+  foreach key $exposed { puts $report "  now differs: [join $key /]" }
 
   array unset mapped
   set released [dict create]
   set added_before [llength $added]
-  foreach index $failed {
-    set key [lindex $keys $index]
+  foreach key [concat [lmap index $failed { lindex $keys $index }] $exposed] {
     lassign $key cell pin
     if {$cell eq "port"} { error "eco: output $pin is not proved, and this stage changes no port" }
     set net [layout_net [dict get $::wanted_eco $key]]
@@ -952,10 +961,15 @@ for {set round 1} {$round <= $refine_rounds && [llength $failed]} {incr round} {
   name_layout_registers
   set db_driver [simulate db]
   changed_endpoints
-  set keys [reached_endpoints $keys]
+  set keys [reached_endpoints [concat $keys $exposed]]
   set failed [prove $keys refine_$round]
   puts $report "  patched again: cells added now [llength $added] ([expr {[llength $added] - $added_before}] this round), $removed_now removed; proof: [llength $keys] endpoints, [llength $failed] not proved"
   flush $report
+
+  # A round that adds no cell and finds no new endpoint leaves the patch as it
+  # was, and in route-6's ECO the rounds after it did the same (9 minutes
+  # each), so the rejected endpoints go to the cone copies.
+  if {[llength $added] == $added_before && ![llength $exposed]} break
 }
 
 # Endpoints that the proof rejects get a copy of their whole cone from the
@@ -1002,9 +1016,13 @@ read_layout
 name_layout_registers
 set db_driver [simulate db]
 set endpoints [changed_endpoints]
+set names [lmap endpoint $endpoints { string cat [lindex $endpoint 2] / [lindex $endpoint 1] }]
 puts $report "endpoints still changed after the patch: [llength $endpoints]"
+foreach name $names { puts $report "  $name" }
 flush $report
-if {[llength $endpoints]} { error "eco: [llength $endpoints] endpoints still differ from the ECO netlist" }
+if {[llength $names]} {
+  error "eco: [llength $names] endpoints still differ from the ECO netlist: [join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? " and more" : ""}]"
+}
 # The patched netlist, unplaced, for the placement session
 write_db $build/eco_patched.odb
 close $report
