@@ -37,7 +37,32 @@ Onward (times from the databases): detailed route 09:14 to 10:25, 0 violations a
 buffers, then +21.13 ps) and at FF -12.50 ps (1,797 hold buffers, then +4.69 ps); the func
 session read -3.76 ps of setup (TNS -31.65 ps) and +4.69 ps of hold on the routed extraction,
 cloned 11 clock gates, estimated the 35,955 nets not as routed, inserted 59 buffers for slew and
-101 hold buffers and found 24 setup endpoints to repair; its route of the whole block was in
-post-processing at 12:24, when the session's time ended the run. So the routed extraction reads
-the global route's -16.32 ps as -3.76 ps, and no figure after the route of the post-route stage
-exists yet.
+101 hold buffers and found 24 setup endpoints to repair; its route of the whole block ended
+with 0 violations at 11:58, the hold stage found no endpoint under 5 ps at FF (+7.48 ps), and the
+layout reached GDS at 12:06. So the routed extraction reads the global route's -16.32 ps as
+-3.76 ps before the post-route repair.
+
+Sign-off of the base (12:07 to 13:08) failed on three checks:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 21 items passed
+           fail pending/slew/func/SS: nothing fails under the pending row ...: remove the row
+   FAIL  slack        44 of 45 items passed
+           fail setup/func/SS: -0.011689 ns (at least 0), gen_lane[0].u_lane.run_enable$_SDFFE_PP0P_/QN
+                to u_dispatch.pool_free[38]$_SDFF_PP1_/D; 137 of 63760 endpoints miss, by 0.5117 ns in all
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 108.72 ps (at most 60), ring_out_data[29]$_SDFF_PP0_/CLK; 7 of 30201 pins over
+
+The scan-enable slew of release-4 is mended (the post-route stage's estimate of nets not as
+routed). The setup miss is the ``run_enable`` cone above, whose five buffers the post-route
+repair left LVT. The seven clock pins are every register behind ``clkbuf_3_3_0_ring_clk``, which
+the tree builder placed 80 um west of six of them (the ring output and ring reset flops at the
+east edge); the post-route stage had made it a BUFx24 for its 109.3 ps at SS, which the wire
+does not allow to help. Our own checks: clock insertion 383.5 ps at SS (skew 70.2 ps) and
+269.8 ps at FF, and the starting utilization 55.93%, both failed; xcheck, SLVT share (0.38%)
+and the scan flush passed. The ECO half stopped in its patch session (13:56): after the cone
+copies every one of the 296 reached endpoints was proved, but the last simulation found one
+endpoint that still differed ("eco: 1 endpoints still differ from the ECO netlist").
+
+Run closure-1 (runs/closure-1.rst) went on from these databases with the closure stage.

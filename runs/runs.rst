@@ -63,7 +63,8 @@ eco-21      a37abcf      ECO stage by make          +14.0     0          +5.4   
 release-4   69de834      make signoff, unfinished   +10.9 GR  n/a        -5.8 GR   0           n/a    68,552 synthesized
 place-5     e007ce9      placement, pool of 40      +13.2     0          +8.2      n/a         n/a    75,988 synthesized
 release-5   4601e31      global route, stopped      -69.3 GR  -18,924    -17.4 GR  0           n/a    75,988 synthesized
-route-6     a46476c      GR rounds, then onward     -16.3 GR  -1,282     -3.8 GR   0           n/a    see route-6
+route-6     a46476c      GDS, sign-off failed       -11.7     -512       +7.5      0           0      125,730 placed
+closure-1   a46476c      closure stage, sign-off    +3.4      0          +7.5      0           0      125,731 placed
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
 
 Clock tree: tree stage against routed

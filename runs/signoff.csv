@@ -1,18 +1,20 @@
 name,figure,value
 handloom,bench_header_bytes_per_cycle,3
-handloom,cell_area_um2,18519.4
+handloom,bench_header_bytes_per_cycle_32,3
+handloom,bench_header_bytes_per_cycle_64,3
+handloom,cell_area_um2,20464.8
 handloom,core_area_um2,42395.7
 handloom,die_area_um2,44231.6
-handloom,excepted_endpoints,946
+handloom,excepted_endpoints,940
 handloom,exceptions,11
-handloom,hold_slack_ns,0.005409
+handloom,hold_slack_ns,0.007483
 handloom,max_delays_ns,0.943
 handloom,period_ns,0.943
-handloom,power_mw,53.3751
-handloom,setup_slack_ns,0.005729
-handloom,synth_cells,68584
-handloom,timed_endpoints,117496
-handloom,wire_length_um,806508
+handloom,power_mw,55.7401
+handloom,setup_slack_ns,0.003365
+handloom,synth_cells,75980
+handloom,timed_endpoints,127844
+handloom,wire_length_um,947351
 handloom_eco,bench_header_bytes_per_cycle,3
 handloom_eco,cell_area_um2,18553
 handloom_eco,cells_added_gross,1369

@@ -9,11 +9,20 @@ SRAM macros.
 
 ## Targets and results
 
-![layout of run release-3, the base of release 1.1](runs/layout.png)
+![layout of run closure-1, the base of the present RTL](runs/layout.png)
 
-Status: **not signed off.** The present RTL has no layout that has passed sign-off yet. The table
-below, the layout picture and the hand-off views are release 1.1's, whose RTL differs from the
-present one in its resets and in the dispatcher.
+Status: **not signed off.** The base of the present RTL has SIGNOFF PASS (run closure-1, 28
+checks, recorded in `runs/signoff.csv`), but two of our own checks fail on it and its ECO
+revision has no signed-off layout yet. The open targets, each in `signoff/pending` with its
+figures, cause and attempts:
+
+- Clock insertion in our own clock-tree check: 383.4 ps at SS in closure-1 (358.2 ps in release
+  1.1), against at most 350 ps; skew 70.1 ps, met.
+- Starting utilization in our own check: 55.93% against 52 +- 1%, because the repairs below added
+  7,436 cells after RTL freeze and the outline stays the one fixed at freeze.
+- The ECO's clock wires (own check `eco_wires`): the ECO stage keeps every clock net's wires
+  (run eco-21), but no release has passed the check yet.
+- The ECO revision of the present RTL, laid out on closure-1 and signed off.
 
 What changed in the RTL since release 1.1:
 
@@ -28,44 +37,67 @@ What changed in the RTL since release 1.1:
   with beats listed is bound again, and the pool holds one entry per slot and 16 more (40).
   `test=workload` gives 3.0000 bytes per cycle at 32 flows and at 64 (seed 1, three lanes), and
   every one of the 30 runs of `make own-rate` (32 to 64 flows, three and four lanes) meets
-  `LANES` bytes per cycle within the window's allowance. `signoff run signoff/handloom.toml
-  --only lock,design,bench,coverage,mutants` passes (mutants 27 of 30; the survivors are listed
-  in the specification's known gaps). The dispatcher adds 7,436 cells (75,988 after synthesis),
-  and in the outline fixed at RTL freeze the starting utilization is 55.93% and the placed
-  58.18% (run place-5).
+  `LANES` bytes per cycle within the window's allowance. Mutants: 27 of 30 (the survivors are
+  listed in the specification's known gaps). The dispatcher adds 7,436 cells (75,980 after
+  synthesis).
 - The standard table image is new (run bench-2): the grammar reads a Transfer-Encoding list
   that ends in chunked as chunked, takes obs-text in a reason phrase, white space before a chunk
   extension and any method token. It is loaded over the ring, so it needs no layout.
 
-The flow changed too: the finish stage renames apart a net that keeps a port's name without the
-port (release-4's `egress_tkeep[8]` fault), the post-route stage estimates every net that is not
+The flow changed too. The finish stage renames apart a net that keeps a port's name without the
+port (release-4's `egress_tkeep[8]` fault). The post-route stage estimates every net that is not
 as routed after reading the extraction (release-4 signed off five scan-enable pins at 0.253 ns
-against 0.25), and the global-route stage repairs and routes again until setup is met on the
-routing (release-5 read -69.29 ps on its second routing after a repair that had read +0.52 ps).
+against 0.25). The global-route stage repairs and routes again, up to three rounds, until setup
+is met on the routing (route-6: -69.29, -31.34 and -16.32 ps). A closure stage
+(`flow/closure.tcl`, `make closure`) now follows the post-route stage. A clock buffer whose far
+sinks are over the clock-pin slew bound gets a clone among them, whose nets the ECO's held route
+routes with every other wire kept, and LVT cells on paths short of setup at SS get their SLVT
+twins, which need no new wire. On route-6's databases it cloned the ring clock buffer that sat
+80 um from its registers (108.72 to 51.12 ps at TT) and made six cells SLVT (-11.69 to +3.37 ps
+at SS), in 11 minutes (runs/closure-1.rst).
 
 Layouts of the present RTL: run release-5 (`make signoff` on a fresh clone, runs/release-5.rst)
-was stopped at detailed routing for its global-route timing, and run route-6 (runs/route-6.rst)
-goes on from its shift-hold database with the new global-route stage. Release-4
-(runs/release-4.rst) laid out the reset repair with the earlier dispatcher.
+was stopped at detailed routing for its global-route timing; run route-6 (runs/route-6.rst)
+went on from its shift-hold database with the new global-route stage to GDS and failed sign-off
+on setup and clock slew; run closure-1 added the closure stage and passed. So closure-1 was made
+stage by stage across three runs, not by one `make signoff` from a clean checkout, and its
+stage digests equal those of the commit that added the closure stage.
 
-Open targets, each in `signoff/pending` with its figures, cause and attempts:
+| target (the specification's) | present RTL, base (closure-1) |
+|---|---|
+| core clock 1.06 GHz (943 ps), setup at SS (estimate) | +3.4 ps, met |
+| hold, 8 ps uncertainty, SS to FF (estimate) | +7.5 ps FF, +17.7 ps TT, +33.1 ps SS, both modes, met |
+| clock insertion at most 350 ps (own check) | 383.4 ps SS, 269.8 ps FF (open) |
+| clock skew at most 80 ps (own check) | 70.1 ps SS, 46.1 ps FF |
+| clock-pin slew at most 60 ps at TT | 51.1 ps worst, met |
+| port-register skew at most 47.15 ps | 35.5 ps |
+| slew, capacitance, fanout | none over |
+| routing, DRC, LVS | clean (0 markers) |
+| static IR drop at most 2% (bump pads) (estimate) | 0.92% (6.4 mV), worst rail |
+| header rate, 3 bytes per cycle at three lanes | 3.0000 at 32 and at 64 flows (bench `test=workload`) |
+| outline at most 44,723 um2, 3:2 | 257.580 x 171.720 um, 44,231 um2 (1.500) |
+| starting utilization 52% (own check) | 55.93% (open) |
+| SLVT at most 32% of cells (own check) | 0.39% |
+| scan chains of at most about 1,000 flops | 32 chains, 339 to 964 flops |
+| bench, coverage, mutants | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 |
+| ECO disturbance: at most 1% of cells moved, about 120 gates a lane | ECO revision not yet laid out |
+| power on the workload (estimate) | 55.7 mW |
+| placed cells | 125,731 |
 
-- Clock insertion in our own clock-tree check: 358.2 ps at SS in the base of release 1.1 and
-  357.2 ps in its ECO revision, 355.6 ps in release-4, against at most 350 ps.
-- The ECO's clock wires (own check `eco_wires`): the ECO stage keeps every clock net's wires
-  (run eco-21), but no release has passed the check yet.
-- Both revisions' layout of the present RTL with its sign-off.
+Rows marked estimate rest on the SRAM macros' typical-only Liberty views, which are derated by
+10% for timing, so their figures are estimates. The figures of releases 1.0 and 1.1 follow
+below.
 
 Release 1.1 is run release-3 (runs/release-3.rst): one `make signoff` on a fresh clone of
 commit `a4643a3` with build/ empty, at the pinned 12 threads, with nothing else running on the
 machine (15 cores, 47 GB), started at 18:27:26 and ended at 22:29:51, **4 h 02 min** for both
 revisions (the base to GDS in 1 h 34 min, the ECO half in 2 h 29 min from the base's GDS, beside
 the base's sign-off). Its base gave SIGNOFF PASS with 27 checks, and its ECO revision SIGNOFF
-PASS with 29 checks; both were recorded in `runs/signoff.csv`. Our own checks pass on both but
+PASS with 29 checks; both were recorded in `runs/signoff.csv`, where closure-1's base figures have since replaced the base's. Our own checks pass on both but
 the clock tree at SS (insertion 358.2 and 357.2 ps; skew 63.4 and 61.8 ps, met; at FF 254.1
 and 255.4 ps, met), so `make signoff` exited with an error, as it must while an own check
 fails. `make handoff` and `signoff run --release` ran on both revisions of that run, in its
-clone: see the tables below. The layout picture above and the hand-off views come from it.
+clone: see the tables below. The hand-off views come from it.
 
 Release 1.0 was run release-2, `make signoff` on a fresh clone of `aa86406` at 6 threads (4 h
 47 min); its ECO figures were those of run eco-17 on final-7 (below). From release 1.0 to 1.1
@@ -104,7 +136,7 @@ the base flow changed in its clock distribution and its hold repair, and the RTL
 | SLVT at most 32% of cells (own check) | 0.05% | 0.20% | 0.41% | 0.59% |
 | scan chains of at most about 1,000 flops | 32 chains, 334 to 886 flops, all flushed (own check) | 32 chains, all flushed (own check) | 32 chains, 334 to 886 flops, reordered by leaf, all flushed (own check) | 32 chains, all flushed (own check) |
 | bench, coverage, mutants | 12 runs, 98.1% lines, 97.7% branches; mutants 26 of 30 | ECO bench passes; mutants 26 of 30 | 12 runs, 98.1% lines, 97.7% branches; mutants 26 of 30 | ECO bench passes; mutants 26 of 30 |
-| ECO disturbance: at most 1% of cells moved, about 120 gates a lane | | 47 cells moved (0.037%); 1,376 added, 1,018 removed, 358 net against at most 360 | | 27 cells moved (0.022%); 1,369 added, 1,065 removed, 304 net against at most 360 |
+| ECO disturbance: at most 1% of cells moved, about 120 gates a lane | ECO revision not yet laid out | 47 cells moved (0.037%); 1,376 added, 1,018 removed, 358 net against at most 360 | | 27 cells moved (0.022%); 1,369 added, 1,065 removed, 304 net against at most 360 |
 | power on the workload (estimate) | 54.2 mW | 54.4 mW | 53.4 mW | 53.5 mW |
 | placed cells | 125,517 (8 of them RVT, from the hold stage) | 125,875 | 113,516 | 113,820 |
 
@@ -127,13 +159,14 @@ SPEF and the SDC of both modes for each revision under `build/flow/handoff/` and
 The design is flat, so there is no flat-timing script across a hierarchy: the sign-off's own
 timing of the whole layout is the only timing.
 
-The layout is finished by two stages after detailed routing. The post-route stage
+The layout is finished by three stages after detailed routing. The post-route stage
 (`flow/route_repair.tcl`, `make route-repair`) repairs shift hold one corner a session, with the
 clock gates timed as sign-off times them (`flow/icg_views.tcl`), clones clock gates and enlarges
 tree buffers over their slew bounds, repairs slew, setup and functional hold at a 20 ps margin,
 and routes the whole block again on its guides, because the incremental detailed route stopped
-on DRT-1231 at untouched pins (run repair-1). That new route moves hold by up to some 25 ps, so
-the hold stage (`flow/hold_swap.tcl`, `make hold-swap`) follows: on the extraction of the routed
+on DRT-1231 at untouched pins (run repair-1). The closure stage (`flow/closure.tcl`, `make closure`, above) comes next. That new route
+moves hold by up to some 25 ps, so the hold stage (`flow/hold_swap.tcl`, `make hold-swap`)
+follows: on the extraction of the routed
 block it gives LVT cells on paths short of hold at FF their RVT twins, which have the same
 footprint and pins, so no wire changes, and takes a swap back if setup through the cell at SS
 falls under 10 ps. In final-7 it made 8 cells RVT and took the last miss of final-6 (-5.3 ps)
@@ -312,6 +345,7 @@ checks on it; its output is shown at the end from `build/eco/signoff.log`).
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | flow stages through placement |
 | `make cts`, `global-route`, `detail-route`, `finish`, `gds` | flow stages to GDS (the tree stage runs `flow/clock_gates.tcl`, then `flow/cts.tcl` with the trunk of `flow/cts_trunk.tcl` and the scan order of `flow/scan_order.tcl`, then `flow/cts_repair.tcl`; global route reads the shift-hold stage, `flow/shift_hold.tcl`) |
 | `make route-repair` | post-route repair on the routed design and a full new route on the guides |
+| `make closure` | far clock sinks behind a cloned driver (held route of the changed nets) and setup by SLVT twins, on the routed design |
 | `make hold-swap` | hold by threshold voltage on the routed design (LVT to RVT, no wire changes); `finish` reads its result |
 | `make eco-finish`, `eco-moves`, `eco-signoff` | the physical ECO on the routed base, its move check, its sign-off |
 | `make eco-proof-cases` | the ECO patch's proof on a good and a bad case (in CI) |
