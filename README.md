@@ -78,7 +78,7 @@ stage digests equal those of the commit that added the closure stage.
 | outline at most 44,723 um2, 3:2 | 257.580 x 171.720 um, 44,231 um2 (1.500) |
 | starting utilization 52% (own check) | 55.93% (open) |
 | SLVT at most 32% of cells (own check) | 0.39% |
-| scan chains of at most about 1,000 flops | 32 chains, 339 to 964 flops |
+| scan chains of at most about 1,000 flops | 32 chains, 339 to 964 flops, all flushed (own check) |
 | bench, coverage, mutants | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 |
 | ECO disturbance: at most 1% of cells moved, about 120 gates a lane | ECO revision not yet laid out |
 | power on the workload (estimate) | 55.7 mW |
