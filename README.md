@@ -151,7 +151,9 @@ Rows marked estimate rest on the SRAM macros' typical-only Liberty views, which 
 | `signoff/handloom.toml` | release-2, base (release 1.0) | SIGNOFF PASS, 28 checks passed; lock not applicable in that clone |
 | `signoff/handloom_eco.toml` | eco-17 (release 1.0's ECO figures) | SIGNOFF PASS, 30 checks passed |
 
-The hand-off views of release 1.1: `make handoff` in the release clone after the run, with nothing
+The hand-off views of closure-1's base: `make handoff-base` after the run, with nothing rebuilt,
+wrote GDS, LEF, Liberty at SS and at FF (each corner in a session of its own), netlist, SPEF and
+the SDC of both modes under `build/flow/handoff/` (8 minutes). The hand-off views of release 1.1: `make handoff` in the release clone after the run, with nothing
 rebuilt, wrote GDS, LEF, Liberty at SS and at FF (each corner in a session of its own), netlist,
 SPEF and the SDC of both modes for each revision under `build/flow/handoff/` and
 `build/eco/flow/handoff/` (9 minutes).
