@@ -313,7 +313,7 @@ clean checkout to GDS, runs the full sign-off and our own checks, and `make hand
 hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) under `build/flow/handoff/` and, for the ECO revision, under `build/eco/flow/handoff/`.
 `make model` runs the Murphi models of the context protocol (outside CI).
 
-The flow runs at a pinned 12 threads from run cts-6 on (6 up to release 1.0), since results repeat only at one thread count. Run release-3 (release 1.1) is one `make signoff` from an empty build/ on a fresh clone of `a4643a3`, with the machine to itself; the commits after it change the documentation, the run records, `runs/signoff.csv`, the layout picture, the reasons in `signoff/pending` (and one own row added there), a comment in the Makefile, the ECO stage's placement, repair, hold, route and splice sessions with their wire check (runs eco-18 to eco-21), and the export of three ECO route settings (`ECO_HELD_ROUTE_ITERATIONS`, `ECO_HELD_ROUTE_ATTEMPTS` and `ECO_RELEASE_RADIUS_UM`). So the base flow of the final commit is that of release 1.1 (run eco-19 rebuilt it from an empty build/ and got release-3's figures). Its ECO stage ran to its end with make in eco-21, on eco-19's base, with the hold session and the last repair changed during that run before make reached them (runs/eco-21.rst), but it has not yet run inside a `make signoff` from a clean checkout. The runs from place-4 to release-2 were made stage by stage with make at the pinned 6 threads; runs final-3,
+The flow runs at a pinned 12 threads from run cts-6 on (6 up to release 1.0), since results repeat only at one thread count. The present RTL's base (closure-1) was made stage by stage by make at those threads: release-5 (a fresh clone, `make signoff`) up to the shift-hold stage, route-6 from there to GDS in the main checkout, and closure-1 from route-6's post-route database with the closure stage. Each run's stage digests equal those of the commit that added the closure stage up to the stage where it went on, so `make signoff` on that commit repeats them, but no single `make signoff` from a clean checkout has yet built the present RTL to GDS. Release 1.1 (run release-3) is one `make signoff` from an empty build/ on a fresh clone of `a4643a3`, with the machine to itself. The runs from place-4 to release-2 were made stage by stage with make at the pinned 6 threads; runs final-3,
 repair-1, eco-1 and final-4 ran the stage scripts directly on copies of the routed database with
 the settings that make exports, and in final-6 the post-route stage's func and route sessions ran
 by hand with make's settings after a fix to the stage. Final-7 was made by make, which reused
