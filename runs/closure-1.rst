@@ -59,4 +59,41 @@ verdict                        SIGNOFF FAIL                    SIGNOFF PASS, 28 
 Our own checks on closure-1: xcheck and the SLVT share (0.39%) pass. The clock tree at SS
 fails as in route-6 (insertion 383.4 ps against 350, skew 70.1 ps), and the starting
 utilization check fails (55.93% against 52 +- 1% in the frozen outline); both are pending rows.
-The ECO revision of the present RTL was not laid out in this run.
+The ECO revision follows below.
+
+ECO revision (run eco-22)
+------------------------
+
+``make eco-signoff`` started at 19:22 on closure-1's base, with the patch session's mend
+(the commit that mends the patch session: endpoints that a refinement round's new words show as
+changed are patched and proved too). The patch session (70 minutes) found the endpoint that had
+stopped route-6's ECO and closed:
+
+.. code-block:: text
+
+   refinement round 1: 99 counterexamples (...), 18 words, 99 of 99 rejected endpoints now differ in the words, 1 endpoints outside the proof now differ
+     now differs: gen_lane[1].u_lane.record_context[780]$_DFF_P_/D
+   refinement round 3: ... 0 endpoints outside the proof now differ
+     patched again: cells added now 1082 (0 this round), 3 removed; proof: 297 endpoints, 3 not proved
+   cone copies: 3 endpoints, cells added now 1217, 3 more removed
+   proof after the copies: 297 endpoints, 0 not proved
+   endpoints still changed after the patch: 0
+
+The placement session's three global-route rounds read -127.83, -28.56 and -52.63 ps. The first
+held route left 95 violations with every wire held and none after 2,530 nearby nets were
+released. On that route the last repair read -55.34 ps at SS and could not mend it:
+
+.. code-block:: text
+
+   eco_fix: 19 cells made SLVT for setup; under the margin still: 3
+     gen_lane[0].u_lane.token_valid$_SDFF_PP0_/D -55.34 ps
+     gen_lane[0].u_lane.token[21]$_SDFF_PP0_/D -15.40 ps
+   eco_fix: 11 cells resized and 3 buffers added for slew; 2 pins on 1 nets still over 250 ps
+
+The worst path runs from ``gen_lane[0].u_lane.record_context[652]`` through five repair buffers
+(145 ps) and ten levels of the patch, every one already SLVT, two of them at 115 and 138 ps of
+slew, and its capture flop is clocked 67.5 ps before the launch (285.5 against 353.0 ps). The
+same endpoints of lanes 1 and 2 had their cones copied whole by the patch session, and lane 0's
+was patched by rectification. The second route, the hold stage and the ECO revision's
+sign-off were still running when the session's time ended, so the ECO revision has no verdict;
+with these figures its sign-off would fail on setup.

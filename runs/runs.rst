@@ -65,6 +65,7 @@ place-5     e007ce9      placement, pool of 40      +13.2     0          +8.2   
 release-5   4601e31      global route, stopped      -69.3 GR  -18,924    -17.4 GR  0           n/a    75,988 synthesized
 route-6     a46476c      GDS, sign-off failed       -11.7     -512       +7.5      0           0      125,730 placed
 closure-1   a46476c      closure stage, sign-off    +3.4      0          +7.5      0           0      125,731 placed
+eco-22      a46476c      ECO on closure-1, unended  -55.3     n/a        n/a       0           0      +1,217 patch cells
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
 
 Clock tree: tree stage against routed

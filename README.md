@@ -22,7 +22,11 @@ figures, cause and attempts:
   7,436 cells after RTL freeze and the outline stays the one fixed at freeze.
 - The ECO's clock wires (own check `eco_wires`): the ECO stage keeps every clock net's wires
   (run eco-21), but no release has passed the check yet.
-- The ECO revision of the present RTL, laid out on closure-1 and signed off.
+- The ECO revision of the present RTL, laid out on closure-1 and signed off. Run eco-22
+  (runs/closure-1.rst) got through the patch session, whose proof now also takes endpoints
+  that the counterexamples show as changed, and its first route, but its last repair left
+  -55.34 ps at SS on lane 0's `token_valid` (ten levels of the patch, and the capture clock
+  67.5 ps early); its second route and sign-off had not ended when the session's time ran out.
 
 What changed in the RTL since release 1.1:
 
