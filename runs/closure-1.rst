@@ -94,6 +94,8 @@ The worst path runs from ``gen_lane[0].u_lane.record_context[652]`` through five
 (145 ps) and ten levels of the patch, every one already SLVT, two of them at 115 and 138 ps of
 slew, and its capture flop is clocked 67.5 ps before the launch (285.5 against 353.0 ps). The
 same endpoints of lanes 1 and 2 had their cones copied whole by the patch session, and lane 0's
-was patched by rectification. The second route, the hold stage and the ECO revision's
+was patched by rectification. The second route (78 nets, clean
+after two attempts) and the hold stage followed: the finished ECO layout reads -55.31 ps of setup
+at SS and +7.89 ps of hold at FF in the flow's own timing. Its GDS, move and wire checks and its
 sign-off were still running when the session's time ended, so the ECO revision has no verdict;
 with these figures its sign-off would fail on setup.
