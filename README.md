@@ -26,7 +26,8 @@ figures, cause and attempts:
   (runs/closure-1.rst) got through the patch session, whose proof now also takes endpoints
   that the counterexamples show as changed, and its first route, but its last repair left
   -55.34 ps at SS on lane 0's `token_valid` (ten levels of the patch, and the capture clock
-  67.5 ps early); its second route and sign-off had not ended when the session's time ran out.
+  67.5 ps early), and the finished ECO layout reads -55.31 ps in the flow's own timing; its
+  sign-off had not ended when the session's time ran out.
 
 What changed in the RTL since release 1.1:
 
