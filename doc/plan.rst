@@ -454,7 +454,7 @@ With the pin low for 4 cycles, every register of the domain sees 4 edges with it
 
 The CDC handshake is covered as follows. During a core reset the ring side sees ``core_in_reset``, a flop with an asynchronous clear that catches ``rst_n`` low, followed by two plain ``ring_clk`` flops, so a core reset shorter than a ring cycle is still seen and ring logic reads only a ``ring_clk`` register. ``core_in_reset`` rises at the second ``ring_clk`` edge after ``rst_n`` falls and falls at the third edge after it rises. A request that has not yet been acknowledged is then abandoned: the node answers BUSY, drops its request and sets its guard. A request that reaches the core after release meets the clear walk, whose 256 cycles (241 ns, about 48 ring cycles) outlast the ring side's reaction by far, so it is answered BUSY and nothing is performed.
 
-The request path has a fixed latency. Once its guard has run out, the node raises its request at the ``ring_clk`` edge after the one that takes a read's header (for a write, its last data word). The request passes two ``clk`` flops, and the loader decides at the third ``clk`` edge after the request rises. It performs word k (from 0) of an n-word frame at the (n + 1 + k)th edge after the decision, so a one-word CONTROL write takes effect at the second. A read decided at edge 259 after ``rst_n`` rises is therefore answered BUSY, and one decided at edge 260 is performed. ``test=core_reset`` and ``test=reset_min`` time a core reset so that a read is decided at one of these two edges, and keep the ``clk`` edge after the request at least 100 ps away from it.
+The node raises its request at the first ``ring_clk`` edge after the one that takes a read's header (for a write, its last data word) at which its guard has run out and it sees the acknowledge of the previous access low. From the request on, the path has a fixed latency. The request passes two ``clk`` flops, and the loader decides at the third ``clk`` edge after the request rises. It performs word k (from 0) of an n-word frame at the (n + 1 + k)th edge after the decision, so a one-word CONTROL write takes effect at the second. A read decided at edge 259 after ``rst_n`` rises is therefore answered BUSY, and one decided at edge 260 is performed. ``test=core_reset`` and ``test=reset_min`` time a core reset so that a read is decided at one of these two edges, and keep the ``clk`` edge after the request at least 100 ps away from it.
 
 After an abandoned handshake or a ring reset, the node raises no new request until the acknowledge has stayed low for 15 ring cycles with the core out of reset. The core may still answer the old request after its reset ends, and this late acknowledge must not be taken for the next request. When the request falls before its answer, the loader stops at once, because the ring node may soon load a new frame into the request payload. Without this, a ring reset in the middle of a table read could let the core pick up the next frame's payload and perform the read as a table write. The response payload in the core is not reset, so a ring side that saw the acknowledge before a core reset still reads a valid response.
 
