@@ -9,7 +9,7 @@ The change sits in two places of every lane. The length unit decodes the rule at
 The rule
 ========
 
-The rule reads three flags that the base revision already keeps per flow for the header block being parsed (handloom specification, section Flow context). ``cl_seen`` is set by a Content-Length commit, ``chunked`` by a Transfer-Encoding value whose last coding the grammar reads as ``chunked``, and ``cl_conflict`` by a Content-Length commit whose value differs from one committed earlier in the same block. Values are compared as 32-bit numbers. These flags are set exactly as in the base revision.
+The rule reads three flags that the base revision already keeps per flow for the header block being parsed (handloom specification, section Flow context). ``cl_seen`` is set by a Content-Length commit, ``chunked`` by a Transfer-Encoding field line whose last coding the grammar reads as ``chunked`` (and cleared by a later one whose last coding is another), and ``cl_conflict`` by a Content-Length commit whose value differs from one committed earlier in the same block. Values are compared as 32-bit numbers. These flags are set exactly as in the base revision.
 
 At the LF that ends the header block (op HEADER_END), the block is flagged if ``chunked`` and ``cl_seen`` are both set, or if ``cl_conflict`` is set. For a flagged block the length unit does the following:
 
@@ -42,7 +42,7 @@ Because the flags are read only at the end of the block, the order of the header
    * - Two equal Content-Length values (6 and 6, or 6 and 006)
      - HEADERS_END(1)
      - Unchanged
-   * - Content-Length with a Transfer-Encoding whose last coding is not chunked (``gzip``, ``chunked, gzip``, ``chunkedx``)
+   * - Content-Length with a Transfer-Encoding whose last coding is not chunked (``gzip``, ``chunked, gzip``, ``chunkedx``, or ``chunked`` in one field line and ``gzip`` in a later one)
      - HEADERS_END(1)
      - Unchanged
    * - Transfer-Encoding chunked twice, or a field named ``Content-Lengths``
@@ -55,7 +55,7 @@ Because the flags are read only at the end of the block, the order of the header
      - Not matched, the trailer is a plain field
      - Unchanged
 
-Two equal Content-Length values are not flagged. The rule names only differing values, and HTTP Semantics (RFC 9110, section 8.6 Content-Length) lets a recipient accept a repeated identical value, which is what the base revision already does. The grammar that the standard tables are compiled from reads a Transfer-Encoding field as a list of codings (any case, white space around the commas, empty elements ignored) and sets ``chunked`` when its last coding is chunked, which is the chunked framing of HTTP/1.1 (RFC 9112, section 6.3 Message Body Length). Each field is read on its own, so chunked at the end of one field sets the flag even when a later field names another coding.
+Two equal Content-Length values are not flagged. The rule names only differing values, and HTTP Semantics (RFC 9110, section 8.6 Content-Length) lets a recipient accept a repeated identical value, which is what the base revision already does. The grammar that the standard tables are compiled from reads the Transfer-Encoding field lines of a header block as one list of codings in their order (any case, white space around the commas, empty elements ignored), as HTTP Semantics combines them (RFC 9110, section 5.3 Field Order): each line whose last coding is chunked sets ``chunked`` at its CR, and each line whose last coding is another one clears it, so the flag holds when the list's final coding is chunked, which is the chunked framing of HTTP/1.1 (RFC 9112, section 6.3 Message Body Length).
 
 SMUGGLE token
 =============

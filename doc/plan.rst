@@ -289,9 +289,10 @@ The op of the state in which a byte is parsed decides what the length unit does 
    9   CHUNK_SIZE         A hex digit sets accumulator to accumulator x 16 + value. LF commits the chunk
    10  CHUNK_EXTENSION    LF commits the chunk
    11  MESSAGE_END        LF gives MESSAGE_END(0)
+   12  TRANSFER_OTHER     CR clears ``chunked``
    === ================== ============================================================================
 
-Ops 12 to 31 are reserved and do nothing. A byte makes at most one token.
+Ops 13 to 31 are reserved and do nothing. A byte makes at most one token.
 
 A Content-Length commit sets ``cl_conflict`` if a different value was committed before in the same header block, then takes the new value into ``length`` (the last value wins in the base revision), sets ``cl_seen`` and clears the accumulator.
 
@@ -313,7 +314,7 @@ A flow's context is 128 bits and is stored as one bank row.
    ========= ============= ====================================================================
    7:0       state         DFA state
    8         cl_seen       A Content-Length value was committed in this header block
-   9         chunked       Transfer-Encoding chunked was seen in this header block
+   9         chunked       The Transfer-Encoding list of this header block so far ends in chunked
    10        cl_conflict   Two different Content-Length values in this header block
    11        body          Counted body bytes are being skipped
    12        smuggle       Reserved for the stricter framing rule, 0 in the base revision
@@ -589,7 +590,7 @@ The Python reference model in ``model/`` compiles the grammar into the table ima
    * - ``test=malformed``
      - Bad requests and responses, each followed by a restart with a good one, then the set ``valid_forms`` (Transfer-Encoding lists ending in chunked, obs-text in reason phrases, white space before chunk extensions, extension methods)
    * - ``test=framing``
-     - Content-Length with chunked, two equal or different Content-Length values, other transfer codings
+     - Content-Length with chunked, two equal or different Content-Length values, other transfer codings, coding lists over two field lines
    * - ``test=race``
      - More flows than slots with one-beat segments, the sets ``race_bind_during_swap``, ``race_place_during_swap`` and ``race_forward_twice``, and ``race_return_bank`` and ``race_return_mixed`` four times each (flows on one bank, or both, returning right after they leave their slot)
    * - ``test=ring_frames``
@@ -625,4 +626,4 @@ Bench, unit-bench and model results are not yet recorded under ``runs/``. The kn
 * The ring resets of ``test=ring_reset`` count the response words seen before the outputs fall but do not compare them.
 * Three of the sign-off's 30 drawn mutants survive the bench (sign-off run of ``lock,design,bench,coverage,mutants`` on the pool of 40 entries), and by a reading of the RTL (not by a proof) none changes what the ports carry, so no bench run can catch them within the bench's rules (no reach inside the design). Mutant 0 starts lane 2's write-back queue head at the wrong entry: the first write-back then waits for the second, and a prefetch of its flow meanwhile takes the queued data, so only bank timing changes. Mutant 2 resets the first flop of the loader's request synchronizer to 1: the loader answers a request that no node made with BUSY inside the clear walk, while the node is not waiting. Mutant 17 lets slot 13 append a beat to its current flow in the cycle in which the slot asks for a swap: the flow then leaves with that beat listed, is parked and bound again, so the beat is parsed in order. An assertion in the RTL would catch each, and none is written yet.
 * Since the reset repair the ring node's request to the core has no asynchronous clear, so at power-on it is unknown until the ring reset has acted. The four-state check releases the core with the ring reset, as the integration notes require; a core released earlier is not checked in four states.
-* To fit the transition table, the grammar accepts more than HTTP in three places: one odd byte at the start of a message or after a listed method prefix starts an unlisted method (``@GET``), control bytes pass inside a transfer coding other than chunked, and ``chunked chunked`` without a comma reads as chunked. Each Transfer-Encoding field is read on its own, so ``chunked`` in one field followed by ``gzip`` in a later one still frames as chunked, and a comma inside a quoted transfer parameter is taken as a list separator.
+* To fit the transition table, the grammar accepts more than HTTP in three places: one odd byte at the start of a message or after a listed method prefix starts an unlisted method (``@GET``), control bytes pass inside a transfer coding other than chunked, and ``chunked chunked`` without a comma reads as chunked. A comma inside a quoted transfer parameter is taken as a list separator.

@@ -133,6 +133,8 @@ class Flow:
             token = (grammar.TOKEN_MESSAGE_END, 0)
         elif op == grammar.OP_TRANSFER_CHUNKED and value == grammar.CR:
             context.chunked = 1
+        elif op == grammar.OP_TRANSFER_OTHER and value == grammar.CR:
+            context.chunked = 0
 
         elif op == grammar.OP_HEADER_END and value == grammar.LF:
             cause = 0

@@ -27,6 +27,7 @@ OP_TRANSFER_CHUNKED = 8
 OP_CHUNK_SIZE = 9
 OP_CHUNK_EXTENSION = 10
 OP_MESSAGE_END = 11
+OP_TRANSFER_OTHER = 12
 
 # token kinds
 TOKEN_METHOD = 1
@@ -260,29 +261,39 @@ class Grammar:
         space.on([CR], "line CR")
 
         # Transfer-Encoding holds a list of codings, and chunked framing needs
-        # chunked as the last one ("gzip, chunked"). Any other coding is
-        # skipped up to the next comma. The states after the word keep the op,
-        # so its CR sets the flag unless another coding follows, and empty
-        # list elements are ignored. The states inside the word and those of
-        # other codings reject only CR and LF to keep their rows small, and the
-        # states around the word reject every control byte, so a control byte
-        # next to the word never hides it.
+        # chunked as the last coding of the whole list, over all its field
+        # lines ("gzip, chunked", or "gzip" in one line and "chunked" in a
+        # later one). Any other coding is skipped up to the next comma. The
+        # states after the word keep the op that sets the flag at their CR,
+        # and the states of any other coding, and "coding next" after its
+        # comma, keep the op that clears it, so the line's last non-empty
+        # element decides and a line without one ("coding first") leaves the
+        # flag as the earlier lines left it. Empty list elements are ignored.
+        # The states inside the word and those of other codings reject only
+        # CR and LF to keep their rows small, and the states around the word
+        # reject every control byte, so a control byte next to the word never
+        # hides it.
         word = "chunked"
         first = self._field_value("coding first", "line CR")
-        first.other = "coding other"
-        first.on(WHITESPACE | {COMMA}, first.name)
-        inner = [self.state("coding other")]
+        following = self._field_value("coding next", "line CR")
+        following.op = OP_TRANSFER_OTHER
+        for node in (first, following):
+            node.other = "coding other"
+            node.on(WHITESPACE | {COMMA}, node.name)
+            node.on(both_cases(word[0]), "coding " + word[0])
+        inner = [self.state("coding other", OP_TRANSFER_OTHER)]
         previous = first
         for length in range(1, len(word)):
-            node = self.state("coding " + word[:length])
-            previous.on(both_cases(word[length - 1]), node.name)
+            node = self.state("coding " + word[:length], OP_TRANSFER_OTHER)
+            if length > 1:
+                previous.on(both_cases(word[length - 1]), node.name)
             inner.append(node)
             previous = node
         for node in inner:
             node.other = "coding other"
             node.on([CR], "line CR")
             node.on([LF], "ERROR")
-            node.on([COMMA], first.name)
+            node.on([COMMA], following.name)
         for name in ("coding " + word, "coding space"):
             node = self._field_value(name, "line CR")
             node.op = OP_TRANSFER_CHUNKED

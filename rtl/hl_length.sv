@@ -151,6 +151,7 @@ module hl_length
   logic decimal_digit;
   logic length_commit;
   logic chunked_hit;
+  logic other_coding_hit;
   logic hex_digit;
   logic chunk_commit;
   logic message_end;
@@ -164,6 +165,7 @@ module hl_length
   assign decimal_digit = active && (op == OP_CONTENT_LENGTH) && is_digit_5;
   assign length_commit = active && (op == OP_CONTENT_LENGTH) && is_cr_5;
   assign chunked_hit = active && (op == OP_TRANSFER_CHUNKED) && is_cr_5;
+  assign other_coding_hit = active && (op == OP_TRANSFER_OTHER) && is_cr_5;
   assign hex_digit = active && (op == OP_CHUNK_SIZE) && is_hex_5;
   assign chunk_commit = active && ((op == OP_CHUNK_SIZE) || (op == OP_CHUNK_EXTENSION)) && is_lf_5;
   assign message_end = active && (op == OP_MESSAGE_END) && is_lf_5;
@@ -237,6 +239,11 @@ module hl_length
 
     if (chunked_hit) begin
       next_context[CTX_CHUNKED] = 1'b1;
+    end
+
+    // a later Transfer-Encoding line whose last coding is another one
+    if (other_coding_hit) begin
+      next_context[CTX_CHUNKED] = 1'b0;
     end
 
     if (header_end) begin

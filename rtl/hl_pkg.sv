@@ -28,6 +28,7 @@ package hl_pkg;
   localparam logic [4:0] OP_CHUNK_SIZE = 5'd9;
   localparam logic [4:0] OP_CHUNK_EXTENSION = 5'd10;
   localparam logic [4:0] OP_MESSAGE_END = 5'd11;
+  localparam logic [4:0] OP_TRANSFER_OTHER = 5'd12;
 
   // token kinds
   localparam logic [3:0] TOKEN_METHOD = 4'd1;

@@ -383,6 +383,12 @@ def framing_set(rng):
         request(b"POST", b"/space", [(b"Content-Length", b"\t3 \t")], b"xyz") + request(b"GET", b"/11"),
         request(b"POST", b"/list-cl", [(b"Transfer-Encoding", b"gzip, chunked"), (b"Content-Length", b"3")],
                 chunked([b"abc"])) + request(b"GET", b"/12"),
+        # a coding list over two field lines is framed by its last coding
+        request(b"POST", b"/", [(b"Transfer-Encoding", b"chunked"), (b"Transfer-Encoding", b"gzip"),
+                                (b"Content-Length", b"3")], b"abc") + request(b"GET", b"/13"),
+        response(200, b"OK", [(b"Transfer-Encoding", b"chunked"), (b"Transfer-Encoding", b"gzip")]),
+        request(b"POST", b"/lines", [(b"Transfer-Encoding", b"gzip"), (b"Transfer-Encoding", b"chunked")],
+                chunked([b"zz"])) + request(b"GET", b"/14"),
     ]
     flows = rng.sample(range(FLOWS), len(streams))
     queues = [flow_beats(rng, flow, split(rng, stream, 8, 32)) for flow, stream in zip(flows, streams)]

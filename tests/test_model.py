@@ -139,6 +139,22 @@ class Tokens(unittest.TestCase):
         self.assertEqual([engine.split_token(word)[1:3] for word in words[-2:]],
                          [(grammar.TOKEN_SMUGGLE, 1), (grammar.TOKEN_ERROR, grammar.CHUNK_SIZE)])
 
+    def test_coding_list_over_field_lines(self):
+        # the framing follows the last coding of the whole list, as if its lines were one
+        for lines, framing in (((b"chunked", b"gzip"), 1), ((b"gzip", b"chunked"), 2),
+                               ((b"chunked", b"gzip, chunked"), 2), ((b"chunked", b"chunked, gzip"), 1),
+                               ((b"chunked", b""), 2), ((b"chunked", b" , "), 2),
+                               ((b"chunked", b"chunk"), 1), ((b"gzip, chunked", b"br,"), 1)):
+            head = b"POST / HTTP/1.1\r\n" + b"".join(b"Transfer-Encoding: %s\r\n" % line for line in lines)
+            tokens = run(head + b"Content-Length: 3\r\n\r\nabc")
+            self.assertEqual(tokens[-1][:2], (grammar.TOKEN_HEADERS_END, framing), lines)
+        tokens = run(b"HTTP/1.1 200 OK\r\nTransfer-Encoding: chunked\r\nTransfer-Encoding: gzip\r\n\r\n")
+        self.assertEqual(tokens[-1][:3], (grammar.TOKEN_HEADERS_END, 0, 71))
+        flow = engine.Flow(MAIN, 1, engine.ECO)
+        words = flow.feed(b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\nTransfer-Encoding: gzip\r\n"
+                          b"Content-Length: 3\r\n\r\nabc", restart=True)
+        self.assertEqual(engine.split_token(words[-1])[1:4], (grammar.TOKEN_HEADERS_END, 1, 90))
+
     def test_reason_with_obs_text(self):
         tokens = run(b"HTTP/1.1 200 Tr\xe8s bien\r\nContent-Length: 0\r\n\r\n")
         self.assertEqual([token[:2] for token in tokens], [(4, 2), (5, 2), (6, 0)])
