@@ -60,19 +60,28 @@ CLOCK_WIRE_LAYER = M5
 # tap. Clock buffers are SLVT, which took 17% off the insertion delay at the
 # tree stage (run cts-6, doc/plan.rst). CLOCK_TAP_STEP_PS is the first guess
 # of what one trunk buffer adds at SS when a tap is padded; the stage then
-# measures it.
+# measures it. Sixteen taps gave a later tree than eight on the present
+# netlist (run cts-7: 372.2 against 350.1 ps at the tree stage, and 24 and 32
+# taps later still), so the taps stay eight.
 CLOCK_TAPS = 8
 CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 CLOCK_TRUNK_SPACING = 70
 CLOCK_TAP_STEP_PS = 18
 CLOCK_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CLOCK_LEAF_BUFFER = BUFx16f_ASAP7_75t_SL
+# Second-stage clock drivers (clock-gate clones and small gates, leaf buffers
+# of ungated flops, SRAM buffers), which the tree stage swaps to SLVT
+CLOCK_SECOND_STAGE = ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 # Routing layers of the trunk and of the tree above its leaf buffers, and the
 # RC of the clock wires (kohm and fF per um) at which the taps are balanced:
 # M5's, where the router puts the trunk (run final-8). On M6 and M7 at three
 # times the minimum width the trunk would be 3.95E-03 and 1.90E-01, but that
 # route did not converge (run final-9, flow/clock_rule.tcl).
 CLOCK_TRUNK_LAYERS = M4-M7
+# The post-route balance session takes pads off late taps only as far as no
+# clock pin comes earlier than this under the latest unpadded tap (the skew
+# limit is 80 ps)
+CLOCK_BALANCE_SKEW_PS = 70
 CLOCK_TRUNK_RES = 1.93005E-02
 CLOCK_TRUNK_CAP = 1.71593E-01
 HOLD_MARGIN_PS = 10

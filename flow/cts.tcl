@@ -18,6 +18,21 @@ set_dont_use [lsearch -all -inline -not -regexp [lmap cell [get_lib_cells */*_SL
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
+# second-stage drivers
+# Every clock pin hangs from one clock-gate clone, leaf buffer or SRAM buffer,
+# so their SLVT twins take the same delay off every clock path and leave the
+# skew as it is (run cts-7). Their footprints are those of the LVT cells.
+set twins 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $::env(CLOCK_SECOND_STAGE) $master] < 0} continue
+  set twin [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+  if {$twin eq "NULL"} { error "cts: $master has no SLVT twin" }
+  $inst swapMaster $twin
+  incr twins
+}
+puts "cts: $twins second-stage clock drivers take their SLVT twins"
+
 source flow/cts_trunk.tcl
 detailed_placement
 foreach inst [$block getInsts] {

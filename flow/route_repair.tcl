@@ -284,6 +284,139 @@ foreach inst [$block getInsts] {
 }
 puts "route_repair: $resized tree buffers made larger for their output slew"
 
+# balance of the taps
+# The taps are balanced at the tree stage on estimated wires, with pads (trunk
+# buffers in series) ahead of the early taps. On the routing the trees under
+# some taps read later than estimated: in run closure-1 the two taps over the
+# dispatcher read 19.4 and 23.1 ps later at sign-off than at the tree stage
+# and the far, unpadded tap 1.6 ps later, so the latest clock pin was a
+# dispatcher register at 383.4 ps against 363.6 ps under the far tap. Here
+# each tap is timed by its latest clock pin on the routed extraction at SS,
+# and a padded tap later than the latest unpadded tap by more than half a
+# pad's delay loses the pads that bring it nearest to that tap. The pads stand
+# at the tap driver, so the nets that they leave are a few um long; they get
+# guides from the incremental global route of this session and are routed
+# with every other net in the route session. It runs after the clock drivers
+# above are resized, whose arrivals it reads, and ahead of the timing repair,
+# which repairs hold and setup with the new arrivals. Shift hold, repaired in
+# the sessions before, is left to the hold stage (flow/hold_swap.tcl).
+proc balance_taps {} {
+  global build block
+  set clock_pins [dict create]
+  foreach pin [sta::all_registers -clock_pins] { dict set clock_pins [get_full_name $pin] 1 }
+
+  # earliest and latest clock pin under a net, through buffers and clock gates
+  proc pin_range {net clock_pins} {
+    set earliest ""
+    set latest ""
+    set queue [list $net]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match CKINV* $master]} continue
+        if {[regexp {^(BUF|ICG|HB)} $master]} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+          continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {![dict exists $clock_pins [get_full_name $pin]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+        if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+      }
+    }
+    return [list $earliest $latest]
+  }
+  proc pin_arrival {inst pin} {
+    return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+  }
+
+  # taps: the trunk buffers that drive a tree's root, with their pads
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_trunk_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set root 0
+    foreach iterm [$output getITerms] {
+      if {[string match clkbuf_0_* [[$iterm getInst] getName]]} { set root 1 }
+    }
+    if {!$root} continue
+    set pads {}
+    set next $inst
+    while {1} {
+      set driver [[[$next findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} break
+      set next [$driver getInst]
+      lappend pads $next
+    }
+    lassign [pin_range $output $clock_pins] earliest latest
+    if {$latest eq ""} { error "route_repair: tap [$inst getName] has no timed clock pin" }
+    lappend taps [list $inst $pads $earliest $latest]
+  }
+  set reference ""
+  foreach tap $taps {
+    lassign $tap inst pads earliest latest
+    if {![llength $pads] && ($reference eq "" || $latest > $reference)} { set reference $latest }
+  }
+  if {$reference eq ""} { error "route_repair: every tap is padded" }
+  # No tap's earliest pin may come earlier than CLOCK_BALANCE_SKEW_PS under
+  # the reference, which keeps the skew inside its limit.
+  set floor [expr {$reference - $::env(CLOCK_BALANCE_SKEW_PS)}]
+
+  set report [open $build/reports/clock_balance.txt w]
+  puts $report [format "latest unpadded tap %.1f ps at SS (routed extraction), earliest pin floor %.1f ps" $reference $floor]
+  set removals {}
+  foreach tap $taps {
+    lassign $tap inst pads earliest latest
+    set count 0
+    set step 0.0
+    if {[llength $pads]} {
+      # the delay of the pad next to the driver
+      set step [expr {[pin_arrival $inst A] - [pin_arrival [lindex $pads 0] A]}]
+      if {$step > 1.0 && $latest - $reference > 0.5 * $step} {
+        set count [expr {min([llength $pads], int(($latest - $reference) / $step + 0.5))}]
+        while {$count && $earliest - $count * $step < $floor} { incr count -1 }
+      }
+    }
+    puts $report [format "%s earliest %.1f latest %.1f ps, %d pads of %.1f ps, %d removed" [$inst getName] $earliest $latest [llength $pads] $step $count]
+    if {$count} { lappend removals [list $inst [lrange $pads 0 [expr {$count - 1}]]] }
+  }
+  close $report
+
+  set touched [dict create]
+  set removed 0
+  foreach removal $removals {
+    lassign $removal inst pads
+    foreach pad $pads {
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      dict unset touched [$output getName]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      dict set touched [$input getName] $input
+      incr removed
+    }
+  }
+  # the merged nets are timed on their placement estimate until routed
+  dict for {name net} $touched { est::estimate_parasitic_net [get_nets $name] }
+  puts "route_repair: $removed pads removed at [llength $removals] taps, latest unpadded tap [format %.1f $reference] ps"
+}
+
+balance_taps
+
 # The clock edits above leave their nets' estimates invalid, which the repair
 # refuses (EST-0104), so the parasitics are read and estimated again.
 read_routed_parasitics $corners
