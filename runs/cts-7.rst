@@ -67,8 +67,9 @@ new arrivals, and the route session routes the merged nets with the rest.
 
 A trial of the balance step alone on closure-1's ``detail_route.odb`` and its extraction (before
 the post-route stage had resized the clock drivers, so its figures are not those of sign-off)
-found the unpadded far tap at 361.8 ps and the padded taps at 358.8 to 398.7 ps; without the
-earliest-pin floor it took one pad off six taps, and with it off two (the other four had a pin
-that would have come more than 70 ps early).
+found the unpadded far tap at 361.8 ps and the padded taps at 358.8 to 398.7 ps, and took one
+pad off six taps; their earliest register clock pins (316.6 to 340.2 ps) stayed above the floor
+of 291.8 ps. On that database, before any repair, the worst hold of both corners went from
+-12.50 to -12.91 ps.
 
 The figures of the layout made with these settings are in the run record of that layout.
