@@ -9,25 +9,26 @@ SRAM macros.
 
 ## Targets and results
 
-![layout of run closure-1, the base of the present RTL](runs/layout.png)
+![layout of run closure-1, the base of the RTL before the Transfer-Encoding op](runs/layout.png)
 
-Status: **not signed off.** The base of the present RTL has SIGNOFF PASS (run closure-1, 28
-checks, recorded in `runs/signoff.csv`), but two of our own checks fail on it and its ECO
-revision has no signed-off layout yet. The open targets, each in `signoff/pending` with its
-figures, cause and attempts:
+Status: **not signed off.** The RTL changed after the last signed-off layout: the length unit
+has a new action op (below), so closure-1, whose base has SIGNOFF PASS (28 checks, recorded in
+`runs/signoff.csv`), is a layout of the RTL before it. The present RTL is being laid out again
+(run route-7, both revisions, with the clock changes below), and has no sign-off yet. The open
+targets, each in `signoff/pending` with its figures, cause and attempts:
 
 - Clock insertion in our own clock-tree check: 383.4 ps at SS in closure-1 (358.2 ps in release
-  1.1), against at most 350 ps; skew 70.1 ps, met.
+  1.1), against at most 350 ps; skew 70.1 ps, met. The tree stage of route-7 reads 350.1 ps on
+  placement parasitics (runs/cts-7.rst).
 - Starting utilization in our own check: 55.93% against 52 +- 1%, because the repairs below added
   7,436 cells after RTL freeze and the outline stays the one fixed at freeze.
 - The ECO's clock wires (own check `eco_wires`): the ECO stage keeps every clock net's wires
   (run eco-21), but no release has passed the check yet.
-- The ECO revision of the present RTL, laid out on closure-1 and signed off. Run eco-22
-  (runs/closure-1.rst) got through the patch session, whose proof now also takes endpoints
-  that the counterexamples show as changed, and its first route, but its last repair left
-  -55.34 ps at SS on lane 0's `token_valid` (ten levels of the patch, and the capture clock
-  67.5 ps early), and the finished ECO layout reads -55.31 ps in the flow's own timing; its
-  sign-off had not ended when the session's time ran out.
+- The ECO revision, laid out and signed off. Run eco-22 on closure-1
+  (runs/closure-1.rst) got through the patch session and its first route, but its last repair
+  left -55.34 ps at SS on lane 0's `token_valid` (ten levels of the patch, and the capture clock
+  67.5 ps early), and the finished ECO layout read -55.31 ps in the flow's own timing; its
+  sign-off did not end.
 
 What changed in the RTL since release 1.1:
 
@@ -45,9 +46,16 @@ What changed in the RTL since release 1.1:
   `LANES` bytes per cycle within the window's allowance. Mutants: 27 of 30 (the survivors are
   listed in the specification's known gaps). The dispatcher adds 7,436 cells (75,980 after
   synthesis).
-- The standard table image is new (run bench-2): the grammar reads a Transfer-Encoding list
-  that ends in chunked as chunked, takes obs-text in a reason phrase, white space before a chunk
-  extension and any method token. It is loaded over the ring, so it needs no layout.
+- Transfer-Encoding over several field lines. A new action op (12, TRANSFER_OTHER) clears
+  `chunked` at the CR of a Transfer-Encoding line whose last coding is another one, so the
+  framing follows the final coding of the whole list, as for the same list in one line:
+  `chunked` then `gzip` in two lines with Content-Length 3 gives HEADERS_END(1) in both
+  revisions (HEADERS_END(2), and SMUGGLE(1) in the ECO revision, before). The `framing` and
+  `eco_framing` sets carry both cases of the specification's known-gap entry that this closes.
+- The standard table image (run bench-2, then the op above): the grammar reads a Transfer-Encoding list
+  over all its field lines, its last coding deciding, takes obs-text in a reason phrase, white
+  space before a chunk extension and any method token. It is loaded over the ring, so it needs
+  no layout of its own.
 
 The flow changed too. The finish stage renames apart a net that keeps a port's name without the
 port (release-4's `egress_tkeep[8]` fault). The post-route stage estimates every net that is not
@@ -59,16 +67,20 @@ sinks are over the clock-pin slew bound gets a clone among them, whose nets the 
 routes with every other wire kept, and LVT cells on paths short of setup at SS get their SLVT
 twins, which need no new wire. On route-6's databases it cloned the ring clock buffer that sat
 80 um from its registers (108.72 to 51.12 ps at TT) and made six cells SLVT (-11.69 to +3.37 ps
-at SS), in 11 minutes (runs/closure-1.rst).
+at SS), in 11 minutes (runs/closure-1.rst). The clock tree takes the SLVT twins of its
+second-stage drivers (clock-gate clones and small gates, leaf buffers, SRAM buffers), and the
+post-route stage balances the taps once more on the routed extraction: a padded tap that the
+routing made later than the latest unpadded tap loses pads, as far as the skew allows
+(runs/cts-7.rst).
 
-Layouts of the present RTL: run release-5 (`make signoff` on a fresh clone, runs/release-5.rst)
+Layouts of the RTL before the Transfer-Encoding op: run release-5 (`make signoff` on a fresh clone, runs/release-5.rst)
 was stopped at detailed routing for its global-route timing; run route-6 (runs/route-6.rst)
 went on from its shift-hold database with the new global-route stage to GDS and failed sign-off
 on setup and clock slew; run closure-1 added the closure stage and passed. So closure-1 was made
 stage by stage across three runs, not by one `make signoff` from a clean checkout, and its
 stage digests equal those of the commit that added the closure stage.
 
-| target (the specification's) | present RTL, base (closure-1) |
+| target (the specification's) | RTL before the Transfer-Encoding op, base (closure-1) |
 |---|---|
 | core clock 1.06 GHz (943 ps), setup at SS (estimate) | +3.4 ps, met |
 | hold, 8 ps uncertainty, SS to FF (estimate) | +7.5 ps FF, +17.7 ps TT, +33.1 ps SS, both modes, met |
@@ -318,7 +330,7 @@ clean checkout to GDS, runs the full sign-off and our own checks, and `make hand
 hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) under `build/flow/handoff/` and, for the ECO revision, under `build/eco/flow/handoff/`.
 `make model` runs the Murphi models of the context protocol (outside CI).
 
-The flow runs at a pinned 12 threads from run cts-6 on (6 up to release 1.0), since results repeat only at one thread count. The present RTL's base (closure-1) was made stage by stage by make at those threads: release-5 (a fresh clone, `make signoff`) up to the shift-hold stage, route-6 from there to GDS in the main checkout, and closure-1 from route-6's post-route database with the closure stage. Each run's stage digests equal those of the commit that added the closure stage up to the stage where it went on, so `make signoff` on that commit repeats them, but no single `make signoff` from a clean checkout has yet built the present RTL to GDS. Release 1.1 (run release-3) is one `make signoff` from an empty build/ on a fresh clone of `a4643a3`, with the machine to itself. The runs from place-4 to release-2 were made stage by stage with make at the pinned 6 threads; runs final-3,
+The flow runs at a pinned 12 threads from run cts-6 on (6 up to release 1.0), since results repeat only at one thread count. The base of the RTL before the Transfer-Encoding op (closure-1) was made stage by stage by make at those threads: release-5 (a fresh clone, `make signoff`) up to the shift-hold stage, route-6 from there to GDS in the main checkout, and closure-1 from route-6's post-route database with the closure stage. Each run's stage digests equal those of the commit that added the closure stage up to the stage where it went on, so `make signoff` on that commit repeats them, but no single `make signoff` from a clean checkout has built it to GDS. Run route-7, of the present RTL, is made stage by stage by make at the same threads from synthesis on. Release 1.1 (run release-3) is one `make signoff` from an empty build/ on a fresh clone of `a4643a3`, with the machine to itself. The runs from place-4 to release-2 were made stage by stage with make at the pinned 6 threads; runs final-3,
 repair-1, eco-1 and final-4 ran the stage scripts directly on copies of the routed database with
 the settings that make exports, and in final-6 the post-route stage's func and route sessions ran
 by hand with make's settings after a fix to the stage. Final-7 was made by make, which reused
