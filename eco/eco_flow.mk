@@ -43,7 +43,7 @@ endef
 $(ECO_FLOW)/eco.sum: FLOW_BUILD := $(ECO_FLOW)
 $(ECO_FLOW)/eco.sum: FORCE
 	@test -f $(ECO_BASE)/final.odb -a -f $(ECO_BASE)/final.spef || { echo "eco: no routed base in $(ECO_BASE)"; exit 1; }
-	$(call digest,flow/eco.tcl flow/eco_proof.tcl flow/eco_place.tcl flow/eco_keep.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_splice.tcl flow/eco_fix.tcl flow/slvt.tcl flow/rvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES) $(ECO_BASE)/final.odb,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REFINE_ROUNDS) $(ECO_FIX_SLEW_MARGIN_PCT) $(ECO_FIX_SETUP_MARGIN_PS) $(ECO_FIX_MAX_BUFFERS) $(ECO_FIX_BUFFER_CELL) $(DETAIL_ROUTE_ITERATIONS) $(ECO_HELD_ROUTE_ITERATIONS) $(ECO_HELD_ROUTE_ATTEMPTS) $(ECO_RELEASE_RADIUS_UM))
+	$(call digest,flow/eco.tcl flow/eco_proof.tcl flow/eco_place.tcl flow/eco_keep.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_splice.tcl flow/eco_fix.tcl flow/slvt.tcl flow/rvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES) $(ECO_BASE)/final.odb,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REFINE_ROUNDS) $(ECO_FIX_SLEW_MARGIN_PCT) $(ECO_FIX_SETUP_MARGIN_PS) $(ECO_FIX_MAX_BUFFERS) $(ECO_FIX_BUFFER_CELL) $(ECO_FIX_SETUP_BUFFER_CELL) $(ECO_FIX_SETUP_BUFFER_SLEW_PS) $(DETAIL_ROUTE_ITERATIONS) $(ECO_HELD_ROUTE_ITERATIONS) $(ECO_HELD_ROUTE_ATTEMPTS) $(ECO_RELEASE_RADIUS_UM))
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.sum $(ECO_FLOW)/synth.v
 	FLOW_BUILD=$(ECO_FLOW) ECO_NETLIST=$(ECO_FLOW)/synth.v \
 	  ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_BASE_SPEF=$(ECO_BASE)/final.spef \

@@ -156,6 +156,11 @@ ECO_FIX_SLEW_MARGIN_PCT = 10
 ECO_FIX_SETUP_MARGIN_PS = 10
 ECO_FIX_MAX_BUFFERS = 16
 ECO_FIX_BUFFER_CELL = BUFx4f_ASAP7_75t_L
+# A cell on a path still short of setup after the SLVT twins whose output
+# edge is slower than ECO_FIX_SETUP_BUFFER_SLEW_PS at SS gets a buffer of
+# this cell beside it for its loads (flow/eco_fix.tcl)
+ECO_FIX_SETUP_BUFFER_CELL = BUFx6f_ASAP7_75t_SL
+ECO_FIX_SETUP_BUFFER_SLEW_PS = 60
 # Hold margin of the shift mode's repair on placement parasitics
 # (flow/shift_hold.tcl): scan_in into the first SI missed by 52.9 ps and the
 # chains by less after routing (final-3); 25 ps put 6,614 buffers in (+1.9%).

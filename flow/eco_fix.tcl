@@ -327,6 +327,67 @@ foreach pin [lmap end $ends { $end pin }] {
 }
 puts $report "eco_fix: $swapped cells made SLVT for setup; under the margin still: [llength $unmet]"
 foreach line $unmet { puts $report "  $line" }
+
+# Setup by buffers: a cell on a path still short of the margin that drives its
+# net's wire with a slow edge gets a buffer beside it for the net's loads, so
+# that the cell drives one pin and the buffer the wire, slowest edge first.
+# In run eco-22 the last repair left -55.34 ps on lane 0's token_valid, whose
+# path ran through ten patch cells, all SLVT already and at their largest
+# sizes, four of them driving 16 to 22 fF of wire with 68 to 138 ps of slew
+# (AND4x2 eco_cell_7: 79.5 ps). A buffer that does not raise the endpoint's
+# slack is taken out again. The buffers share ECO_FIX_MAX_BUFFERS with the
+# slew repair.
+set setup_buffers 0
+set setup_cell [get_lib_cells */$::env(ECO_FIX_SETUP_BUFFER_CELL)]
+foreach line $unmet {
+  set pin [get_pins [lindex $line 0]]
+  set path_end [lindex [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1] 0]
+  set slack [end_slack $path_end]
+  set stages {}
+  foreach path_pin [lrange [[$path_end path] pins] 1 end] {
+    if {[get_property $path_pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $path_pin]
+    if {$iterm eq "NULL"} break
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} break
+    if {[on_clock_network $inst] || [dict exists $buffered [[$iterm getNet] getName]]} continue
+    set slew [get_property $path_pin slew_max]
+    if {$slew < $::env(ECO_FIX_SETUP_BUFFER_SLEW_PS)} continue
+    lappend stages [list $slew $path_pin $iterm]
+  }
+  foreach stage [lsort -real -decreasing -index 0 $stages] {
+    if {$slack >= $setup_margin || $buffers >= $::env(ECO_FIX_MAX_BUFFERS)} break
+    lassign $stage slew path_pin iterm
+    set net [$iterm getNet]
+    set loads [lmap load [get_pins -of_objects [get_nets -of_objects $path_pin]] {
+      expr {[get_property $load direction] eq "input" ? $load : [continue]}
+    }]
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer_name eco_fix_buffer_$buffers
+    insert_buffer -buffer_cell $setup_cell -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    # the buffer is the new driver of the loads
+    set buffer_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    set buffer [[$buffer_net getFirstOutput] getInst]
+    if {[$buffer_net getName] eq [$net getName] || [$buffer getName] eq [[$iterm getInst] getName]} { error "eco_fix: no buffer was inserted on [$net getName]" }
+    set buffer_name [$buffer getName]
+    est::estimate_parasitic_net [get_nets [$buffer_net getName]]
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    set after [end_slack [lindex [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1] 0]]
+    if {$after <= $slack} {
+      remove_buffers [get_cells [$buffer getName]]
+      est::estimate_parasitic_net [get_nets [$net getName]]
+      puts $report "  $buffer_name on [$net getName] ([format %.1f $slew] ps) taken out: [format %.2f $after] ps against [format %.2f $slack] ps"
+      continue
+    }
+    puts $report "  $buffer_name ($::env(ECO_FIX_SETUP_BUFFER_CELL)) beside [[$iterm getInst] getName] on [$net getName] ([format %.1f $slew] ps): [get_full_name $pin] [format %.2f $slack] -> [format %.2f $after] ps"
+    set slack $after
+    dict set buffered [$net getName] 1
+    incr buffers
+    incr setup_buffers
+  }
+}
+puts $report "eco_fix: $setup_buffers buffers added for setup, $buffers of $::env(ECO_FIX_MAX_BUFFERS) in all"
 slack_line "setup repaired"
 
 # legalization of the resized cells, every other cell locked

@@ -223,8 +223,9 @@ block globally and repairs setup and slew on that route, with the base's nets ke
 three rounds, and gives every unchanged net its base guides back and its routed wire; the route
 sessions route only the changed nets, with every kept wire held (below; in release 1.1 they
 routed every net again); `flow/eco_fix.tcl` extracts the routed block and mends what the route
-left by cell size (stronger drivers, SLVT twins on paths short of setup, at most 16 buffers, 3 in
-release 1.1), and the route sessions route again; then the hold stage and finish. Run eco-17 on
+left by cell size and buffers (stronger drivers, SLVT twins on paths short of setup, then a
+buffer beside a cell that drives its wire with a slow edge on a path still short, run eco-23;
+at most 16 buffers in all, 3 in release 1.1), and the route sessions route again; then the hold stage and finish. Run eco-17 on
 final-7: the proof rejected 122 of 297 endpoints at first, 2 after one round of
 counterexamples and none after two, so no cone was copied; the global route read -229.7,
 -39.8 and -14.5 ps after the three rounds; the first route left -0.6 ps at SS and 77 pins over
