@@ -66,6 +66,9 @@ release-5   4601e31      global route, stopped      -69.3 GR  -18,924    -17.4 G
 route-6     a46476c      GDS, sign-off failed       -11.7     -512       +7.5      0           0      125,730 placed
 closure-1   a46476c      closure stage, sign-off    +3.4      0          +7.5      0           0      125,731 placed
 eco-22      a46476c      ECO on closure-1, unended  -55.3     n/a        n/a       0           0      +1,217 patch cells
+cts-7       8b1caa8      tree-stage trials          n/a       n/a        n/a       not run     n/a    350.1 ps at the tree stage
+eco-23      a46476c      ECO last repair only       +10.3     n/a        n/a       n/a         n/a    3 setup buffers
+route-7     8b1caa8      detail route, going on     +1.6 GR   0 GR       -12.1 GR  0           n/a    75,974 synthesized
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
 
 Clock tree: tree stage against routed
@@ -85,6 +88,8 @@ release-3           347.8 ps        358.2 (base)      63.4 ps         254.1 ps
 release-3           347.8 ps        357.2 (ECO)       61.8 ps         255.4 ps
 release-3           347.8 ps        358.2 (eco-20)    63.3 ps         254.2 ps
 release-3           347.8 ps        358.2 (eco-21)    63.1 ps         254.2 ps
+closure-1           368.1 ps        383.4 (base)      70.1 ps         269.8 ps
+route-7             350.1 ps        not yet routed    n/a             n/a
 ==================  ==============  ================  ==============  =============
 
 final-7's tree is cts-5's settings with eight slow leaves enlarged (final-6), so its tree-stage
