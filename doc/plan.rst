@@ -488,14 +488,15 @@ The clock enters at the southwest corner from the chip spine. The tree must meet
                       eight taps, routed on M4 to M7 with a rule of three times the minimum width and double
                       spacing where it uses M6 and M7
    Taps               The second-stage drivers are split by repeated halving along the longer side into eight
-                      groups of 332 or 333. Each tap sits at the centre of its group, and the builder makes
+                      groups of equal count (385 in the present RTL). Each tap sits at the centre of its group, and the builder makes
                       the tree under it from ``BUFx8`` to ``BUFx16f`` buffers with leaf clusters of 12
                       within 30 um
    Second stage       Clock gates cloned by location until each drives at most 16 fF, ``BUFx4f`` leaf buffers
-                      over the ungated flops grouped the same way, and a ``BUFx6f`` at each SRAM clock pin
+                      over the ungated flops grouped the same way, and a ``BUFx6f`` at each SRAM clock pin,
+                      all SLVT
    ================== ======================================================================================
 
-Every trunk and tree buffer is SLVT, about 400 cells in all, far inside the 32% that the specification allows. The gates, the second-stage buffers and the registers stay LVT. The taps are balanced by the trunk. After the builder has made the trees, each tap is timed by its latest clock pin, and a tap that is early against the latest one gets trunk buffers in series ahead of its driver, as many as the measured delay of one such buffer (about 17 ps at SS) goes into its lead. The near taps of the beat pool get up to eight, the two far taps none. The taps are timed with the clock wires at M5's resistance, the layer that the router gives the trunk.
+Every trunk, tree and second-stage cell is SLVT, about 3,900 cells in all, far inside the 32% that the specification allows; the registers stay LVT. Every clock pin hangs from one second-stage driver, so their SLVT twins take the same delay off every clock path (about 10 ps at SS, run cts-7). The taps are balanced by the trunk. After the builder has made the trees, each tap is timed by its latest clock pin, and a tap that is early against the latest one gets trunk buffers in series ahead of its driver, as many as the measured delay of one such buffer (about 17 ps at SS) goes into its lead. The near taps of the beat pool get up to eight, the two far taps none. The taps are timed with the clock wires at M5's resistance, the layer that the router gives the trunk. After detailed routing the post-route stage times each tap again by its latest clock pin on the routed extraction, since the routing makes some taps later than estimated (the two over the beat pool by 19 and 23 ps in run closure-1), and takes pads off a padded tap that is later than the latest unpadded tap by more than half a pad, as long as no clock pin under it comes more than 70 ps ahead of that tap.
 
 Insertion budget
 ----------------
@@ -513,7 +514,7 @@ The budget is taken along the path to the latest clock pin, which lies under the
    Second-stage driver and its wire to the flop   46.7 ps   347.8 ps
    ============================================== ========= ===========
 
-That leaves 2 ps to the limit at this stage. The old tree, built from one root at the port by the builder over the whole core, read 404 ps on the same placement, and 424.8 ps once routed (runs cts-5 and final-7). Routed, the same tree read 354.5 ps after detailed routing and 358.6 ps on the final layout of run final-8, 8.6 ps over the limit. The router put the trunk on M4 and M5 at the minimum width, where a stage of 70 um costs about 42 ps. On M6 and M7 at three times the width a stage would cost about half as much, but the global route with the trunk held there did not converge (run final-9), so that margin is not yet available. With the taps balanced at M5's resistance and capacitance, release 1.1 (run release-3) read the same 347.8 ps at the tree stage and 358.2 ps at SS on its final layout (357.2 ps in its ECO revision), so routing adds about 10 ps to this budget and the route of the trunk is where the missing 8 ps lie.
+That leaves 2 ps to the limit at this stage. On the present RTL, with its larger beat pool and the SLVT second stage, the taps read 335.9 to 350.1 ps at the tree stage (run route-7). The old tree, built from one root at the port by the builder over the whole core, read 404 ps on the same placement, and 424.8 ps once routed (runs cts-5 and final-7). Routed, the same tree read 354.5 ps after detailed routing and 358.6 ps on the final layout of run final-8, 8.6 ps over the limit. The router put the trunk on M4 and M5 at the minimum width, where a stage of 70 um costs about 42 ps. On M6 and M7 at three times the width a stage would cost about half as much, but the global route with the trunk held there did not converge (run final-9), so that margin is not yet available. With the taps balanced at M5's resistance and capacitance, release 1.1 (run release-3) read the same 347.8 ps at the tree stage and 358.2 ps at SS on its final layout (357.2 ps in its ECO revision), so routing adds about 10 ps to this budget and the route of the trunk is where the missing 8 ps lie.
 
 Skew comes from inside the taps, since the taps are balanced to within 10 ps of each other at the tree stage (340.2 to 354.5 ps once routed). At the tree stage the flops read 297 to 348 ps at SS. A second-stage driver that the builder hangs a level higher than the rest reads earlier still (274.6 ps routed in final-8, which set the skew at 80.4 ps), so a driver more than two pad steps early against its tap gets pads of its own. In release-3 that driver (277.4 ps against 337.6 ps at its tap at the tree stage) got two pads, and the routed skew at SS was 63.4 ps (294.8 to 358.2 ps).
 
