@@ -488,7 +488,7 @@ The clock enters at the southwest corner from the chip spine. The tree must meet
                       eight taps, routed on M4 to M7 with a rule of three times the minimum width and double
                       spacing where it uses M6 and M7
    Taps               The second-stage drivers are split by repeated halving along the longer side into eight
-                      groups of equal count (385 in the present RTL). Each tap sits at the centre of its group, and the builder makes
+                      groups of equal count (376 in run route-7). Each tap sits at the centre of its group, and the builder makes
                       the tree under it from ``BUFx8`` to ``BUFx16f`` buffers with leaf clusters of 12
                       within 30 um
    Second stage       Clock gates cloned by location until each drives at most 16 fF, ``BUFx4f`` leaf buffers
