@@ -21,10 +21,9 @@ shift hold          shift hold +22.60 ps
 global route        first route -70.28 ps setup, -34.45 ps hold; one repair round (898
                     buffers of the design repair, 1 for setup, 744 for hold) and a second
                     route: setup +1.60 ps, hold -12.14 ps, no overflow
-detailed route      iterations 0 to 2: 41,963, 6,249 and 4,496 violations; stopped unfinished in
-                    iteration 3 when the session's time ran out (no database written)
+detailed route      41,963, 6,249 and 4,496 violations after iterations 0 to 2, 0 at the end;
+                    908,259 um of wire; 1 h 10 min
 ==================  =======================================================================
 
-The stages up to global routing are saved in the build folder; the detailed route starts again
-from the global route. The post-route stage (with the balance of the taps), the closure and hold
+The stages up to detailed routing are saved in the build folder. The post-route stage (with the balance of the taps), the closure and hold
 stages, finish, GDS, sign-off, our own checks and the ECO revision have not run yet.

@@ -14,8 +14,9 @@ SRAM macros.
 Status: **not signed off.** The RTL changed after the last signed-off layout: the length unit
 has a new action op (below), so closure-1, whose base has SIGNOFF PASS (28 checks, recorded in
 `runs/signoff.csv`), is a layout of the RTL before it. The present RTL is being laid out again
-(run route-7, runs/route-7.rst, with the clock changes below): its stages up to global routing
-are done (setup +1.60 ps, no overflow), and it has no routed layout or sign-off yet. The open
+(run route-7, runs/route-7.rst, with the clock changes below): its stages up to detailed
+routing are done (setup +1.60 ps at global route, no overflow; 0 violations after detailed
+routing), and the post-route stages, GDS and sign-off have not run yet. The open
 targets, each in `signoff/pending` with its figures, cause and attempts:
 
 - Clock insertion in our own clock-tree check: 383.4 ps at SS in closure-1 (358.2 ps in release
