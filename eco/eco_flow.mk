@@ -44,17 +44,23 @@ $(ECO_FLOW)/eco.sum: FLOW_BUILD := $(ECO_FLOW)
 $(ECO_FLOW)/eco.sum: FORCE
 	@test -f $(ECO_BASE)/final.odb -a -f $(ECO_BASE)/final.spef || { echo "eco: no routed base in $(ECO_BASE)"; exit 1; }
 	$(call digest,flow/eco.tcl flow/eco_proof.tcl flow/eco_place.tcl flow/eco_keep.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_splice.tcl flow/eco_fix.tcl flow/slvt.tcl flow/rvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES) $(ECO_BASE)/final.odb,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REFINE_ROUNDS) $(ECO_FIX_SLEW_MARGIN_PCT) $(ECO_FIX_SETUP_MARGIN_PS) $(ECO_FIX_MAX_BUFFERS) $(ECO_FIX_BUFFER_CELL) $(ECO_FIX_SETUP_BUFFER_CELL) $(ECO_FIX_SETUP_BUFFER_SLEW_PS) $(DETAIL_ROUTE_ITERATIONS) $(ECO_HELD_ROUTE_ITERATIONS) $(ECO_HELD_ROUTE_ATTEMPTS) $(ECO_RELEASE_RADIUS_UM))
-$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.sum $(ECO_FLOW)/synth.v
+# Each step saves its database and is a target of its own, so that a run
+# that stops goes on from the last saved step.
+$(ECO_FLOW)/eco_patched.odb: $(ECO_FLOW)/eco.sum $(ECO_FLOW)/synth.v
 	FLOW_BUILD=$(ECO_FLOW) ECO_NETLIST=$(ECO_FLOW)/synth.v \
 	  ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_BASE_SPEF=$(ECO_BASE)/final.spef \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_FLOW)/eco.log flow/eco.tcl
+$(ECO_FLOW)/eco_placed.odb: $(ECO_FLOW)/eco_patched.odb
 	FLOW_BUILD=$(ECO_FLOW) ECO_BASE_SPEF=$(ECO_BASE)/final.spef \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_FLOW)/eco_place.log flow/eco_place.tcl
+$(ECO_FLOW)/eco_routed.odb: $(ECO_FLOW)/eco_placed.odb
 	$(call eco_route,eco_placed,eco_routed,eco_route)
+$(ECO_FLOW)/eco_fixed.odb: $(ECO_FLOW)/eco_routed.odb
 	FLOW_BUILD=$(ECO_FLOW) ECO_FIX_MODE=extract \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_FLOW)/eco_fix_extract.log flow/eco_fix.tcl
 	FLOW_BUILD=$(ECO_FLOW) ECO_FIX_MODE=fix \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_FLOW)/eco_fix.log flow/eco_fix.tcl
+$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco_fixed.odb
 	$(call eco_route,eco_fixed,eco,eco_fix_route)
 
 eco-route: eco-synth
