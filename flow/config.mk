@@ -124,6 +124,13 @@ CLOCK_PIN_SLEW_PS = 62
 # size larger: the two functional hold misses of final-5 at FF were captured
 # behind leaf buffers at 60.2 and 57.2 ps, where most leaves are under 50.
 CLOCK_BUFFER_SLEW_PS = 57
+# The post-route stage sizes the cells on the latest clock pin's path below
+# its tap (flow/clock_tails.tcl): a swap is kept when it brings the latest pin
+# of the block at least this much earlier, and the stage makes at most this
+# many. A trial on shift_hold.odb of run route-8 (placement parasitics) took
+# 20 s for one swap.
+CLOCK_TAIL_STEP_PS = 0.5
+CLOCK_TAIL_MAX_SWAPS = 40
 # Distance from a clock driver over CLOCK_PIN_SLEW_PS beyond which its sinks
 # get a clone of it (flow/closure.tcl). A wire of 80 um on the lower layers
 # gave 109 ps at SS behind a BUFx24 (route-6), and the clusters of one leaf

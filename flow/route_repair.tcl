@@ -15,6 +15,7 @@ source flow/corners.tcl
 source flow/slvt.tcl
 source flow/icg_views.tcl
 source flow/nets.tcl
+source flow/clock_tails.tcl
 set mode $::env(REPAIR_MODE)
 
 # extraction session
@@ -416,6 +417,10 @@ proc balance_taps {} {
 }
 
 balance_taps
+
+# With the taps balanced, the latest clock pin is often in the tail of one
+# tap's tree; the cells on its clock path are sized for it (flow/clock_tails.tcl).
+trim_clock_tails $build/reports/clock_tails.txt
 
 # The clock edits above leave their nets' estimates invalid, which the repair
 # refuses (EST-0104), so the parasitics are read and estimated again.
