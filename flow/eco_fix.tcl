@@ -17,12 +17,20 @@
 # Sessions (ECO_FIX_MODE):
 #   extract  extraction of $build/eco_routed.odb (writes eco_fix_input.spef)
 #   fix      the resizing at SS on that extraction (writes eco_fixed.odb)
+# The base flow runs the same repair on its closure database as its last
+# fix (flow/flow.mk): ECO_FIX_INPUT and ECO_FIX_OUTPUT name the databases
+# there, and ECO_FIX_BASE_CELLS = all takes every cell as a base cell, so that
+# a net that two sizes do not mend puts its farther half of loads behind the
+# buffer. It writes the number of changed cells to OUTPUT_changed.txt.
 source flow/platform.tcl
 source flow/corners.tcl
 source flow/slvt.tcl
 source flow/rvt.tcl
 source flow/eco_keep.tcl
 set mode $::env(ECO_FIX_MODE)
+set input [expr {[info exists ::env(ECO_FIX_INPUT)] ? $::env(ECO_FIX_INPUT) : "eco_routed"}]
+set output [expr {[info exists ::env(ECO_FIX_OUTPUT)] ? $::env(ECO_FIX_OUTPUT) : "eco_fixed"}]
+set input_spef [expr {$input eq "eco_routed" ? "eco_fix_input" : "${input}_fix_input"}]
 set margin_pct $::env(ECO_FIX_SLEW_MARGIN_PCT)
 
 # The tree's leaf and balance buffers drive nets named as the buffers are,
@@ -43,31 +51,35 @@ proc rename_nets_apart {} {
 
 if {$mode eq "extract"} {
   read_views 0
-  read_db $build/eco_routed.odb
+  read_db $build/$input.odb
   rename_nets_apart
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco_fix_input.spef
+  write_spef $build/$input_spef.spef
   exit
 }
 
 read_corner_views slow
-read_db $build/eco_routed.odb
+read_db $build/$input.odb
 rename_nets_apart
 read_slvt_views slow
 read_rvt_views slow
 set ::clock_tree_built 1
 set block [ord::get_db_block]
-read_spef $build/eco_fix_input.spef
+read_spef $build/$input_spef.spef
 read_mode func
 set_flow_limits
 set_slvt_limits
-set report [open $build/reports/eco.txt a]
+set report [open $build/reports/[expr {$output eq "eco_fixed" ? "eco" : $output}].txt a]
 
 set base_cells [dict create]
-set file [open $build/eco_base_cells.txt]
-while {[gets $file line] >= 0} { dict set base_cells [lindex $line 0] 1 }
-close $file
+if {[info exists ::env(ECO_FIX_BASE_CELLS)] && $::env(ECO_FIX_BASE_CELLS) eq "all"} {
+  foreach inst [$block getInsts] { dict set base_cells [$inst getName] 1 }
+} else {
+  set file [open $build/eco_base_cells.txt]
+  while {[gets $file line] >= 0} { dict set base_cells [lindex $line 0] 1 }
+  close $file
+}
 
 proc cell_key {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -182,6 +194,11 @@ close $file
 if {![regexp {set_max_transition ([0-9.]+) \[current_design\]} $text -> limit]} { error "eco_fix: no slew limit in constraints/common.tcl" }
 set target [expr {$limit * (100.0 - $margin_pct) / 100.0}]
 set_max_transition $target [current_design]
+# The base's last fix times the scan-enable tree too, which the func mode holds
+# at 0 (sign-off checks the slew of its pins in both modes: route-9's misses
+# were on it); the case analysis comes back for the setup repair.
+set scan_free [expr {[info exists ::env(ECO_FIX_BASE_CELLS)] && $::env(ECO_FIX_BASE_CELLS) eq "all"}]
+if {$scan_free} { unset_case_analysis [get_ports scan_en] }
 set resized 0
 set steps [dict create]
 set buffers 0
@@ -283,6 +300,7 @@ for {set round 1} {$round <= 6} {incr round} {
 set_flow_limits
 set_max_transition $limit [current_design]
 lassign [slew_violators] pins drivers
+if {$scan_free} { set_case_analysis 0 [get_ports scan_en] }
 puts $report "eco_fix: $resized cells resized and $buffers buffers added for slew; $pins pins on [dict size $drivers] nets still over [format %.0f $limit] ps"
 dict for {net reason} $unmended { puts $report "  not resized: net $net, $reason" }
 slack_line "slew resized"
@@ -473,4 +491,7 @@ foreach net [$block getNets] {
 if {$unguided} { error "eco_fix: $unguided nets have no guide" }
 global_connect
 close $report
-write_db $build/eco_fixed.odb
+set file [open $build/${output}_changed.txt w]
+puts $file $changed
+close $file
+write_db $build/$output.odb

@@ -36,7 +36,7 @@ define digest
 endef
 
 .PHONY: synth floorplan pdn scan global-place stitch place place-report early check-floorplan check-floorplan-bad flow-clean FORCE
-.PHONY: route-repair closure closure-route hold-swap cts cts-report global-route global-route-report detail-route finish final final-report gds layout-image power-sources handoff
+.PHONY: route-repair closure closure-fix closure-route closure-fix-route hold-swap cts cts-report global-route global-route-report detail-route finish final final-report gds layout-image power-sources handoff
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -51,6 +51,7 @@ global-route: $(FLOW_BUILD)/global_route.odb global-route-report
 detail-route: $(FLOW_BUILD)/detail_route.odb
 route-repair: $(FLOW_BUILD)/route_repair.odb
 closure: $(FLOW_BUILD)/closure.odb
+closure-fix: $(FLOW_BUILD)/closure_fix.odb
 hold-swap: $(FLOW_BUILD)/hold_swap.odb
 finish: $(FLOW_BUILD)/final.odb final-report
 final: finish
@@ -157,10 +158,35 @@ closure-route: ECO_FLOW = $(FLOW_BUILD)
 closure-route:
 	$(call eco_route,closure_placed,closure_clock,closure_route)
 
+# Last fix on the closed design, the ECO's last repair (flow/eco_fix.tcl) on
+# the closure database: a net over the slew limit less ECO_FIX_SLEW_MARGIN_PCT
+# at SS on the routed extraction gets a stronger driver, or its farther loads
+# behind a buffer, and paths short of ECO_FIX_SETUP_MARGIN_PS get SLVT twins
+# and setup buffers; the changed nets are routed by the held route. In run
+# route-9 the routes of the post-route stage left 21 pins over the 250 ps limit
+# at sign-off (scan-enable pins behind one buffer, 337 ps, and two register
+# inputs behind a port buffer, 292 ps), which no stage after it looked at.
+$(FLOW_BUILD)/closure_fix.sum: FORCE
+	$(call digest,flow/eco_fix.tcl flow/eco_keep.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_splice.tcl flow/rvt.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl constraints/common.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SIGNAL_WIRE_RES) $(SIGNAL_WIRE_CAP) $(ECO_FIX_SLEW_MARGIN_PCT) $(ECO_FIX_SETUP_MARGIN_PS) $(ECO_FIX_MAX_BUFFERS) $(ECO_FIX_BUFFER_CELL) $(ECO_FIX_SETUP_BUFFER_CELL) $(ECO_FIX_SETUP_BUFFER_SLEW_PS) $(DETAIL_ROUTE_ITERATIONS) $(ECO_HELD_ROUTE_ITERATIONS) $(ECO_HELD_ROUTE_ATTEMPTS) $(ECO_RELEASE_RADIUS_UM))
+$(FLOW_BUILD)/closure_fix.odb: ECO_FLOW = $(FLOW_BUILD)
+$(FLOW_BUILD)/closure_fix.odb: $(FLOW_BUILD)/closure_fix.sum $(FLOW_BUILD)/closure.odb
+	rm -f $(FLOW_BUILD)/closure_fixed_changed.txt $(FLOW_BUILD)/reports/closure_fixed.txt
+	ECO_FIX_MODE=extract ECO_FIX_INPUT=closure ECO_FIX_OUTPUT=closure_fixed ECO_FIX_BASE_CELLS=all \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/closure_fix_extract.log flow/eco_fix.tcl
+	ECO_FIX_MODE=fix ECO_FIX_INPUT=closure ECO_FIX_OUTPUT=closure_fixed ECO_FIX_BASE_CELLS=all \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/closure_fix.log flow/eco_fix.tcl
+	if [ "$$(cat $(FLOW_BUILD)/closure_fixed_changed.txt)" != 0 ]; then \
+	  $(MAKE) --no-print-directory closure-fix-route; \
+	else cp $(FLOW_BUILD)/closure_fixed.odb $(FLOW_BUILD)/closure_fix.odb; fi
+
+closure-fix-route: ECO_FLOW = $(FLOW_BUILD)
+closure-fix-route:
+	$(call eco_route,closure_fixed,closure_fix,closure_fix_route)
+
 # Hold repair by threshold voltage on the routed design: extraction, hold
 # at FF in func and in shift mode, setup at SS through each swapped cell,
 # each a session. No wire changes. The ECO runs it on its eco.odb.
-HOLD_SWAP_INPUT ?= closure
+HOLD_SWAP_INPUT ?= closure_fix
 $(FLOW_BUILD)/hold_swap.sum: FORCE
 	$(call digest,flow/hold_swap.tcl flow/nets.tcl flow/rvt.tcl flow/icg_views.tcl flow/slvt.tcl flow/corners.tcl flow/platform.tcl $(SDC_FILES),$(HOLD_SWAP_INPUT) $(HOLD_SWAP_MARGIN_PS) $(HOLD_SWAP_SETUP_MARGIN_PS))
 $(FLOW_BUILD)/hold_swap.odb: $(FLOW_BUILD)/hold_swap.sum $(FLOW_BUILD)/$(HOLD_SWAP_INPUT).odb

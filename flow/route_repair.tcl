@@ -293,8 +293,13 @@ puts "route_repair: $resized tree buffers made larger for their output slew"
 # and the far, unpadded tap 1.6 ps later, so the latest clock pin was a
 # dispatcher register at 383.4 ps against 363.6 ps under the far tap. Here
 # each tap is timed by its latest clock pin on the routed extraction at SS,
-# and a padded tap later than the latest unpadded tap by more than half a
-# pad's delay loses the pads that bring it nearest to that tap. The pads stand
+# and a padded tap later than the latest unpadded tap loses as many pads as
+# bring its latest pin to that tap or earlier, since the block's insertion
+# delay is its latest pin. Rounding to the nearest pad count left taps up to
+# half a pad late: in run route-9 the taps of clock_trunk_5 and clock_trunk_0
+# read 7.2 and 0.7 ps over the latest unpadded tap here, kept their pads, and
+# ended 9.0 and 7.3 ps over the latest unpadded tap on the final layout (365.1
+# and 363.4 against 356.1 ps at SS). The pads stand
 # at the tap driver, so the nets that they leave are a few um long; they get
 # guides from the incremental global route of this session and are routed
 # with every other net in the route session. It runs after the clock drivers
@@ -379,8 +384,8 @@ proc balance_taps {} {
     if {[llength $pads]} {
       # the delay of the pad next to the driver
       set step [expr {[pin_arrival $inst A] - [pin_arrival [lindex $pads 0] A]}]
-      if {$step > 1.0 && $latest - $reference > 0.5 * $step} {
-        set count [expr {min([llength $pads], int(($latest - $reference) / $step + 0.5))}]
+      if {$step > 1.0 && $latest > $reference} {
+        set count [expr {min([llength $pads], int(ceil(($latest - $reference) / $step)))}]
         while {$count && $earliest - $count * $step < $floor} { incr count -1 }
       }
     }

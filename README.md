@@ -368,6 +368,7 @@ checks on it; its output is shown at the end from `build/eco/signoff.log`).
 | `make cts`, `global-route`, `detail-route`, `finish`, `gds` | flow stages to GDS (the tree stage runs `flow/clock_gates.tcl`, then `flow/cts.tcl` with the trunk of `flow/cts_trunk.tcl` and the scan order of `flow/scan_order.tcl`, then `flow/cts_repair.tcl`; global route reads the shift-hold stage, `flow/shift_hold.tcl`) |
 | `make route-repair` | post-route repair on the routed design and a full new route on the guides |
 | `make closure` | far clock sinks behind a cloned driver (held route of the changed nets) and setup by SLVT twins, on the routed design |
+| `make closure-fix` | the ECO's last repair (`flow/eco_fix.tcl`) on the closed design: slew by stronger drivers or a buffer for the far loads, setup by SLVT twins and buffers, held route of the changed nets |
 | `make hold-swap` | hold by threshold voltage on the routed design (LVT to RVT, no wire changes); `finish` reads its result |
 | `make eco-finish`, `eco-moves`, `eco-signoff` | the physical ECO on the routed base, its move check, its sign-off |
 | `make eco-proof-cases` | the ECO patch's proof on a good and a bad case (in CI) |
