@@ -69,6 +69,8 @@ eco-22      a46476c      ECO on closure-1, unended  -55.3     n/a        n/a    
 cts-7       8b1caa8      tree-stage trials          n/a       n/a        n/a       not run     n/a    350.1 ps at the tree stage
 eco-23      a46476c      ECO last repair only       +10.3     n/a        n/a       n/a         n/a    3 setup buffers
 route-7     8b1caa8      detail route, 0 markers    +1.6 GR   0 GR       -12.1 GR  0           0      75,974 synthesized
+route-8     8b1caa8      detail route, stopped      +1.6 GR   0 GR       -12.1 GR  0           n/a    75,974 synthesized
+route-9     8b1caa8      GDS, sign-off failed       +4.0      0          +5.1      0           0      slew: 21 pins over
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
 
 Clock tree: tree stage against routed
