@@ -71,6 +71,8 @@ eco-23      a46476c      ECO last repair only       +10.3     n/a        n/a    
 route-7     8b1caa8      detail route, 0 markers    +1.6 GR   0 GR       -12.1 GR  0           0      75,974 synthesized
 route-8     8b1caa8      detail route, stopped      +1.6 GR   0 GR       -12.1 GR  0           n/a    75,974 synthesized
 route-9     8b1caa8      GDS, sign-off failed       +4.0      0          +5.1      0           0      slew: 21 pins over
+closure-2   8b1caa8      closure fix, sign-off      +10.0     0          +5.1      0           0      124,782 placed
+route-10    8b1caa8      post-route, new balance    n/a       n/a        n/a       0           n/a    see route-10
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
 
 Clock tree: tree stage against routed
@@ -91,7 +93,8 @@ release-3           347.8 ps        357.2 (ECO)       61.8 ps         255.4 ps
 release-3           347.8 ps        358.2 (eco-20)    63.3 ps         254.2 ps
 release-3           347.8 ps        358.2 (eco-21)    63.1 ps         254.2 ps
 closure-1           368.1 ps        383.4 (base)      70.1 ps         269.8 ps
-route-7             350.1 ps        not yet routed    n/a             n/a
+route-7             350.1 ps        not finished      n/a             n/a
+route-9             350.1 ps        365.1 closure-2   66.7 ps         264.9 ps
 ==================  ==============  ================  ==============  =============
 
 final-7's tree is cts-5's settings with eight slow leaves enlarged (final-6), so its tree-stage

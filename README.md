@@ -9,28 +9,32 @@ SRAM macros.
 
 ## Targets and results
 
-![layout of run closure-1, the base of the RTL before the Transfer-Encoding op](runs/layout.png)
+![layout of run closure-2, the base of the present RTL](runs/layout.png)
 
-Status: **not signed off.** The RTL changed after the last signed-off layout: the length unit
-has a new action op (below), so closure-1, whose base has SIGNOFF PASS (28 checks, recorded in
-`runs/signoff.csv`), is a layout of the RTL before it. The present RTL is being laid out again
-(run route-7, runs/route-7.rst, with the clock changes below): its stages up to detailed
-routing are done (setup +1.60 ps at global route, no overflow; 0 violations after detailed
-routing), and the post-route stages, GDS and sign-off have not run yet. The open
+Status: **the base of the present RTL is signed off; its ECO revision is not laid out.** Run
+closure-2 (runs/closure-2.rst) is the base of the present RTL, with all four mends below: it has
+SIGNOFF PASS (28 checks, recorded in `runs/signoff.csv`). It was made stage by stage across
+two commits: run route-9 (runs/route-9.rst, `make` from an empty build folder with the flow of
+`bea9122`) up to the closure stage, and the closure-fix, hold, finish and GDS stages of
+`dd6cd7a`. The head's flow balances the clock taps differently in the post-route stage, so
+`make signoff` at the head builds another layout (run route-10, not finished; runs/runs.rst).
+No ECO revision of the present RTL has been laid out: the last finished ECO layout is release
+1.1's (run release-3, RTL of `a4643a3`), which lacks the reset repair, the header-rate repair
+and the Transfer-Encoding op; closure-1's ECO revision (run eco-22) did not end. The open
 targets, each in `signoff/pending` with its figures, cause and attempts:
 
-- Clock insertion in our own clock-tree check: 383.4 ps at SS in closure-1 (358.2 ps in release
-  1.1), against at most 350 ps; skew 70.1 ps, met. The tree stage of route-7 reads 350.1 ps on
-  placement parasitics (runs/cts-7.rst).
+- Clock insertion in our own clock-tree check: 365.1 ps at SS in closure-2, against at most
+  350 ps and worse than the 358.2 ps that release 1.1 listed (383.4 ps in closure-1); skew
+  66.7 ps, met; 264.9 ps at FF, met. Two taps kept a pad that the routing then made late; the
+  head's post-route balance takes such pads off (run route-10, not measured).
 - Starting utilization in our own check: 55.93% against 52 +- 1%, because the repairs below added
   7,436 cells after RTL freeze and the outline stays the one fixed at freeze.
 - The ECO's clock wires (own check `eco_wires`): the ECO stage keeps every clock net's wires
   (run eco-21), but no release has passed the check yet.
-- The ECO revision, laid out and signed off. Run eco-22 on closure-1
-  (runs/closure-1.rst) got through the patch session and its first route, but its last repair
-  left -55.34 ps at SS on lane 0's `token_valid` (ten levels of the patch, and the capture clock
-  67.5 ps early), and the finished ECO layout read -55.31 ps in the flow's own timing; its
-  sign-off did not end.
+- The ECO revision of the present RTL, laid out and signed off: not run on closure-2. Run
+  eco-22 on closure-1 (runs/closure-1.rst) got through the patch session and its first route,
+  but its last repair left -55.34 ps at SS on lane 0's `token_valid`, and its sign-off did not
+  end; the last repair now adds setup buffers (run eco-23: +10.29 ps in that step's own timing).
 
 What changed in the RTL since release 1.1:
 
@@ -72,8 +76,20 @@ twins, which need no new wire. On route-6's databases it cloned the ring clock b
 at SS), in 11 minutes (runs/closure-1.rst). The clock tree takes the SLVT twins of its
 second-stage drivers (clock-gate clones and small gates, leaf buffers, SRAM buffers), and the
 post-route stage balances the taps once more on the routed extraction: a padded tap that the
-routing made later than the latest unpadded tap loses pads, as far as the skew allows
-(runs/cts-7.rst).
+routing made later than the latest unpadded tap loses as many pads as bring its latest pin to
+that tap or earlier, as far as the skew allows (runs/cts-7.rst; the rounding to the nearest pad
+count that route-9 used left two taps late), and then sizes the buffers and clock gates on the
+latest clock pin's path below its tap, one size at a time while the latest pin comes earlier
+(`flow/clock_tails.tcl`). A closure-fix stage (`make closure-fix`) runs the ECO's last repair
+(`flow/eco_fix.tcl`) on the closure database with the scan-enable tree timed: route-9's post-route
+route left 21 pins over the 250 ps slew limit that no later stage looked at, and on closure-2 the
+stage put the far loads of both nets behind two buffers and made five cells SLVT for setup.
+
+Layouts of the present RTL: run route-8 (`make` from an empty build folder) stopped in detailed
+routing when its session ended; run route-9 (`make gds layout-image` from an empty build folder,
+2 h 40 min) failed sign-off on slew alone; run closure-2 went on from route-9's closure database
+with the closure-fix stage and passed. Run route-10, the head's flow from route-9's detailed route,
+had not finished when these figures were written.
 
 Layouts of the RTL before the Transfer-Encoding op: run release-5 (`make signoff` on a fresh clone, runs/release-5.rst)
 was stopped at detailed routing for its global-route timing; run route-6 (runs/route-6.rst)
@@ -82,26 +98,26 @@ on setup and clock slew; run closure-1 added the closure stage and passed. So cl
 stage by stage across three runs, not by one `make signoff` from a clean checkout, and its
 stage digests equal those of the commit that added the closure stage.
 
-| target (the specification's) | RTL before the Transfer-Encoding op, base (closure-1) |
-|---|---|
-| core clock 1.06 GHz (943 ps), setup at SS (estimate) | +3.4 ps, met |
-| hold, 8 ps uncertainty, SS to FF (estimate) | +7.5 ps FF, +17.7 ps TT, +33.1 ps SS, both modes, met |
-| clock insertion at most 350 ps (own check) | 383.4 ps SS, 269.8 ps FF (open) |
-| clock skew at most 80 ps (own check) | 70.1 ps SS, 46.1 ps FF |
-| clock-pin slew at most 60 ps at TT | 51.1 ps worst, met |
-| port-register skew at most 47.15 ps | 35.5 ps |
-| slew, capacitance, fanout | none over |
-| routing, DRC, LVS | clean (0 markers) |
-| static IR drop at most 2% (bump pads) (estimate) | 0.92% (6.4 mV), worst rail |
-| header rate, 3 bytes per cycle at three lanes | 3.0000 at 32 and at 64 flows (bench `test=workload`) |
-| outline at most 44,723 um2, 3:2 | 257.580 x 171.720 um, 44,231 um2 (1.500) |
-| starting utilization 52% (own check) | 55.93% (open) |
-| SLVT at most 32% of cells (own check) | 0.39% |
-| scan chains of at most about 1,000 flops | 32 chains, 339 to 964 flops, all flushed (own check) |
-| bench, coverage, mutants | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 |
-| ECO disturbance: at most 1% of cells moved, about 120 gates a lane | ECO revision not yet laid out |
-| power on the workload (estimate) | 55.7 mW |
-| placed cells | 125,731 |
+| target (the specification's) | present RTL, base (closure-2) | RTL before the Transfer-Encoding op, base (closure-1) |
+|---|---|---|
+| core clock 1.06 GHz (943 ps), setup at SS (estimate) | +10.0 ps, met | +3.4 ps, met |
+| hold, 8 ps uncertainty, SS to FF (estimate) | +5.1 ps FF, +12.2 ps TT, +13.6 ps SS, both modes, met | +7.5 ps FF, +17.7 ps TT, +33.1 ps SS, both modes, met |
+| clock insertion at most 350 ps (own check) | 365.1 ps SS, 264.9 ps FF (open; over release 1.1's 358.2 ps) | 383.4 ps SS, 269.8 ps FF (open) |
+| clock skew at most 80 ps (own check) | 66.7 ps SS, 53.8 ps FF | 70.1 ps SS, 46.1 ps FF |
+| clock-pin slew at most 60 ps at TT | 53.3 ps worst, met | 51.1 ps worst, met |
+| port-register skew at most 47.15 ps | 33.9 ps | 35.5 ps |
+| slew, capacitance, fanout | none over | none over |
+| routing, DRC, LVS | clean (0 markers) | clean (0 markers) |
+| static IR drop at most 2% (bump pads) (estimate) | 1.13% (7.9 mV), worst rail | 0.92% (6.4 mV), worst rail |
+| header rate, 3 bytes per cycle at three lanes | 3.0000 at 32 and at 64 flows (bench `test=workload`) | 3.0000 at 32 and at 64 flows |
+| outline at most 44,723 um2, 3:2 | 257.580 x 171.720 um, 44,231 um2 (1.500) | the same |
+| starting utilization 52% (own check) | 55.93% (open) | 55.93% (open) |
+| SLVT at most 32% of cells (own check) | 3.09% (the tree's second-stage drivers) | 0.39% |
+| scan chains of at most about 1,000 flops | 32 chains, 339 to 964 flops, all flushed (own check) | 32 chains, 339 to 964 flops, all flushed (own check) |
+| bench, coverage, mutants | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 |
+| ECO disturbance: at most 1% of cells moved, about 120 gates a lane | ECO revision not laid out | ECO revision not finished (eco-22) |
+| power on the workload (estimate) | 56.6 mW | 55.7 mW |
+| placed cells | 124,782 | 125,731 |
 
 Rows marked estimate rest on the SRAM macros' typical-only Liberty views, which are derated by
 10% for timing, so their figures are estimates. The figures of releases 1.0 and 1.1 follow
