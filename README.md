@@ -349,7 +349,7 @@ clean checkout to GDS, runs the full sign-off and our own checks, and `make hand
 hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) under `build/flow/handoff/` and, for the ECO revision, under `build/eco/flow/handoff/`.
 `make model` runs the Murphi models of the context protocol (outside CI).
 
-The flow runs at a pinned 12 threads from run cts-6 on (6 up to release 1.0), since results repeat only at one thread count. The base of the RTL before the Transfer-Encoding op (closure-1) was made stage by stage by make at those threads: release-5 (a fresh clone, `make signoff`) up to the shift-hold stage, route-6 from there to GDS in the main checkout, and closure-1 from route-6's post-route database with the closure stage. Each run's stage digests equal those of the commit that added the closure stage up to the stage where it went on, so `make signoff` on that commit repeats them, but no single `make signoff` from a clean checkout has built it to GDS. Run route-7, of the present RTL, is made stage by stage by make at the same threads from synthesis on. Release 1.1 (run release-3) is one `make signoff` from an empty build/ on a fresh clone of `a4643a3`, with the machine to itself. The runs from place-4 to release-2 were made stage by stage with make at the pinned 6 threads; runs final-3,
+The flow runs at a pinned 12 threads from run cts-6 on (6 up to release 1.0), since results repeat only at one thread count. The base of the RTL before the Transfer-Encoding op (closure-1) was made stage by stage by make at those threads: release-5 (a fresh clone, `make signoff`) up to the shift-hold stage, route-6 from there to GDS in the main checkout, and closure-1 from route-6's post-route database with the closure stage. Each run's stage digests equal those of the commit that added the closure stage up to the stage where it went on, so `make signoff` on that commit repeats them, but no single `make signoff` from a clean checkout has built it to GDS. The base of the present RTL (closure-2) was made by make at the same threads: run route-9 from an empty build folder to GDS with the flow of `bea9122`, and closure-2 from route-9's closure database with the closure-fix, hold, finish and GDS stages of `dd6cd7a` (runs/closure-2.rst gives the commands that repeat it). Release 1.1 (run release-3) is one `make signoff` from an empty build/ on a fresh clone of `a4643a3`, with the machine to itself. The runs from place-4 to release-2 were made stage by stage with make at the pinned 6 threads; runs final-3,
 repair-1, eco-1 and final-4 ran the stage scripts directly on copies of the routed database with
 the settings that make exports, and in final-6 the post-route stage's func and route sessions ran
 by hand with make's settings after a fix to the stage. Final-7 was made by make, which reused
