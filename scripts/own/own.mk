@@ -27,6 +27,8 @@ OWN_FINAL_ODB ?= $(FLOW_BUILD)/final.odb
 OWN_SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_BUILD)/final.v $(FLOW_BUILD)/place.v) $(FLOW_BUILD)/final.v)
 OWN_SIGNOFF_PARASITICS ?= build/signoff/handloom/parasitics
 OWN_FLOW_SPEF ?= $(FLOW_BUILD)/final.spef
+# the sign-off extraction of a corner (SS.spef, FF.spef), or the flow's where sign-off has not run;
+# the clock-tree check prints which one it reads
 own_spef = $(firstword $(wildcard $(OWN_SIGNOFF_PARASITICS)/$(1).spef) $(OWN_FLOW_SPEF))
 
 OWN_CHECKS := own-xcheck own-slvt own-utilization own-clock-tree own-scan
@@ -61,7 +63,8 @@ own-clock-tree:
 	@status=0; \
 	for corner in slow fast; do \
 	  for mode in func shift; do \
-	    spef=$$([ $$corner = slow ] && echo "$(call own_spef,slow)" || echo "$(call own_spef,fast)"); \
+	    spef=$$([ $$corner = slow ] && echo "$(call own_spef,SS)" || echo "$(call own_spef,FF)"); \
+	    echo "own-clock-tree: $$corner $$mode reads $$spef"; \
 	    CLOCK_ODB=$(OWN_FINAL_ODB) CLOCK_SPEF=$$spef CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
 	    CLOCK_SDC=constraints/handloom_$$mode.sdc CLOCK_MACROS="$(OWN_MACROS)" CLOCK_NAME=clk \
 	    CLOCK_LATENCY_CHECK=$$([ $$mode = func ] && echo 1 || echo 0) \
