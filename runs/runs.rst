@@ -72,7 +72,8 @@ route-7     8b1caa8      detail route, 0 markers    +1.6 GR   0 GR       -12.1 G
 route-8     8b1caa8      detail route, stopped      +1.6 GR   0 GR       -12.1 GR  0           n/a    75,974 synthesized
 route-9     8b1caa8      GDS, sign-off failed       +4.0      0          +5.1      0           0      slew: 21 pins over
 closure-2   8b1caa8      closure fix, sign-off      +10.0     0          +5.1      0           0      124,782 placed
-route-10    8b1caa8      post-route, new balance    n/a       n/a        n/a       0           n/a    see route-10
+route-10    8b1caa8      GDS, sign-off not read     +9.7      0          +5.2      0           n/a    see route-10
+release-6   8b1caa8      make signoff, empty build  +9.7      0          +5.2      0           0      124,796 placed
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
 
 Clock tree: tree stage against routed
@@ -81,7 +82,9 @@ Clock tree: tree stage against routed
 Our own clock-tree check at SS in the func mode (latest register or macro clock pin from the
 port, and the spread to the earliest). The tree-stage figure is read on placement parasitics
 (cts-5: the tree stage's report; cts-6 and release-3: the latest tap after balancing), the routed
-one on the sign-off extraction of the finished layout.
+one on the finished layout: from release-6 on on the sign-off extraction (SS.spef); up to
+route-10 the check looked for that extraction under names that sign-off does not write and read
+the flow's own extraction (final.spef) in its place, without saying so.
 
 ==================  ==============  ================  ==============  =============
 tree of run         tree stage      routed (run)      routed skew     routed at FF
@@ -95,6 +98,7 @@ release-3           347.8 ps        358.2 (eco-21)    63.1 ps         254.2 ps
 closure-1           368.1 ps        383.4 (base)      70.1 ps         269.8 ps
 route-7             350.1 ps        not finished      n/a             n/a
 route-9             350.1 ps        365.1 closure-2   66.7 ps         264.9 ps
+release-6           350.1 ps        351.0 (base)      55.5 ps         261.8 ps
 ==================  ==============  ================  ==============  =============
 
 final-7's tree is cts-5's settings with eight slow leaves enlarged (final-6), so its tree-stage

@@ -2,19 +2,19 @@ name,figure,value
 handloom,bench_header_bytes_per_cycle,3
 handloom,bench_header_bytes_per_cycle_32,3
 handloom,bench_header_bytes_per_cycle_64,3
-handloom,cell_area_um2,20354.3
+handloom,cell_area_um2,20354.5
 handloom,core_area_um2,42395.7
 handloom,die_area_um2,44231.6
 handloom,excepted_endpoints,940
 handloom,exceptions,11
-handloom,hold_slack_ns,0.00511
+handloom,hold_slack_ns,0.005164
 handloom,max_delays_ns,0.943
 handloom,period_ns,0.943
-handloom,power_mw,56.5815
-handloom,setup_slack_ns,0.009996
+handloom,power_mw,56.5056
+handloom,setup_slack_ns,0.009745
 handloom,synth_cells,75966
 handloom,timed_endpoints,127684
-handloom,wire_length_um,924899
+handloom,wire_length_um,923554
 handloom_eco,bench_header_bytes_per_cycle,3
 handloom_eco,cell_area_um2,18553
 handloom_eco,cells_added_gross,1369

@@ -9,32 +9,44 @@ SRAM macros.
 
 ## Targets and results
 
-![layout of run closure-2, the base of the present RTL](runs/layout.png)
+![layout of run release-6, the base of the present RTL](runs/layout.png)
 
-Status: **the base of the present RTL is signed off; its ECO revision is not laid out.** Run
-closure-2 (runs/closure-2.rst) is the base of the present RTL, with all four mends below: it has
-SIGNOFF PASS (28 checks, recorded in `runs/signoff.csv`). It was made stage by stage across
-two commits: run route-9 (runs/route-9.rst, `make` from an empty build folder with the flow of
-`bea9122`) up to the closure stage, and the closure-fix, hold, finish and GDS stages of
-`dd6cd7a`. The head's flow balances the clock taps differently in the post-route stage, so
-`make signoff` at the head builds another layout (run route-10, not finished; runs/runs.rst).
-No ECO revision of the present RTL has been laid out: the last finished ECO layout is release
-1.1's (run release-3, RTL of `a4643a3`), which lacks the reset repair, the header-rate repair
-and the Transfer-Encoding op; closure-1's ECO revision (run eco-22) did not end. The open
-targets, each in `signoff/pending` with its figures, cause and attempts:
+Status: **the base of the present RTL is signed off; the present RTL has no finished ECO
+layout.** Run release-6 (runs/release-6.rst), one `make signoff` at commit `f450bbe` from an
+empty build folder, built the base of the present RTL, with all four mends below, to GDS in
+4 h 30 min and gave SIGNOFF PASS (28 checks, recorded in `runs/signoff.csv`). Its layout is that
+of run route-10 (runs/route-10.rst): every stage figure and every recorded sign-off figure came
+out the same. The ECO half of that `make signoff`, the ECO revision made from release-6's
+routed database, was still in its patch session when these figures were written and the
+session that ran it ended, so it has no layout. The last finished ECO layout is therefore
+still release 1.1's (run release-3, RTL of `a4643a3`), which lacks the reset repair, the
+header-rate repair and the Transfer-Encoding op; closure-1's ECO revision (run eco-22) did not
+end either. Run closure-2 (runs/closure-2.rst), made stage by stage across two commits from
+route-9's build folder, was the first signed-off base of the present RTL (SIGNOFF PASS, 28
+checks); it differs from release-6 from the post-route stage on. The open targets, each in
+`signoff/pending` with its figures, cause and attempts:
 
-- Clock insertion in our own clock-tree check: 365.1 ps at SS in closure-2, against at most
-  350 ps and worse than the 358.2 ps that release 1.1 listed (383.4 ps in closure-1); skew
-  66.7 ps, met; 264.9 ps at FF, met. Two taps kept a pad that the routing then made late; the
-  head's post-route balance takes such pads off (run route-10, not measured).
+- Clock insertion in our own clock-tree check, on the sign-off extraction: 351.0 ps at SS in
+  release-6, 1.0 ps over the limit of 350 ps and under the 358.2 ps that release 1.1 listed;
+  skew 55.5 ps, met; 261.8 ps (skew 50.4 ps) at FF. The two far taps without pads set it (clock_trunk_11, latest
+  at `gen_lane[2].u_lane.gen_staging[5].context_register[74]`). Closure-2 read 365.1 ps on the
+  flow's extraction (below).
 - Starting utilization in our own check: 55.93% against 52 +- 1%, because the repairs below added
   7,436 cells after RTL freeze and the outline stays the one fixed at freeze.
 - The ECO's clock wires (own check `eco_wires`): the ECO stage keeps every clock net's wires
   (run eco-21), but no release has passed the check yet.
-- The ECO revision of the present RTL, laid out and signed off: not run on closure-2. Run
-  eco-22 on closure-1 (runs/closure-1.rst) got through the patch session and its first route,
-  but its last repair left -55.34 ps at SS on lane 0's `token_valid`, and its sign-off did not
-  end; the last repair now adds setup buffers (run eco-23: +10.29 ps in that step's own timing).
+- The ECO revision of the present RTL, laid out and signed off: started on release-6 by its
+  `make signoff`, not finished (above). Run eco-22 on closure-1 (runs/closure-1.rst) got through
+  the patch session and its first route, but its last repair left -55.34 ps at SS on lane 0's
+  `token_valid`, and its sign-off did not end; the last repair now adds setup buffers (run
+  eco-23: +10.29 ps in that step's own timing).
+
+Our own clock-tree check read, up to route-10, the flow's extraction (`final.spef`) in place of
+the sign-off extraction: it looked for the latter under names that sign-off does not write
+(slow.spef and fast.spef for SS.spef and FF.spef) and fell back without saying so; closure-2's
+figures are on the flow's extraction. It now
+reads the sign-off extraction and prints the file that it reads. On release-6 it reads 351.0 ps
+at SS, as a per-tap reading of route-10's layout on the flow's extraction did.
 
 What changed in the RTL since release 1.1:
 
@@ -89,7 +101,8 @@ Layouts of the present RTL: run route-8 (`make` from an empty build folder) stop
 routing when its session ended; run route-9 (`make gds layout-image` from an empty build folder,
 2 h 40 min) failed sign-off on slew alone; run closure-2 went on from route-9's closure database
 with the closure-fix stage and passed. Run route-10, the head's flow from route-9's detailed route,
-had not finished when these figures were written.
+reached GDS and wrote its sign-off record, but its verdict was lost with its machine; run
+release-6, `make signoff` at the head from an empty build folder, made the same layout and passed.
 
 Layouts of the RTL before the Transfer-Encoding op: run release-5 (`make signoff` on a fresh clone, runs/release-5.rst)
 was stopped at detailed routing for its global-route timing; run route-6 (runs/route-6.rst)
@@ -98,26 +111,26 @@ on setup and clock slew; run closure-1 added the closure stage and passed. So cl
 stage by stage across three runs, not by one `make signoff` from a clean checkout, and its
 stage digests equal those of the commit that added the closure stage.
 
-| target (the specification's) | present RTL, base (closure-2) | RTL before the Transfer-Encoding op, base (closure-1) |
-|---|---|---|
-| core clock 1.06 GHz (943 ps), setup at SS (estimate) | +10.0 ps, met | +3.4 ps, met |
-| hold, 8 ps uncertainty, SS to FF (estimate) | +5.1 ps FF, +12.2 ps TT, +13.6 ps SS, both modes, met | +7.5 ps FF, +17.7 ps TT, +33.1 ps SS, both modes, met |
-| clock insertion at most 350 ps (own check) | 365.1 ps SS, 264.9 ps FF (open; over release 1.1's 358.2 ps) | 383.4 ps SS, 269.8 ps FF (open) |
-| clock skew at most 80 ps (own check) | 66.7 ps SS, 53.8 ps FF | 70.1 ps SS, 46.1 ps FF |
-| clock-pin slew at most 60 ps at TT | 53.3 ps worst, met | 51.1 ps worst, met |
-| port-register skew at most 47.15 ps | 33.9 ps | 35.5 ps |
-| slew, capacitance, fanout | none over | none over |
-| routing, DRC, LVS | clean (0 markers) | clean (0 markers) |
-| static IR drop at most 2% (bump pads) (estimate) | 1.13% (7.9 mV), worst rail | 0.92% (6.4 mV), worst rail |
-| header rate, 3 bytes per cycle at three lanes | 3.0000 at 32 and at 64 flows (bench `test=workload`) | 3.0000 at 32 and at 64 flows |
-| outline at most 44,723 um2, 3:2 | 257.580 x 171.720 um, 44,231 um2 (1.500) | the same |
-| starting utilization 52% (own check) | 55.93% (open) | 55.93% (open) |
-| SLVT at most 32% of cells (own check) | 3.09% (the tree's second-stage drivers) | 0.39% |
-| scan chains of at most about 1,000 flops | 32 chains, 339 to 964 flops, all flushed (own check) | 32 chains, 339 to 964 flops, all flushed (own check) |
-| bench, coverage, mutants | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 |
-| ECO disturbance: at most 1% of cells moved, about 120 gates a lane | ECO revision not laid out | ECO revision not finished (eco-22) |
-| power on the workload (estimate) | 56.6 mW | 55.7 mW |
-| placed cells | 124,782 | 125,731 |
+| target (the specification's) | present RTL, base (release-6) | present RTL, base (closure-2) | RTL before the Transfer-Encoding op, base (closure-1) |
+|---|---|---|---|
+| core clock 1.06 GHz (943 ps), setup at SS (estimate) | +9.7 ps, met | +10.0 ps, met | +3.4 ps, met |
+| hold, 8 ps uncertainty, SS to FF (estimate) | +5.2 ps FF, +12.8 ps TT, +26.9 ps SS, both modes, met | +5.1 ps FF, +12.2 ps TT, +13.6 ps SS, both modes, met | +7.5 ps FF, +17.7 ps TT, +33.1 ps SS, both modes, met |
+| clock insertion at most 350 ps (own check) | 351.0 ps SS, 261.8 ps FF (open; under release 1.1's 358.2 ps) | 365.1 ps SS, 264.9 ps FF, flow's extraction (open; over release 1.1's 358.2 ps) | 383.4 ps SS, 269.8 ps FF (open) |
+| clock skew at most 80 ps (own check) | 55.5 ps SS, 50.4 ps FF | 66.7 ps SS, 53.8 ps FF | 70.1 ps SS, 46.1 ps FF |
+| clock-pin slew at most 60 ps at TT | 49.8 ps worst, met | 53.3 ps worst, met | 51.1 ps worst, met |
+| port-register skew at most 47.15 ps | 33.9 ps | 33.9 ps | 35.5 ps |
+| slew, capacitance, fanout | none over | none over | none over |
+| routing, DRC, LVS | clean (0 markers) | clean (0 markers) | clean (0 markers) |
+| static IR drop at most 2% (bump pads) (estimate) | 1.13% (7.9 mV), worst rail | 1.13% (7.9 mV), worst rail | 0.92% (6.4 mV), worst rail |
+| header rate, 3 bytes per cycle at three lanes | 3.0000 at 32 and at 64 flows (bench `test=workload`) | 3.0000 at 32 and at 64 flows (bench `test=workload`) | 3.0000 at 32 and at 64 flows |
+| outline at most 44,723 um2, 3:2 | 257.580 x 171.720 um, 44,231 um2 (1.500) | 257.580 x 171.720 um, 44,231 um2 (1.500) | the same |
+| starting utilization 52% (own check) | 55.93% (open) | 55.93% (open) | 55.93% (open) |
+| SLVT at most 32% of cells (own check) | 3.09% (the tree's second-stage drivers) | 3.09% (the tree's second-stage drivers) | 0.39% |
+| scan chains of at most about 1,000 flops | 32 chains, 339 to 964 flops; the flush check had not ended on release-6 when these figures were written | 32 chains, 339 to 964 flops, all flushed (own check) | 32 chains, 339 to 964 flops, all flushed (own check) |
+| bench, coverage, mutants | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 |
+| ECO disturbance: at most 1% of cells moved, about 120 gates a lane | ECO revision not finished | ECO revision not laid out | ECO revision not finished (eco-22) |
+| power on the workload (estimate) | 56.5 mW | 56.6 mW | 55.7 mW |
+| placed cells | 124,796 | 124,782 | 125,731 |
 
 Rows marked estimate rest on the SRAM macros' typical-only Liberty views, which are derated by
 10% for timing, so their figures are estimates. The figures of releases 1.0 and 1.1 follow
