@@ -60,8 +60,9 @@ extraction: 351.0 ps at SS (at most 350), latest at
 ``gen_lane[2].u_lane.gen_staging[5].context_register[74]`` under clock_trunk_11, skew 55.5 ps;
 261.8 ps (skew 50.4 ps) at FF. Other own checks, in ``make signoff``'s
 ``make own-checks``: the reset check (xcheck) and the SLVT share (3.09%) pass; utilization fails
-(55.93% against 52 +- 1%, listed in ``signoff/pending``); the scan flush had not ended when this
-record was written, so it has no result here.
+(55.93% against 52 +- 1%, listed in ``signoff/pending``); the scan flush passes (32 chains of 339 to
+964 flops, 30,200 scan flops, flushed over 1,028 cycles of 10 ns). So ``make own-checks`` ends
+with the two listed misses, utilization and the clock tree.
 
 ECO half: ``make eco-signoff`` started at the base's GDS (06:07) at the lowest CPU priority, so
 that the base's sign-off came first; it was in its patch session (``flow/eco.tcl``) when the

@@ -126,7 +126,7 @@ stage digests equal those of the commit that added the closure stage.
 | outline at most 44,723 um2, 3:2 | 257.580 x 171.720 um, 44,231 um2 (1.500) | 257.580 x 171.720 um, 44,231 um2 (1.500) | the same |
 | starting utilization 52% (own check) | 55.93% (open) | 55.93% (open) | 55.93% (open) |
 | SLVT at most 32% of cells (own check) | 3.09% (the tree's second-stage drivers) | 3.09% (the tree's second-stage drivers) | 0.39% |
-| scan chains of at most about 1,000 flops | 32 chains, 339 to 964 flops; the flush check had not ended on release-6 when these figures were written | 32 chains, 339 to 964 flops, all flushed (own check) | 32 chains, 339 to 964 flops, all flushed (own check) |
+| scan chains of at most about 1,000 flops | 32 chains, 339 to 964 flops, all flushed (own check) | 32 chains, 339 to 964 flops, all flushed (own check) | 32 chains, 339 to 964 flops, all flushed (own check) |
 | bench, coverage, mutants | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 |
 | ECO disturbance: at most 1% of cells moved, about 120 gates a lane | ECO revision not finished | ECO revision not laid out | ECO revision not finished (eco-22) |
 | power on the workload (estimate) | 56.5 mW | 56.6 mW | 55.7 mW |
