@@ -321,7 +321,7 @@ The ECO revision's layout is made from the routed base database, not by a new ru
 * ``flow/eco.tcl`` reads the base database ``build/flow/final.odb`` and its extraction. No tool computes a functional patch, so the stage simulates both netlists on the same 16 random 64-bit words at every register output, macro output and input port, pairs the ECO netlist's registers with the layout's by name and then by the words at their D pins, and finds the endpoints (register D pins, clock-gate enables, macro inputs) whose words differ. It first tries each earliest new net of the ECO netlist in place of a layout net behind the changed endpoints, keeping a substitution that mends endpoints and breaks none; what is left is copied cell by cell from the ECO netlist, reusing every layout net that has the same words or their inverse. Logic left without loads is swept. Half of the 16 words give each bit even odds; in the other half each source has its own bias (1 about one time in 64, 63 times in 64, or even), so that wide conditions also occur. Simulation only finds the patch. The patch is then proved: every endpoint that the patch can reach (the changed ones and all that a rewired pin reaches through logic) is written for both netlists as a combinational module over the common sources (register outputs under their paired names, macro outputs, input ports; ``flow/eco.tcl`` writes ``eco_proof_gold.v`` and ``eco_proof_gate.v`` under the ECO build), and Yosys proves each pair of outputs by SAT over its whole cone (``equiv_make``, ``equiv_simple`` without ``-short``, ``equiv_status``; ``flow/eco_proof.tcl``). An endpoint that is not proved has reused a net that agrees with the ECO netlist on every random word but differs in some rare condition. For each such endpoint, Yosys's ``sat`` on the miter of the two modules gives one input assignment under which the two differ. These counterexamples go into the words, 63 to a word, with random bits for the other sources, so both netlists are simulated again, and the rejected endpoints are patched again from nets that agree on the new words too. The proof then runs again, for up to ``ECO_REFINE_ROUNDS`` rounds (4). On final-7 the first round took the 122 rejected endpoints to 2 and the second to none. Only an endpoint that is still rejected after the last round gets a copy of its whole cone from the ECO netlist, down to registers, macros and ports only, which is right by construction, and the proof runs again; the stage stops if anything is still unproved, if Yosys stops, or if the count of proved points does not match the endpoints. ``make eco-proof-cases`` (in CI) shows the proof naming the one wrong output of a small bad case in ``tests/cases/eco_proof/``, one that random words at even odds rarely expose, proving the good case, and stopping on a wrong count. The patched layout is then simulated once more and must meet every endpoint, or the stage stops. The session writes the patched, unplaced layout as ``eco_patched.odb`` and the base's cells and nets as lists.
 * ``flow/eco_place.tcl`` places and repairs the patch. New cells start at the centre of their pins, which puts them beside each lane's next-state select and in its length unit, and are legalized with every unchanged cell locked, so only new and resized cells move. A cell whose master became its threshold-voltage twin counts as unchanged, since the twin has the same layout. Every changed cell is legalized with a site of padding on each side, so that none abuts a kept cell: the router picks the pin access of cells that abut in a row together, and a new neighbour could move a kept cell's access points away from where its kept clock wire ends (DRT-1231 at a clock gate's CLK pin in run repair-2). The masters of the registers are barred from every repair, so no register changes its cell and the tree's leaves keep their pins. The repair then sees the cells where they stand: the base extraction goes in first and each new or changed net is estimated from placement on its own after it (``est::estimate_parasitic_net``). That order matters: ``read_spef`` drops every estimate made before it, so runs eco-4 and eco-5, which estimated first, timed the patch's nets with no wire at all (eco-5 read +10.8 ps of setup before its repair where eco-4's routed patch missed by 908 ps). With the estimate the legalized patch of eco-6 read -427 ps of setup before repair. Slew and capacitance are repaired to the limits, setup to ``ECO_SETUP_MARGIN_PS`` (20 ps, since a routed net is longer than its estimate), and the cells are legalized and estimated again and repaired a second time, with hold at ``ECO_HOLD_MARGIN_PS``, so that the last repair sees the cells where they are routed (in eco-5 the legalization after the repair had moved the new cells by up to 16 um). A slew margin here cost buffers that the size goal does not leave (198 in eco-8, 510 in eco-13, against 90 without it in eco-15). The global router counts no routed wire as demand, so a global route of the changed nets alone gives them guides through regions that the detailed router finds full (eco-8). The session therefore keeps every net's guides, detaches every signal wire from its net and routes the whole block globally, so that the changed nets see the real demand. Setup and slew are then repaired on the global route's parasitics, with every net that is as in the base kept (dont-touch, and no pin swaps, clones or buffer removal, which would rewire its pins), then legalized and routed globally again, in up to three rounds until setup is met there (eco-15: -229.7, -39.8 and -14.5 ps). Every net that is as in the base then gets its base guides back, since rerouted on new guides the base's nets lost 38 ps of hold at FF (eco-11). Every clock net gets its detached wire back, as routed in the base, and the other wires are deleted. The session writes ``eco_placed.odb``.
 * ``flow/eco_hold.tcl``, ``flow/eco_route.tcl``, ``flow/eco_splice.py`` and ``flow/eco_splice.tcl`` route the result (``eco_routed.odb``). The placement session leaves every net that the ECO does not change with its routed wire from the base (every clock net, and every signal net whose pins and cells are the base's) and every other net without a wire, on its guides. Given such a database, the detailed router rips up kept wires where it mends violations beside them, and a wire of type FIXED changes nothing: run eco-18 kept only the clock wires and found 109 of the 3,005 clock nets rewritten in its finished layout, and with the signal wires kept as well its route stopped on DRT-1231 at kept register pins whose wires it had ripped up, three times (each stop a route of about 25 minutes; the pins moved from place to place, as in repair-1). The router never routes a special net, though, and reads a special net's wires as fixed shapes. So the hold session turns every net that has a wire into a special net whose special wires are the exact rectangles and vias of that wire, with the wire's patches (the rectangles that the router adds for minimum area and line ends, DEF ``RECT``), and writes the block as DEF, with the guides of every other net beside it. The route session reads that DEF into a scratch database, gives the other nets their guides back and routes them; the held wires are obstacles that it cannot move. Read from the database instead of the DEF, such a block stopped the router with DRT-0300 when it wrote its access points back (seen on a small block). ``flow/eco_splice.py`` lists the routed nets' wires from the route session's DEF, and stops on anything in a routing statement that it does not handle (``tests/cases/eco_splice/`` holds a good case, whose steps it must give exactly, and a bad one that it must refuse; CI runs both). The splice session writes those wires into the placement session's database, whose held wires were never touched, and fails if a net is left without a wire or a held wire differs. When the route leaves violations, the held signal nets that the violations name, and every held signal net with a wire within ``ECO_RELEASE_RADIUS_UM`` (1 um) of a violation, are released and routed as well in a new attempt, at most ``ECO_HELD_ROUTE_ATTEMPTS`` (4) attempts; after that, or when nothing new is released, the route falls back to holding only the clock nets and routing every signal net again, as eco-18 did but with the clock wires held. A trial on the base's detailed route, with the wires of every fiftieth signal net removed (1,866 nets) and 94,463 held, came to 4 violations after 30 iterations (at 3 threads beside other runs, stopped there), which is the case that the release of named nets is for. Run eco-19 (runs/eco-19.rst) on a base that repeats release 1.1's held 112,594 wires (3,005 of them clock nets) and routed 2,137 nets: its first attempt stayed between 124 and 267 violations from the 10th to the 19th iteration, all against held wires (hence ``ECO_HELD_ROUTE_ITERATIONS`` = 10), the second, with 115 held signal nets released, left 2, and the third, with one more, left 1: a short between a held clock leaf net and a changed net among new cells near the core's west edge, which only a moved clock wire would mend. So the route fell back to holding only the clock nets; that attempt was stopped unfinished, and the remaining stages of eco-19 did not run in its session. Run eco-20 (runs/eco-20.rst) took eco-19's third attempt again with the release of nearby nets: it released 56 held signal nets within 1 um of that short, and the fourth attempt ended with no violation (112,422 held, 2,309 routed). The rest of the stage ran by hand with make's settings: the last repair, a second route of 49 nets with 114,698 held (no violation in its first attempt), finish and sign-off. Every one of the 3,005 clock nets kept the base's wires, and 109,419 of the 109,638 other nets with the base's pins kept theirs; 21 cells moved (0.017%). Sign-off failed on routing (171 markers), DRC (M4.S.2 at 7 places) and slew (39 pins at SS). Each routing and DRC marker lay beside a held net's patch, which the hold session had left out: the path iterator of a wire does not list its patches, and the base has 187,425 of them on 69,619 nets. The hold session now holds them too, read from the wire's encoding; on the base they equal every RECT of its DEF. The slew misses were on two nets that the last repair had changed and the second route had routed again among held wires (the last repair's rules above). Run eco-21 (runs/eco-21.rst) ran the whole stage with make on the same base with both fixes: the first route's first attempt left 133 violations, which named 88 held signal nets and had 2,862 more within 1 um; the second attempt, routing 5,087 nets, ended with none. The last repair resized 13 cells to their twins and added 7 buffers, and the second route ended after one release (114 nets) with none. All 3,005 clock nets and 107,024 of the 109,637 other nets with the base's pins kept the base's wires, 18 cells moved (0.015%), and every check of the signoff command passed on the ECO layout but ``record``, since the run was not recorded. ``make eco-wires`` compares every clock net's routing in the ECO's DEF with the base's and fails if one differs (``tests/cases/eco_wires_bad/`` holds the bad case that CI runs), and reports how many other nets with the base's pins kept their wires.
-* ``flow/eco_fix.tcl`` is the last repair, on the extraction of the routed database at SS. The detailed route and the extraction read some changed nets longer than the global route did (eco-15: 77 pins on 13 nets over the slew limit and setup -0.6 ps, where the global route had shown one slew miss), and the size goal leaves almost no cells, so the stage resizes: the driver of each net over 90% of the limit (``ECO_FIX_SLEW_MARGIN_PCT``) gets a stronger cell of the same function and pins, a driver that two sizes up have not mended, or a register, which keeps its cell, has its patch loads or its farther half of loads put behind one buffer (at most ``ECO_FIX_MAX_BUFFERS``, 16), and A net over the margin but under the limit itself gets only a threshold-voltage twin of its driver, which has the same layout and keeps the net's wire: a larger cell or a buffer changes the net's pins, so the second route routes it again among held wires, and in run eco-20 that put ``net9719`` (28 loads) from the margin to 353 ps and ``_027075_`` to 304 ps. A net gets one buffer: the session times a buffered net on its old extracted wire, so in eco-20 two register nets took a buffer in each round, each in front of the last, and used six of the 16. With both rules the session on eco-20's first route resized 11 cells to twins and added 7 buffers (runs/eco-20.rst). the LVT cells of each path under ``ECO_FIX_SETUP_MARGIN_PS`` (10 ps) of setup are given their SLVT twins from the endpoint back. In the ECO (not in the base's closure-fix stage, which keeps its rules), a net over the limit whose slow loads lie at least ``ECO_FIX_REPEATER_UM`` (50 um) from its driving cell, or whose slow loads' edge is more than twice as slow as the driver's, is bound by its wire: a stronger driver, or a buffer beside the driver, drives the same wire and leaves its RC as it was. Such a net gets repeaters (``ECO_FIX_REPEATER_CELL``, BUFx6f SLVT) on the straight line from the driving cell to the centre of its slow loads, one for each 50 um less one and at least one, evenly spaced and moved off any macro that the line crosses; the slow loads and every load nearer to them than to the driver go behind the chain. On a path still short of setup after the twins, a load with an edge slower than 60 ps that lies 50 um or more from its driving cell gets such a chain to it as well, before the buffers beside slow-edged cells; a chain that does not raise the endpoint's slack comes out again. The case is ``gen_lane[0].u_lane.record_context[652]``, that is ``record_context[5][CTX_SMUGGLE]``, the flag that the ECO makes the length unit read (``flow_context``), which sits about 200 um (Manhattan) from lane 0's ``token_valid`` register in the base's placement: by the platform's layer RC table 200 um of M2 is about 170 ps of Elmore delay. The sign-off of the ECO revision of ``make signoff`` at ``a89a4bc`` read 419, 394 and 383 ps of slew at SS, TT and FF at one pin, ``eco_cell_912/A2``, and -100.1 ps of setup at SS on the path from that register to ``token_valid`` (four endpoints, -191.8 ps in all); that run's database was not read here, so which net feeds ``eco_cell_912/A2`` is inferred from the path, not seen. The changed cells are legalized with padding and every other cell locked, the nets of changed cells get new guides from a global route, every other net keeps its guides, every net that no changed cell touches keeps its wire, and the route sessions above route the others into ``eco.odb``.
+* ``flow/eco_fix.tcl`` is the last repair, on the extraction of the routed database at SS. The detailed route and the extraction read some changed nets longer than the global route did, and the size goal leaves almost no cells, so the stage works by cell size first and adds cells only where size cannot serve. Slew: a net over 90% of the limit (``ECO_FIX_SLEW_MARGIN_PCT``) but under the limit itself gets only the threshold-voltage twin of its driver, which has the same layout and keeps the net's wire (a larger cell or a buffer changes the net's pins, so the second route routes the net again among held wires). A net over the limit whose slow loads lie at least ``ECO_FIX_REPEATER_UM`` (50 um) from its driving cell, or whose slow loads' edge is more than twice as slow as the driver's, is bound by its wire: a stronger driver, or a buffer beside the driver, drives the same wire and leaves its RC as it was. Such a net gets repeaters (``ECO_FIX_REPEATER_CELL``, BUFx6f SLVT) on the straight line from the driving cell to the centre of its slow loads, one for each 50 um less one and at least one, evenly spaced and moved off any macro that the line crosses; the slow loads and every load nearer to them than to the driver go behind the chain. Any other net over the limit has its driver given a stronger cell of the same function and pins; a driver that two sizes up have not mended, or a register, which keeps its cell so that its clock pin and the tree's leaf stay, has its patch loads or its farther half of loads put behind one buffer (``ECO_FIX_BUFFER_CELL``). A net gets one buffer, since the session times a buffered net on its old extracted wire, and buffers and chains together are at most ``ECO_FIX_MAX_BUFFERS`` (16). Setup: the LVT cells of each path under ``ECO_FIX_SETUP_MARGIN_PS`` (10 ps) of setup are given their SLVT twins from the endpoint back until the path has the margin. On a path still short of it, a net whose load has an edge slower than ``ECO_FIX_SETUP_BUFFER_SLEW_PS`` (60 ps) and lies 50 um or more from its driving cell gets such a chain to that load, and then a cell that drives its wire with a slow edge gets a buffer beside it for the net's loads, slowest edge first. A chain or a buffer that does not raise the endpoint's slack comes out again, and the cells and connections that it replaced are restored as they were. Repeater chains are the ECO's only: the base flow's closure-fix stage, which runs this script on the base's closure database, keeps the other rules. The changed cells are legalized with padding and every other cell locked, the nets of changed cells get new guides from a global route, every other net keeps its guides, every net that no changed cell touches keeps its wire, and the route sessions above route the others into ``eco.odb``. The run records of the ECO (runs/eco-15 onwards in ``runs/runs.rst``) tell which case each rule came from.
 * Check rounds (``eco/eco_flow.mk``, ``eco_checked.odb``): the second route routes the repaired nets anew among held wires, so up to ``ECO_CHECK_ROUNDS`` (2) rounds extract its result and run the last repair on it again (``eco_check_N_fixed``). A round that changes no cell's layout (threshold-voltage twins keep their wires) ends them; one that does routes the changed nets (``eco_check_N``), which the next round checks. The route of the last round goes to the hold stage unchecked, and the log says so.
 
 The base flow's hold stage (``flow/hold_swap.tcl``, ``HOLD_SWAP_INPUT = eco_checked``) runs on the routed ECO database as it does on the base: it gives LVT cells on paths short of hold at FF their RVT twins, which changes no wire. The finish stage of the base flow then fills the result and writes its views (``FINISH_INPUT = hold_swap``). ``make eco-moves`` compares every instance's place and orientation in the ECO's DEF with the base's: it fails when more than 1% of the base's standard cells moved or any macro moved, and ``make eco-moves-bad`` shows it failing on the small bad case in ``tests/cases/eco_moves_bad/`` (10% moved and a macro moved), which CI runs. ``signoff/handloom_eco.toml`` keeps the ports, pins, pin order, outline and clock tree of the base under [frozen], and its goals bound the moved share (1%) and the added cells net of those removed (360, the specification's budget of about 120 gates a lane).
