@@ -75,6 +75,7 @@ closure-2   8b1caa8      closure fix, sign-off      +10.0     0          +5.1   
 route-10    8b1caa8      GDS, sign-off not read     +9.7      0          +5.2      0           n/a    see route-10
 release-6   8b1caa8      make signoff, empty build  +9.7      0          +5.2      0           0      124,796 placed
 eco-24      8b1caa8      ECO last repair trials     n/a       n/a        n/a       n/a         n/a    repeater chains
+eco-25      8b1caa8      ECO by make, setup missed  -23.6     -41.7      +6.2      0           0      125,055 placed
 ==========  ===========  =========================  ========  =========  ========  ==========  =====  ==================
 
 Clock tree: tree stage against routed
@@ -100,6 +101,7 @@ closure-1           368.1 ps        383.4 (base)      70.1 ps         269.8 ps
 route-7             350.1 ps        not finished      n/a             n/a
 route-9             350.1 ps        365.1 closure-2   66.7 ps         264.9 ps
 release-6           350.1 ps        351.0 (base)      55.5 ps         261.8 ps
+release-6           350.1 ps        353.9 (eco-25)    56.3 ps         264.1 ps
 ==================  ==============  ================  ==============  =============
 
 final-7's tree is cts-5's settings with eight slow leaves enlarged (final-6), so its tree-stage

@@ -11,43 +11,40 @@ SRAM macros.
 
 ![layout of run release-6, the base of the present RTL](runs/layout.png)
 
-Status: **the base of the present RTL is signed off; its ECO revision is not.** Run release-6
-(runs/release-6.rst), one `make signoff` at commit `f450bbe` from an empty build folder, built
-the base of the present RTL, with all four mends below, to GDS in 4 h 30 min and gave SIGNOFF
-PASS (28 checks, recorded in `runs/signoff.csv`). Its layout is that of run route-10
-(runs/route-10.rst): every stage figure and every recorded sign-off figure came out the same.
-The ECO revision made from that base by `make signoff` at commit `a89a4bc`, run from a clean
-checkout on two other machines (their logs and databases were not read here), failed its
-sign-off on slew and setup, which `signoff/pending` does not list: one pin over the slew limit,
-`eco_cell_912/A2`, at 419 ps at SS, 394 ps at TT and 383 ps at FF (at most 250 ps; the
-electrical check named three more failing items that were not read here), and setup at SS,
--100.1 ps from `gen_lane[0].u_lane.record_context[652]` to `gen_lane[0].u_lane.token_valid`
-(4 of 63,680 endpoints, -191.8 ps in all). That register, `record_context[5][CTX_SMUGGLE]`,
-which the ECO makes the length unit read, sits 196 um (Manhattan) from `token_valid` in the
-base, and the last repair had no move that shortens a wire's RC. It now puts repeaters along
-such wires and checks the second route's result again (commit `00f245f`, run eco-24,
-runs/eco-24.rst), but no ECO revision has been made with it yet: both items stay misses, with
-the figures above, until a run shows them met. The last ECO revision that passed sign-off is
-release 1.1's (run release-3, RTL of `a4643a3`), which lacks the reset repair, the header-rate
-repair and the Transfer-Encoding op. Run closure-2 (runs/closure-2.rst), made stage by stage
-across two commits from route-9's build folder, was the first signed-off base of the present
-RTL (SIGNOFF PASS, 28 checks); it differs from release-6 from the post-route stage on. The open targets, each but the last
-in `signoff/pending` with its figures, cause and attempts:
+Status: **the base of the present RTL is signed off; its ECO revision is not.** Run eco-25
+(runs/eco-25.rst) made the pair of the present RTL (RTL of `8b1caa8`) on this machine at the pinned
+12 threads in one build folder
+that started empty. The base is `make gds` with the flow of commit `00f245f` (the head's
+closure-fix, hold, finish and GDS stages, run again from its closure database, wrote the same
+DEF byte for byte); it is release-6's layout (runs/release-6.rst), and its sign-off at commit
+`ec8772c` gave SIGNOFF PASS with 28 checks, recorded with release-6's figures. The ECO
+revision is `make eco-signoff` at commit `ec8772c` on that base, the first made with the last
+repair's repeater chains and its check rounds. It is proved equivalent, moves 25 cells (0.019%)
+and no macro, keeps every clock net's wires, and passes every check of the signoff command but
+one: **setup at SS, -23.6 ps** on lane 0's path from `record_context[652]`, that is
+`record_context[5][CTX_SMUGGLE]`, to `token_valid` (2 of 63,680 endpoints, -41.7 ps in all), listed in
+`signoff/pending`. The slew limit, which `eco_cell_912/A2` broke in the run of `a89a4bc`
+(419 ps at SS), is met at every corner. The last ECO revision that passed sign-off is release
+1.1's (run release-3, RTL of `a4643a3`); it lacks the reset repair, the header-rate repair and
+the Transfer-Encoding op, which only the present RTL holds. The open targets, each in
+`signoff/pending` with its figures, cause and attempts:
 
+- Setup at SS of the ECO revision: -23.6 ps (eco-25). Every slew on the path is now under
+  53 ps; what is left is length. The patch places each new cell at the centre of its pins, and
+  the cells of this path zigzag over about 520 um of Manhattan travel between a register and an
+  endpoint 196 um apart, with the capture clock 47 ps earlier than the launch clock. The last
+  repair's check rounds did not converge: each timed its new cells' nets by the placement
+  estimate, and each round's route read 29 to 35 ps worse than its estimate (-2.0 ps after the
+  second route, -14.5 and -23.6 ps after the two check rounds), and the last round's route is
+  handed on unchecked.
 - Clock insertion in our own clock-tree check, on the sign-off extraction: 351.0 ps at SS in
-  release-6, 1.0 ps over the limit of 350 ps and under the 358.2 ps that release 1.1 listed;
-  skew 55.5 ps, met; 261.8 ps (skew 50.4 ps) at FF. The two far taps without pads set it (clock_trunk_11, latest
-  at `gen_lane[2].u_lane.gen_staging[5].context_register[74]`). Closure-2 read 365.1 ps on the
-  flow's extraction (below).
+  the base, 1.0 ps over the limit of 350 ps and under the 358.2 ps that release 1.1 listed;
+  skew 55.5 ps, met; 261.8 ps (skew 50.4 ps) at FF. The two far taps without pads set it
+  (clock_trunk_11, latest at `gen_lane[2].u_lane.gen_staging[5].context_register[74]`). The
+  ECO revision (eco-25), which keeps every clock net's wires: 353.9 ps at SS, under 358.2 ps;
+  skew 56.3 ps; 264.1 ps (skew 52.4 ps) at FF, at the same pin.
 - Starting utilization in our own check: 55.93% against 52 +- 1%, because the repairs below added
   7,436 cells after RTL freeze and the outline stays the one fixed at freeze.
-- The ECO's clock wires (own check `eco_wires`): the ECO stage keeps every clock net's wires
-  (run eco-21), but no release has passed the check yet.
-- The ECO revision of the present RTL, signed off: `make signoff` at `a89a4bc` laid it out and
-  its sign-off failed on slew (`eco_cell_912/A2`, 419 ps at SS) and setup (-100.1 ps at SS on
-  lane 0's `token_valid`), above. These two are not rows of `signoff/pending`, since the
-  signoff command fails a row under which nothing fails and the mend is meant to meet them; a
-  run of the head's `make signoff` decides them.
 
 Our own clock-tree check read, up to route-10, the flow's extraction (`final.spef`) in place of
 the sign-off extraction: it looked for the latter under names that sign-off does not write
@@ -119,26 +116,26 @@ on setup and clock slew; run closure-1 added the closure stage and passed. So cl
 stage by stage across three runs, not by one `make signoff` from a clean checkout, and its
 stage digests equal those of the commit that added the closure stage.
 
-| target (the specification's) | present RTL, base (release-6) | present RTL, base (closure-2) | RTL before the Transfer-Encoding op, base (closure-1) |
-|---|---|---|---|
-| core clock 1.06 GHz (943 ps), setup at SS (estimate) | +9.7 ps, met | +10.0 ps, met | +3.4 ps, met |
-| hold, 8 ps uncertainty, SS to FF (estimate) | +5.2 ps FF, +12.8 ps TT, +26.9 ps SS, both modes, met | +5.1 ps FF, +12.2 ps TT, +13.6 ps SS, both modes, met | +7.5 ps FF, +17.7 ps TT, +33.1 ps SS, both modes, met |
-| clock insertion at most 350 ps (own check) | 351.0 ps SS, 261.8 ps FF (open; under release 1.1's 358.2 ps) | 365.1 ps SS, 264.9 ps FF, flow's extraction (open; over release 1.1's 358.2 ps) | 383.4 ps SS, 269.8 ps FF (open) |
-| clock skew at most 80 ps (own check) | 55.5 ps SS, 50.4 ps FF | 66.7 ps SS, 53.8 ps FF | 70.1 ps SS, 46.1 ps FF |
-| clock-pin slew at most 60 ps at TT | 49.8 ps worst, met | 53.3 ps worst, met | 51.1 ps worst, met |
-| port-register skew at most 47.15 ps | 33.9 ps | 33.9 ps | 35.5 ps |
-| slew, capacitance, fanout | none over | none over | none over |
-| routing, DRC, LVS | clean (0 markers) | clean (0 markers) | clean (0 markers) |
-| static IR drop at most 2% (bump pads) (estimate) | 1.13% (7.9 mV), worst rail | 1.13% (7.9 mV), worst rail | 0.92% (6.4 mV), worst rail |
-| header rate, 3 bytes per cycle at three lanes | 3.0000 at 32 and at 64 flows (bench `test=workload`) | 3.0000 at 32 and at 64 flows (bench `test=workload`) | 3.0000 at 32 and at 64 flows |
-| outline at most 44,723 um2, 3:2 | 257.580 x 171.720 um, 44,231 um2 (1.500) | 257.580 x 171.720 um, 44,231 um2 (1.500) | the same |
-| starting utilization 52% (own check) | 55.93% (open) | 55.93% (open) | 55.93% (open) |
-| SLVT at most 32% of cells (own check) | 3.09% (the tree's second-stage drivers) | 3.09% (the tree's second-stage drivers) | 0.39% |
-| scan chains of at most about 1,000 flops | 32 chains, 339 to 964 flops, all flushed (own check) | 32 chains, 339 to 964 flops, all flushed (own check) | 32 chains, 339 to 964 flops, all flushed (own check) |
-| bench, coverage, mutants | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 |
-| ECO disturbance: at most 1% of cells moved, about 120 gates a lane | ECO revision (make signoff at `a89a4bc`) failed sign-off on slew and setup; its move figures were not read here | ECO revision not laid out | ECO revision not finished (eco-22) |
-| power on the workload (estimate) | 56.5 mW | 56.6 mW | 55.7 mW |
-| placed cells | 124,796 | 124,782 | 125,731 |
+| target (the specification's) | present RTL, base (release-6, made again in eco-25) | present RTL, ECO revision (eco-25) | present RTL, base (closure-2) | RTL before the Transfer-Encoding op, base (closure-1) |
+|---|---|---|---|---|
+| core clock 1.06 GHz (943 ps), setup at SS (estimate) | +9.7 ps, met | -23.6 ps, **missed** (2 endpoints; listed) | +10.0 ps, met | +3.4 ps, met |
+| hold, 8 ps uncertainty, SS to FF (estimate) | +5.2 ps FF, +12.8 ps TT, +26.9 ps SS, both modes, met | +6.2 ps FF, +14.4 ps TT, +26.9 ps SS, both modes, met | +5.1 ps FF, +12.2 ps TT, +13.6 ps SS, both modes, met | +7.5 ps FF, +17.7 ps TT, +33.1 ps SS, both modes, met |
+| clock insertion at most 350 ps (own check) | 351.0 ps SS, 261.8 ps FF (open; under release 1.1's 358.2 ps) | 353.9 ps SS, 264.1 ps FF (open; under release 1.1's 358.2 ps) | 365.1 ps SS, 264.9 ps FF, flow's extraction (open; over release 1.1's 358.2 ps) | 383.4 ps SS, 269.8 ps FF (open) |
+| clock skew at most 80 ps (own check) | 55.5 ps SS, 50.4 ps FF | 56.3 ps SS, 52.4 ps FF | 66.7 ps SS, 53.8 ps FF | 70.1 ps SS, 46.1 ps FF |
+| clock-pin slew at most 60 ps at TT | 49.8 ps worst, met | 52.7 ps worst, met | 53.3 ps worst, met | 51.1 ps worst, met |
+| port-register skew at most 47.15 ps | 33.9 ps | 33.9 ps | 33.9 ps | 35.5 ps |
+| slew, capacitance, fanout | none over | none over | none over | none over |
+| routing, DRC, LVS | clean (0 markers) | clean (0 markers) | clean (0 markers) | clean (0 markers) |
+| static IR drop at most 2% (bump pads) (estimate) | 1.13% (7.9 mV), worst rail | 1.13% (7.9 mV), worst rail | 1.13% (7.9 mV), worst rail | 0.92% (6.4 mV), worst rail |
+| header rate, 3 bytes per cycle at three lanes | 3.0000 at 32 and at 64 flows (bench `test=workload`) | 3.0000 at 32 and at 64 flows (ECO bench) | 3.0000 at 32 and at 64 flows (bench `test=workload`) | 3.0000 at 32 and at 64 flows |
+| outline at most 44,723 um2, 3:2 | 257.580 x 171.720 um, 44,231 um2 (1.500) | the base's | 257.580 x 171.720 um, 44,231 um2 (1.500) | the same |
+| starting utilization 52% (own check) | 55.93% (open) | the base's | 55.93% (open) | 55.93% (open) |
+| SLVT at most 32% of cells (own check) | 3.09% (the tree's second-stage drivers) | 3.24% | 3.09% (the tree's second-stage drivers) | 0.39% |
+| scan chains of at most about 1,000 flops | 32 chains, 339 to 964 flops, all flushed (own check) | 32 chains, 339 to 964 flops, all flushed (own check) | 32 chains, 339 to 964 flops, all flushed (own check) | 32 chains, 339 to 964 flops, all flushed (own check) |
+| bench, coverage, mutants | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 | 16 bench items, 98.2% lines, 97.8% branches; mutants 27 of 30 |
+| ECO disturbance: at most 1% of cells moved, about 120 gates a lane | the ECO revision's column | 25 cells moved (0.020% in sign-off, 0.019% of standard cells in the own check), no macro; 1,485 added, 1,226 removed, 259 net against at most 360; all 3,386 clock nets with the base's wires (own check) | ECO revision not laid out | ECO revision not finished (eco-22) |
+| power on the workload (estimate) | 56.5 mW | 56.6 mW | 56.6 mW | 55.7 mW |
+| placed cells | 124,796 | 125,055 | 124,782 | 125,731 |
 
 Rows marked estimate rest on the SRAM macros' typical-only Liberty views, which are derated by
 10% for timing, so their figures are estimates. The figures of releases 1.0 and 1.1 follow
@@ -295,8 +292,9 @@ routing with the base's. Keeping the untouched signal wires as well was tried in
 stopped three times on DRT-1231 at kept register pins, so they are routed again. In the finished ECO layout of eco-18, 2,896 of the 3,005 clock nets
 have the base's wires (236 in release 1.1's ECO revision); the other 109, mostly clock-gate
 outputs in the dispatch unit's pool far from the patch, had pieces rewritten where the router
-mended violations of the new signal route beside them, so `eco_clock_wires` stays pending with
-a 'tool:' reason. The layout added 1,375 cells and removed 1,065 (310 net) and moved 21 (0.017%).
+mended violations of the new signal route beside them, so `eco_clock_wires` failed there. Since run
+eco-21 the ECO route holds every kept wire (below), and in run eco-25, made by make, all 3,386
+clock nets kept the base's wires. The layout added 1,375 cells and removed 1,065 (310 net) and moved 21 (0.017%).
 Its sign-off run was cut off by a shutdown of the machine before its timing checks, so eco-18
 has no verdict; the figures above are the flow's own.
 
